@@ -1,0 +1,478 @@
+Gloxinia-HT interface
+=====================
+
+Gloxinia-HT (``ght_top``) is the home tracker of one HBM channel group. It takes requests from two die links, issues each one to the channel controller in token order per (source, line), and returns one response per request on the link it came from. This note gives what is seen at the ports and registers. It is the reference for the testbench and the reference model.
+
+Ports
+-----
+
+Every wide interface is a valid/ready channel. A transfer takes place on a rising edge of ``clk`` at which both valid and ready are high. The tracker never makes an output valid depend on the matching ready, and holds an output's valid and payload stable until it is taken. The tracker expects the same of its neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``link0_req_valid``, ``link1_req_valid``
+     - in
+     - 1
+     - clk
+     - request valid
+   * - ``link0_req_ready``, ``link1_req_ready``
+     - out
+     - 1
+     - clk
+     - request ready
+   * - ``link0_req_hdr``, ``link1_req_hdr``
+     - in
+     - 64
+     - clk
+     - request header
+   * - ``link0_req_data``, ``link1_req_data``
+     - in
+     - 128
+     - clk
+     - request data
+   * - ``link0_rsp_valid``, ``link1_rsp_valid``
+     - out
+     - 1
+     - clk
+     - response valid
+   * - ``link0_rsp_ready``, ``link1_rsp_ready``
+     - in
+     - 1
+     - clk
+     - response ready
+   * - ``link0_rsp_hdr``, ``link1_rsp_hdr``
+     - out
+     - 48
+     - clk
+     - response header
+   * - ``link0_rsp_data``, ``link1_rsp_data``
+     - out
+     - 128
+     - clk
+     - response data
+   * - ``mem_req_valid``
+     - out
+     - 1
+     - clk
+     - memory request valid
+   * - ``mem_req_ready``
+     - in
+     - 1
+     - clk
+     - memory request ready
+   * - ``mem_req_hdr``
+     - out
+     - 64
+     - clk
+     - memory request header
+   * - ``mem_req_data``
+     - out
+     - 128
+     - clk
+     - memory request data
+   * - ``mem_cpl_valid``
+     - in
+     - 1
+     - clk
+     - completion valid
+   * - ``mem_cpl_ready``
+     - out
+     - 1
+     - clk
+     - completion ready
+   * - ``mem_cpl_hdr``
+     - in
+     - 48
+     - clk
+     - completion header
+   * - ``mem_cpl_data``
+     - in
+     - 128
+     - clk
+     - completion data
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - pclk
+     - APB3 control
+   * - ``paddr``
+     - in
+     - 12
+     - pclk
+     - APB3 byte address
+   * - ``pwdata``
+     - in
+     - 32
+     - pclk
+     - APB3 write data
+   * - ``prdata``
+     - out
+     - 32
+     - pclk
+     - APB3 read data
+   * - ``pready``, ``pslverr``
+     - out
+     - 1
+     - pclk
+     - APB3 completion and error
+   * - ``tck``
+     - in
+     - 1
+     -
+     - TAP clock, 50 MHz
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - ``tms``, ``tdi``
+     - in
+     - 1
+     - tck
+     - TAP mode select and data in, sampled on the rising edge
+   * - ``tdo``
+     - out
+     - 1
+     - tck
+     - TAP data out, changes on the falling edge
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - scan enable, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 38
+     - clk
+     - scan chain ends, 8 for each slice and 6 for the top
+
+The bench holds ``scan_en`` and ``scan_in`` low. ``scan_out`` carries no function outside test.
+
+Request header
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``opcode``
+     - passed to the controller and returned in the response, never interpreted
+   * - 7:4
+     - ``source``
+     - requesting die
+   * - 19:8
+     - ``tag``
+     - requester's tag, returned in the response
+   * - 53:20
+     - ``line``
+     - line address
+   * - 61:54
+     - ``token``
+     - ordering token of this request within its (source, line) sequence
+   * - 62
+     - ``last``
+     - no further request of this sequence follows
+   * - 63
+     - reserved
+     - ignored
+
+Memory request header
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``opcode``
+     - from the request
+   * - 12:4
+     - ``ptag``
+     - pending tag: slice in bits 12:11, pending index in bits 10:4
+   * - 46:13
+     - ``line``
+     - from the request
+   * - 63:47
+     - reserved
+     - driven low
+
+``mem_req_data`` carries the request's data unchanged.
+
+Completion header
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 8:0
+     - ``ptag``
+     - pending tag of the memory request that this completes
+   * - 10:9
+     - ``status``
+     - controller status, copied into the response
+   * - 47:11
+     - reserved
+     - ignored
+
+Response header
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``status``
+     - 0 OKAY, 1 RETRY, 2 ERROR; a completion's status is copied as it is
+   * - 5:2
+     - ``opcode``
+     - from the request
+   * - 9:6
+     - ``source``
+     - from the request
+   * - 21:10
+     - ``tag``
+     - from the request
+   * - 29:22
+     - ``token``
+     - from the request
+   * - 30
+     - ``last``
+     - from the request
+   * - 47:31
+     - reserved
+     - driven low
+
+A response to a completion carries the completion's data. A RETRY or ERROR response made by the tracker carries zero data.
+
+Ordering rule
+-------------
+
+Requests are ordered per (source, line). The requester's ordering point starts each sequence of a line at token 0 and adds one per request, modulo 256. It sets ``last`` on a request when nothing else for that line is queued behind it, and then sends nothing more for that line until that request's response has returned. A requester keeps at most 128 unanswered requests per (source, line), retried ones included, and never two unanswered requests with the same (source, line, token).
+
+The line picks one of four slices (``slice = fold(line >> HASH)``, where fold is the XOR of the 17 two-bit groups of the shifted line). Each slice keeps ``TRACKED_LINES`` tag entries (32), 64 reorder slots and 128 pending entries. On arrival, a request is compared with its slice's tag entry for (source, line), if one is held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Token
+     - Outcome
+   * - held
+     - equal to next expected
+     - in order: issues
+   * - held
+     - 1 to 127 ahead of next expected
+     - early: parks in a free slot
+   * - held
+     - 128 to 255 ahead of next expected
+     - stale or duplicate: ERROR response, counted in ``STALE_COUNT``
+   * - none
+     - 0
+     - in order: issues; without ``last`` it takes an entry with next expected 1
+   * - none
+     - 1 to 255
+     - early: takes an entry with next expected 0 and parks in a free slot
+
+- A request issues when it enters its slice's issue register. The next expected token then becomes token + 1. When the issued request carries ``last``, its entry is freed instead, and no later request of that line is woken.
+- A parked request is replayed once its token equals its entry's next expected token. Parked requests of different lines that become ready together replay oldest first.
+- A request that needs an entry or a slot and finds none is answered with RETRY and no data. The requester sends it again unchanged. Four entries are kept for in-order token 0 requests, so an early request that misses is retried once only four entries are free. An in-order request never needs a slot.
+- Credits. Each source die holds credits for open multi-request sequences in each slice, given out by the system software from ``CAPACITY.entries``. The credits of all sources together never exceed ``TRACKED_LINES``. A requester sends a token 0 without ``last`` only while it holds a credit for that slice, and the credit comes back with the response to the sequence's ``last`` request. With credits kept, an in-order request is never retried, and RETRY only limits how many requests can park. Without credits, an in-order token 0 without ``last`` is retried once every entry is taken.
+- The tracker returns exactly one response for every request that it accepts, except for requests discarded by a core reset or a BIST run.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Same (source, line), same link or both links
+     - ``mem_req`` order is token order, whatever the arrival order
+   * - Same line, different sources
+     - independent sequences, order free
+   * - Different lines, any source
+     - order free, also within one slice
+   * - A successor arrives one cycle behind its predecessor
+     - issues without parking, one cycle behind it
+   * - Responses
+     - order free, matched by (source, tag)
+   * - Two requests ready at the issue register of one slice
+     - the replay goes first
+   * - Four slices with a memory request ready
+     - round robin, one per cycle
+   * - Both links with a request for one slice
+     - round robin, one per cycle
+   * - Four slices with a response for one link
+     - round robin, one per cycle
+   * - Completion whose pending entry is free
+     - dropped without a response, counted in ``CPL_DROP_COUNT``
+
+Latency and throughput
+----------------------
+
+Latency counts from the rising edge at which a request transfer takes place to the rising edge at which its memory request transfer takes place, with ``mem_req_ready`` high. An in-order request without contention takes 10 cycles, and the limit is 13. A successor one cycle behind its predecessor leaves one cycle after it. A parked request leaves at least four cycles after its predecessor. With addresses spread over the slices and ``mem_req_ready`` high, the tracker sustains one memory request per cycle drawn from both links.
+
+Each link's ingress buffer holds 64 requests. A request port's ready falls when its buffer is full.
+
+Registers
+---------
+
+The APB3 slave answers every access after the register access has crossed into the core clock domain and back, which takes about six ``pclk`` cycles. Byte addresses are word aligned. An access to an unlisted address, or any access while the core is in reset or held by BIST, completes with ``pslverr`` high, reads zero and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x47540100
+     - block identifier and version
+   * - 0x004
+     - ``CAPACITY``
+     - RO
+     - 0x04804020
+     - [7:0] entries (``TRACKED_LINES``), [15:8] slots, [23:16] pending entries, [31:24] reserved entries
+   * - 0x008
+     - ``HASH``
+     - RW
+     - 0
+     - [4:0] right shift of the line address ahead of the slice fold
+   * - 0x010
+     - ``STALE_COUNT``
+     - RO, write clears
+     - 0
+     - ERROR responses made for stale or duplicate tokens, saturating at 0xFFFFFFFF
+   * - 0x014
+     - ``RETRY_ENTRY_COUNT``
+     - RO, write clears
+     - 0
+     - RETRY responses for lack of an entry
+   * - 0x018
+     - ``RETRY_SLOT_COUNT``
+     - RO, write clears
+     - 0
+     - RETRY responses for lack of a slot
+   * - 0x01C
+     - ``CPL_DROP_COUNT``
+     - RO, write clears
+     - 0
+     - completions dropped because their pending entry was free
+   * - 0x020 + 4k
+     - ``SLICE_STATUS`` k = 0 to 3
+     - RO
+     - 0
+     - [5:0] entries in use, [14:8] slots in use, [23:16] pending entries in use
+
+``HASH`` may be written only while no request is outstanding, since a line then moves to another slice. Registers live in the core clock domain, so a ``presetn`` reset alone leaves them as they are, and a core reset returns them to their reset values.
+
+TAP
+---
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, reset to ``IDCODE``. It has no boundary register, so the boundary instructions are not implemented and their codes select ``BYPASS``, as does every unlisted code. ``tdo`` changes on the falling edge of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0x1
+     - ``IDCODE``
+     - 32 bits, 0x14754001
+   * - 0x2
+     - ``TEST_MODE``
+     - 1 bit, test mode from Update-DR; 0 on TAP reset
+   * - 0x3
+     - ``BIST_START``
+     - 1 bit; Update-DR with a 1 starts a BIST run
+   * - 0x4
+     - ``BIST_STATUS``
+     - 16 bits captured at Capture-DR: [0] done, [1] fail, [2] running, [7:3] failing macro, [14:8] failing address, [15] zero
+   * - 0xF
+     - ``BYPASS``
+     - 1 bit
+
+Data registers shift least significant bit first.
+
+Memory BIST
+-----------
+
+A BIST run tests all 22 macros together with March C- at the core clock, over addresses 0 to 127, where a 64-word macro skips addresses 64 to 127. Starting a run holds the functional logic of the core clock domain in reset for the whole run and after it, so every functional port is not ready and every request or completion in flight is discarded as on ``rst_n``. Only ``rst_n`` releases the hold. It resets the channel controller and the die links together with the tracker, so no completion from before the run can meet a request from after it. The run takes fewer than 1,400 core cycles. ``BIST_STATUS`` keeps the first failure, and a core reset clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+   * - 0 to 2
+     - link 0 ingress header, data bits 63:0, data bits 127:64
+   * - 3 to 5
+     - link 1 ingress header, data bits 63:0, data bits 127:64
+   * - 6 + 4k to 9 + 4k
+     - slice k reorder header, reorder data bits 63:0, reorder data bits 127:64, pending table
+
+Resets
+------
+
+Each clock domain has its own reset port, synchronized inside in two ``clk`` cycles (``pclk`` for ``presetn``). A ready output is low in every cycle in which the logic behind it is in reset, so no transfer is taken then, and a transfer offered in the first cycle after release is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Own domain
+     - Other domains
+   * - ``rst_n``
+     - discards every request, response, memory request and completion in flight; tag, slot and pending tables empty; registers and counters to reset values; BIST hold and status cleared
+     - APB accesses during the reset complete with ``pslverr``; the TAP is unaffected
+   * - ``presetn``
+     - abandons an APB access in progress; ``pready`` low during the reset
+     - core and TAP unaffected; register values are kept
+   * - ``trst_n``
+     - TAP to Test-Logic-Reset, instruction ``IDCODE``, test mode off
+     - core and APB unaffected; a BIST run that has started goes on
+
+``rst_n`` resets the tracker together with its channel controller and die-link layer, and restarts the requesting dies' ordering points for this tracker: unanswered requests are abandoned or sent again, and every line starts a new sequence at token 0. A pending tag cannot tell a completion issued before the reset from one issued after it, and a parked request cannot be woken by a predecessor that was discarded.

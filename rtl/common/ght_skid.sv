@@ -1,0 +1,53 @@
+// Two-entry skid buffer with registered valid, ready and data.
+module ght_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic in_valid,
+  output logic in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic out_valid,
+  input  logic out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic out_free;
+  logic take;
+
+  // Ready is the inverted spare flag, gated by reset so that nothing is taken while the buffer is held.
+  assign in_ready = !spare_valid && rst_n;
+  assign out_free = !out_valid || out_ready;
+  assign take = in_valid && in_ready;
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= spare_valid || take;
+      spare_valid <= 1'b0;
+    end else if (take) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (out_free && spare_valid) begin
+      out_data <= spare_data;
+    end else if (out_free && take) begin
+      out_data <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_free && take) begin
+      spare_data <= in_data;
+    end
+  end
+
+endmodule
