@@ -3,6 +3,7 @@ module ght_completion
   import ght_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,
 
   // COMPLETIONS
@@ -71,6 +72,7 @@ module ght_completion
   ) u_input (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(cpl_valid),
     .in_ready(cpl_ready),
     .in_data(input_data),
@@ -149,6 +151,7 @@ module ght_completion
   ) u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(reply_valid || decision_valid),
     .in_ready(merge_ready),
     .in_data(merge_data),

@@ -6,6 +6,7 @@ module ght_issue
   localparam int ENTRY_W = $clog2(ENTRIES)
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,
 
   // ARRIVAL
@@ -340,6 +341,7 @@ module ght_issue
   ) u_issue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(issue_candidate && pending_free),
     .in_ready(issue_ready),
     .in_data(issue_in),

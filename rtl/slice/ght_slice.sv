@@ -99,6 +99,7 @@ module ght_slice #(parameter int TRACKED_LINES = ght_pkg::TRACKED_LINES) (
   ) u_input (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(req_valid),
     .in_ready(req_ready),
     .in_data({req_link, req_data, req_hdr}),
@@ -142,6 +143,7 @@ module ght_slice #(parameter int TRACKED_LINES = ght_pkg::TRACKED_LINES) (
     .ENTRIES(TRACKED_LINES)
   ) u_issue (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .arrival_valid(arrival_valid),
     .arrival_ready(arrival_ready),
@@ -254,6 +256,7 @@ module ght_slice #(parameter int TRACKED_LINES = ght_pkg::TRACKED_LINES) (
   // COMPLETIONS AND RESPONSES
   ght_completion u_completion (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .cpl_valid(cpl_valid),
     .cpl_ready(cpl_ready),

@@ -1,6 +1,7 @@
 // Completion port register that sends each completion to the slice named in its pending tag.
 module ght_cpl_steer (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,
 
   // COMPLETION PORT
@@ -32,6 +33,7 @@ module ght_cpl_steer (
   ) u_port_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(mem_cpl_valid),
     .in_ready(mem_cpl_ready),
     .in_data({mem_cpl_hdr.status, mem_cpl_hdr.ptag, mem_cpl_data}),

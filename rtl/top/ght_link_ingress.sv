@@ -41,6 +41,7 @@ module ght_link_ingress (
   ) u_port_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(req_valid),
     .in_ready(req_ready),
     .in_data({req_hdr, req_data}),

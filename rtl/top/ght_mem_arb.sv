@@ -1,6 +1,7 @@
 // Round-robin arbiter of the slices' memory requests onto the memory request port.
 module ght_mem_arb (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,
 
   // SLICE PORTS
@@ -69,6 +70,7 @@ module ght_mem_arb (
   ) u_port_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(|slice_valid),
     .in_ready(in_ready),
     .in_data(chosen_payload),

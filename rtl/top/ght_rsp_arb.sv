@@ -1,6 +1,7 @@
 // Round-robin arbiter of the slices' responses onto one link's response port.
 module ght_rsp_arb (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,
 
   // SLICE PORTS
@@ -70,6 +71,7 @@ module ght_rsp_arb (
   ) u_port_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(|slice_valid),
     .in_ready(in_ready),
     .in_data(chosen_payload),

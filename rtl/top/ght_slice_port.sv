@@ -1,6 +1,7 @@
 // Registers on every wide channel between the spine and one slice, with the link request arbiter.
 module ght_slice_port (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,
 
   // LINK REQUESTS
@@ -91,6 +92,7 @@ module ght_slice_port (
   ) u_request_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(request_in_valid),
     .in_ready(request_in_ready),
     .in_data({request_in_hdr, request_in_data, grant[1]}),
@@ -109,6 +111,7 @@ module ght_slice_port (
   ) u_mem_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(slice_mem_valid),
     .in_ready(slice_mem_ready),
     .in_data({slice_mem_hdr.line, slice_mem_hdr.ptag.index, slice_mem_hdr.opcode, slice_mem_data}),
@@ -132,6 +135,7 @@ module ght_slice_port (
   ) u_completion_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(cpl_valid),
     .in_ready(cpl_ready),
     .in_data({cpl_hdr.status, cpl_hdr.ptag, cpl_data}),
@@ -152,6 +156,7 @@ module ght_slice_port (
   ) u_response_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(slice_rsp_valid),
     .in_ready(slice_rsp_ready),
     .in_data({slice_rsp_hdr[RSP_FIELDS_W-1:0], slice_rsp_data, slice_rsp_link}),

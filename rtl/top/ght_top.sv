@@ -226,6 +226,7 @@ module ght_top (
   // SLICE PORTS
   ght_slice_port u_port0 (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .link_valid({dec_valid[1][0], dec_valid[0][0]}),
     .link_ready(port_link_ready[0]),
@@ -265,6 +266,7 @@ module ght_top (
 
   ght_slice_port u_port1 (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .link_valid({dec_valid[1][1], dec_valid[0][1]}),
     .link_ready(port_link_ready[1]),
@@ -304,6 +306,7 @@ module ght_top (
 
   ght_slice_port u_port2 (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .link_valid({dec_valid[1][2], dec_valid[0][2]}),
     .link_ready(port_link_ready[2]),
@@ -343,6 +346,7 @@ module ght_top (
 
   ght_slice_port u_port3 (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .link_valid({dec_valid[1][3], dec_valid[0][3]}),
     .link_ready(port_link_ready[3]),
@@ -532,6 +536,7 @@ module ght_top (
   // MEMORY REQUEST ARBITER
   ght_mem_arb u_mem_arb (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .slice_valid(port_mem_valid),
     .slice_ready(port_mem_ready),
@@ -546,6 +551,7 @@ module ght_top (
   // COMPLETION STEERING
   ght_cpl_steer u_cpl_steer (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .mem_cpl_valid(mem_cpl_valid),
     .mem_cpl_ready(mem_cpl_ready),
@@ -560,6 +566,7 @@ module ght_top (
   // RESPONSE ARBITERS
   ght_rsp_arb u_rsp_arb0 (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .slice_valid(arb_rsp_valid[0]),
     .slice_ready(arb_rsp_ready[0]),
@@ -573,6 +580,7 @@ module ght_top (
 
   ght_rsp_arb u_rsp_arb1 (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .slice_valid(arb_rsp_valid[1]),
     .slice_ready(arb_rsp_ready[1]),
