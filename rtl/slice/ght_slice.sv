@@ -19,6 +19,24 @@ module ght_slice #(parameter int TRACKED_LINES = ght_pkg::TRACKED_LINES) (
 
   import ght_pkg::*;
 
+  // LOCAL RESET
+  // The core reset is registered once more at the slice edge, so that no slice output
+  // depends on the rst_n port within the cycle. The register loads only when it changes.
+  logic local_rst_n;
+  logic reset_clk;
+
+  ght_clock_gate u_reset_gate (
+    .clk(clk),
+    .enable(rst_n ^ local_rst_n),
+    .scan_en(scan_en),
+    .gclk(reset_clk)
+  );
+
+  always_ff @(posedge reset_clk) begin
+    local_rst_n <= rst_n;
+  end
+
+
   localparam int ENTRY_W = $clog2(TRACKED_LINES);
   localparam int ARRIVAL_W = 1 + DATA_W + REQ_HDR_W;
 
@@ -98,7 +116,7 @@ module ght_slice #(parameter int TRACKED_LINES = ght_pkg::TRACKED_LINES) (
     .WIDTH(ARRIVAL_W)
   ) u_input (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .scan_en(scan_en),
     .in_valid(req_valid),
     .in_ready(req_ready),
@@ -115,7 +133,7 @@ module ght_slice #(parameter int TRACKED_LINES = ght_pkg::TRACKED_LINES) (
     .ENTRIES(TRACKED_LINES)
   ) u_tags (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .scan_en(scan_en),
     .lookup_source(arrival_hdr.source),
     .lookup_line(arrival_hdr.line),
@@ -144,7 +162,7 @@ module ght_slice #(parameter int TRACKED_LINES = ght_pkg::TRACKED_LINES) (
   ) u_issue (
     .clk(clk),
     .scan_en(scan_en),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .arrival_valid(arrival_valid),
     .arrival_ready(arrival_ready),
     .arrival_hdr(arrival_hdr),
@@ -203,7 +221,7 @@ module ght_slice #(parameter int TRACKED_LINES = ght_pkg::TRACKED_LINES) (
     .ENTRIES(TRACKED_LINES)
   ) u_store (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .scan_en(scan_en),
     .slot_free(slot_free),
     .write_valid(park_valid),
@@ -235,7 +253,7 @@ module ght_slice #(parameter int TRACKED_LINES = ght_pkg::TRACKED_LINES) (
   // PENDING TABLE
   ght_pending_table u_pending (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .free_valid(pending_free),
     .free_index(pending_free_index),
     .alloc(pending_alloc),
@@ -257,7 +275,7 @@ module ght_slice #(parameter int TRACKED_LINES = ght_pkg::TRACKED_LINES) (
   ght_completion u_completion (
     .clk(clk),
     .scan_en(scan_en),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .cpl_valid(cpl_valid),
     .cpl_ready(cpl_ready),
     .cpl_hdr(cpl_hdr),
@@ -281,9 +299,9 @@ module ght_slice #(parameter int TRACKED_LINES = ght_pkg::TRACKED_LINES) (
   assign stat_events = {drop_event, decision_events};
 
   // BIST BUS REGISTER
-  // The bus is not reset by rst_n, which is held low for the whole run. It loads
+  // The bus is not reset by local_rst_n, which is held low for the whole run. It loads
   // while the core is in reset, so it is settled before any functional cycle.
-  assign bist_load = !rst_n || bist_active;
+  assign bist_load = !local_rst_n || bist_active;
 
   always_ff @(posedge clk) begin
     if (bist_load) begin
