@@ -73,33 +73,40 @@ module ght_top (
   // synchronizer is bypassed by its reset port so that scan controls the reset.
   logic test_mode;
   logic bist_hold;
-  logic core_reset_sync;
   logic core_reset_source;                         // synchronized rst_n, without the BIST hold
   logic core_rst_n;                                // reset of every functional clk register
-  logic apb_reset_sync;
   logic apb_rst_n;
 
-  ght_sync u_core_reset_sync (
+  ght_reset_sync u_core_reset_sync (
     .clk(clk),
-    .rst_n(1'b1),
-    .d(rst_n),
-    .q(core_reset_sync)
+    .reset_n(rst_n),
+    .test_mode(test_mode),
+    .sync_reset_n(core_reset_source)
   );
 
-  assign core_reset_source = test_mode ? rst_n : core_reset_sync;
+  // The core reset register loads only when its value changes.
+  logic core_reset_next;
+  logic core_reset_clk;
 
-  always_ff @(posedge clk) begin
-    core_rst_n <= core_reset_source && !bist_hold;
+  assign core_reset_next = core_reset_source && !bist_hold;
+
+  ght_clock_gate u_core_reset_gate (
+    .clk(clk),
+    .enable(core_reset_next ^ core_rst_n),
+    .scan_en(scan_en),
+    .gclk(core_reset_clk)
+  );
+
+  always_ff @(posedge core_reset_clk) begin
+    core_rst_n <= core_reset_next;
   end
 
-  ght_sync u_apb_reset_sync (
+  ght_reset_sync u_apb_reset_sync (
     .clk(pclk),
-    .rst_n(1'b1),
-    .d(presetn),
-    .q(apb_reset_sync)
+    .reset_n(presetn),
+    .test_mode(test_mode),
+    .sync_reset_n(apb_rst_n)
   );
-
-  assign apb_rst_n = test_mode ? presetn : apb_reset_sync;
 
   // SPINE SIGNALS
   logic [4:0] hash_shift;
