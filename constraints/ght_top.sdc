@@ -1,0 +1,122 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+# A mode file read ahead of this one sets the scan shift period.
+if {![info exists clk_period]} {
+  set clk_period 1111
+}
+set apb_period 10000
+set tap_period 20000
+
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+create_clock -name tck -period $tap_period [get_ports tck]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The ingress register files have a typical view only, so they take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# CLOCK CROSSINGS
+# Every crossing keeps a bound of one core period from register to register, without clock latency,
+# and no hold check. Each receiving side waits for a two-stage synchronizer before it reads held data,
+# so a bus that settles within one core period is stable when it is used.
+
+# APB requests enter the core through the request toggle synchronizer. The index and write data are
+# loaded with the toggle and held until the acknowledge returns.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# APB responses return through the acknowledge and core-up synchronizers. The read data is loaded in
+# the core before the acknowledge toggles and is sampled once the synchronized acknowledge is seen.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# The TAP starts BIST with a one-cycle tck pulse that the controller synchronizes in two stages.
+# Test mode is static once the TAP has written it.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# BIST done and running reach the TAP through synchronizers. Fail, macro and address stop changing
+# when done rises and are captured only once the synchronized done is high.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# ASYNCHRONOUS INPUTS
+# Each reset port is bounded by one period of the clock that it resets, without a hold check.
+
+# rst_n enters a two-stage core clock synchronizer. In test mode it bypasses it and drives the core
+# reset register and the BIST controller directly.
+set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# presetn enters a two-stage pclk synchronizer. In test mode it bypasses it, and then also reaches
+# pready and pslverr through their reset gating, which leaves half a pclk period after the output budget.
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# trst_n clears the TAP asynchronously, as IEEE 1149.1 requires, and is released while tck is stopped.
+set_max_delay -ignore_clock_latency $tap_period -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# PORT BUDGETS
+# Delays count from the mean clock arrival at the registers, so they follow the clock tree.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+set tap [at_mean_arrival tck]
+
+# Die links
+set link_inputs [get_ports {link0_req_valid link0_req_hdr link0_req_data link0_rsp_ready
+                            link1_req_valid link1_req_hdr link1_req_data link1_rsp_ready}]
+set link_outputs [get_ports {link0_req_ready link0_rsp_valid link0_rsp_hdr link0_rsp_data
+                             link1_req_ready link1_rsp_valid link1_rsp_hdr link1_rsp_data}]
+set_input_delay {*}$core -max 445 $link_inputs
+set_input_delay {*}$core -min 0 $link_inputs
+set_output_delay {*}$core -max 445 $link_outputs
+set_output_delay {*}$core -min 0 $link_outputs
+
+# Channel controller
+set memory_inputs [get_ports {mem_req_ready mem_cpl_valid mem_cpl_hdr mem_cpl_data}]
+set memory_outputs [get_ports {mem_req_valid mem_req_hdr mem_req_data mem_cpl_ready}]
+set_input_delay {*}$core -max 555 $memory_inputs
+set_input_delay {*}$core -min 0 $memory_inputs
+set_output_delay {*}$core -max 555 $memory_outputs
+set_output_delay {*}$core -min 0 $memory_outputs
+
+# APB
+set apb_inputs [get_ports {psel penable pwrite paddr pwdata}]
+set apb_outputs [get_ports {prdata pready pslverr}]
+set_input_delay {*}$apb -max [expr {0.5 * $apb_period}] $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max [expr {0.5 * $apb_period}] $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# TAP
+set_input_delay {*}$tap -max [expr {0.5 * $tap_period}] [get_ports {tms tdi}]
+set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
+
+# tdo is launched on the falling edge of tck and timed against the next rising edge, at which the
+# next device samples it. With half the period outside, the path inside has no time left.
+set_output_delay {*}$tap -max [expr {0.5 * $tap_period}] [get_ports tdo]
+set_output_delay {*}$tap -min 0 [get_ports tdo]
+
+# Scan
+# The tester has 30% of the core period at the scan ports, in shift too.
+set scan_budget [expr {0.3 * $clk_period}]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]

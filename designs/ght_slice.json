@@ -1,0 +1,79 @@
+{
+  "top": "ght_slice",
+  "files": [
+    "rtl/common/ght_pkg.sv",
+    "rtl/common/ght_sync.sv",
+    "rtl/common/ght_clock_gate.sv",
+    "rtl/common/ght_skid.sv",
+    "rtl/common/ght_sram_64x64.sv",
+    "rtl/common/ght_sram_128x64.sv",
+    "rtl/slice/ght_tag_table.sv",
+    "rtl/slice/ght_reorder_store.sv",
+    "rtl/slice/ght_pending_table.sv",
+    "rtl/slice/ght_issue.sv",
+    "rtl/slice/ght_completion.sv",
+    "rtl/slice/ght_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ght_tb",
+    "files": [
+      "rtl/top/ght_link_ingress.sv",
+      "rtl/top/ght_slice_port.sv",
+      "rtl/top/ght_mem_arb.sv",
+      "rtl/top/ght_cpl_steer.sv",
+      "rtl/top/ght_rsp_arb.sv",
+      "rtl/top/ght_apb_regs.sv",
+      "rtl/top/ght_tap.sv",
+      "rtl/top/ght_bist_ctrl.sv",
+      "rtl/top/ght_top.sv",
+      "tb/ght_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=order_busy",
+      "+test=last_free",
+      "+test=reserve",
+      "+test=stale",
+      "+test=reset_core",
+      "+test=reset_apb_tap",
+      "+test=bist",
+      "+test=cpl_drop",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ght_reference.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ght_slice/config.mk",
+    "sdc": [
+      "constraints/ght_slice.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
