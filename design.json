@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/ght_pkg.sv",
     "rtl/common/ght_sync.sv",
+    "rtl/common/ght_reset_sync.sv",
     "rtl/common/ght_clock_gate.sv",
     "rtl/common/ght_skid.sv",
     "rtl/common/ght_sram_64x64.sv",

@@ -30,6 +30,7 @@
   "bench": {
     "top": "ght_tb",
     "files": [
+      "rtl/common/ght_reset_sync.sv",
       "rtl/top/ght_link_ingress.sv",
       "rtl/top/ght_slice_port.sv",
       "rtl/top/ght_mem_arb.sv",
