@@ -55,7 +55,7 @@ Clocks, resets and modes
 Each domain has its own reset port (``rst_n``, ``presetn``, ``trst_n``), synchronized in its domain by two registers. ASAP7 scan flops have no asynchronous reset, so every scanned register is reset synchronously from its domain's synchronizer. The TAP keeps the asynchronous ``trst_n`` of IEEE 1149.1 and is not scanned.
 
 - Every ready output is its register ANDed with the inverse of its domain's synchronized reset. It is then low in exactly the cycles in which the logic behind it is in reset, and a transfer taken before the reset reaches that logic is discarded with the rest of its state.
-- The core reset of the functional logic is the synchronized ``rst_n`` ORed with the BIST hold, registered once at the top and once more at each slice's north edge.
+- The core reset of the functional logic is the synchronized ``rst_n`` ORed with the BIST hold, registered once at the top and once more at each slice's edge, so that no slice output depends on a reset input within the cycle.
 - ``rst_n`` resets the tracker together with its channel controller and die-link layer, and restarts the requesting dies' ordering points for this tracker. Two faults rule out a reset of the tracker alone. A pending tag cannot tell a completion issued before the reset from one issued after it, and a request parked behind a discarded predecessor would never be woken, since a requester's next sequence starts at token 0 only after the response to a ``last`` request.
 - A completion whose pending entry is free is dropped and counted, so a controller that breaks the rule above does not corrupt a response.
 - In test mode (a private TAP instruction) each synchronized reset is replaced by its port, so the scan patterns control it.
@@ -124,7 +124,7 @@ A request issues when it enters the slice issue register. That is the only commi
 - A slot is written ready if its token equals its entry's next expected token at the time of the write, which covers a wake that came while the request waited between lookup and write.
 - A ``last`` issue frees its entry and sends no wake. A freed entry is not allocated again in the cycle in which it is freed.
 
-Wake is the slice's critical loop. When a tracked line issues token t, the next cycle compares (entry, t+1) against all 64 slots and picks the oldest ready slot by the age matrix. The pick is registered, the macros are read on the following edge, and the replay enters the issue register one cycle later. The replay's pick and read hold while the issue register is full.
+Wake is the slice's critical loop. When a tracked line issues token t, the next cycle compares (entry, t+1) against all 64 slots and picks the oldest ready slot by the age matrix. The pick is registered, the macros are read on the following edge into a replay register, and the replay enters the issue register on the edge after that, four cycles after its predecessor. The replay register keeps the macros' typical-only output timing away from the issue register and the pending-table write. The replay's pick, read and replay registers hold while the issue register is full.
 
 Ordering rule
 -------------
