@@ -1,0 +1,196 @@
+# SCAN STITCH
+# The scan flops are cut into SCAN_CHAINS vertical strips of equal count. Each chain runs down the
+# west half of its strip and back up the east half, so that both ends lie near the north scan pins.
+# Within a strip the flops of the other clock go first, and a DLLx1 lockup latch, clocked like the
+# flop ahead of it, goes wherever the chain crosses from one clock to the other.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set first_chain [expr { [info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0 }]
+set band [expr { round(2.16 * $dbu) }]
+
+proc clock_root { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 20 } { incr depth } {
+    if { $net == "NULL" } {
+      return none
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "" } {
+      return none
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if { $input == "NULL" } {
+      set input [$inst findITerm A]
+    }
+    if { $input == "NULL" } {
+      return none
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+
+proc serpentine { items band descending } {
+  # Tcl sorts are stable: rows first, then along each row in alternating directions.
+  set keyed {}
+  foreach item $items {
+    lassign $item inst x y
+    set row [expr { $y / $band }]
+    set along [expr { $row % 2 == 0 ? $x : -$x }]
+    lappend keyed [list $inst $row $along]
+  }
+  set order [expr { $descending ? "-decreasing" : "-increasing" }]
+  set sorted [lsort -integer $order -index 1 [lsort -integer -index 2 $keyed]]
+  return [lmap item $sorted { lindex $item 0 }]
+}
+
+# FLOPS
+set flops {}
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^SDF[HL]x} [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+  dict set domains $inst [clock_root [$inst findITerm CLK]]
+}
+set count [llength $flops]
+if { $count < $chains } {
+  utl::error FLW 831 "only $count scan flops for $chains chains"
+}
+set main_domain clk
+
+# STRIPS
+set by_x [lsort -integer -index 1 $flops]
+set strips {}
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set first [expr { ($chain * $count) / $chains }]
+  set last [expr { (($chain + 1) * $count) / $chains - 1 }]
+  lappend strips [lrange $by_x $first $last]
+}
+
+# Chain k takes the strip whose place along x matches scan_in[k] among the scan inputs.
+proc pin_x { bterm } {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [$box xMin]
+}
+
+set inputs {}
+for { set chain $first_chain } { $chain < $first_chain + $chains } { incr chain } {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if { $bterm == "NULL" } {
+    utl::error FLW 832 "scan_in\[$chain\] not found"
+  }
+  lappend inputs [list $chain [pin_x $bterm]]
+}
+set inputs [lsort -integer -index 1 $inputs]
+
+# ORDER AND CONNECT
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set report [open $::env(SCAN_REPORT) w]
+puts $report "chain\tlength\tlockups\tscan_in\tscan_out\tfirst\tlast"
+set lengths {}
+set lockups_total 0
+foreach strip $strips input $inputs {
+  set chain [lindex $input 0]
+  set xs [lsort -integer [lmap item $strip { lindex $item 1 }]]
+  set middle [lindex $xs [expr { [llength $xs] / 2 }]]
+  set ordered {}
+  foreach domain_first {1 0} {
+    set west {}
+    set east {}
+    foreach item $strip {
+      set other [expr { [dict get $domains [lindex $item 0]] != $main_domain }]
+      if { $other != $domain_first } {
+        continue
+      }
+      if { [lindex $item 1] < $middle } {
+        lappend west $item
+      } else {
+        lappend east $item
+      }
+    }
+    lappend ordered {*}[serpentine $west $band 1] {*}[serpentine $east $band 0]
+  }
+
+  # A chain must not end on the first stage of a synchronizer.
+  if { [string match *.meta [[lindex $ordered end] getName]] && [llength $ordered] > 1 } {
+    set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous_net [$scan_in getNet]
+  set previous_inst ""
+  set lockups 0
+  foreach inst $ordered {
+    if { $previous_inst != "" && [dict get $domains $previous_inst] != [dict get $domains $inst] } {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$lockups"]
+      lassign [$previous_inst getLocation] lx ly
+      $latch setLocation $lx $ly
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+      [$latch findITerm Q] connect $previous_net
+      incr lockups
+    }
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    set previous_inst $inst
+  }
+
+  # The port leaves its tied-off net, which it may share with other scan outputs, for a buffer from
+  # the last flop.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  $scan_out disconnect
+  set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+  $scan_out connect $out_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  lassign [$previous_inst getLocation] bx by
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $out_net
+
+  set length [llength $ordered]
+  lappend lengths $length
+  incr lockups_total $lockups
+  puts $report "$chain\t$length\t$lockups\t[$scan_in getName]\t[$scan_out getName]\t[[lindex $ordered 0] getName]\t[[lindex $ordered end] getName]"
+}
+
+# Tie cells and buffers left without loads go.
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { ![regexp {^(TIELO|TIEHI|BUF)} $master_name] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set net [$iterm getNet]
+      if { $net == "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0) } {
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
+}
+close $report
+
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+utl::info FLW 833 "scan stitch: $count flops in $chains chains of $shortest to $longest, $lockups_total lockup latches"

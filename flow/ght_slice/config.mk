@@ -1,0 +1,53 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ght_slice
+export DESIGN_NICKNAME = ght_slice
+export FLOW_VARIANT = base
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LEVEL_BUILD ?= $(abspath $(FLOW_DIR)/../build/ght_slice)
+
+# NETLIST AND CORNER
+export VERILOG_FILES = $(LEVEL_BUILD)/synth.v
+export SDC_FILE = $(LEVEL_BUILD)/synth.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin, and scan flops and clock gates come only from the netlist and the scan swap.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# TIMING
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/timing.tcl
+
+# FLOORPLAN
+include $(LEVEL_BUILD)/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/common/pins.tcl
+export PIN_LOCATIONS = $(LEVEL_BUILD)/pins.loc
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/common/macros.tcl
+export MACRO_POSITIONS = $(LEVEL_BUILD)/macros.loc
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/ght_slice/pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+# The build passes the package's chain counts.
+export SCAN_CHAINS ?= 8
+export SCAN_REPORT = $(LEVEL_BUILD)/scan_chains.tsv
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+export TNS_END_PERCENT = 100
