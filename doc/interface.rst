@@ -168,9 +168,9 @@ Every wide interface is a valid/ready channel. A transfer takes place on a risin
      - scan enable, low in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 38
+     - 42
      - clk
-     - scan chain ends, 8 for each slice and 6 for the top
+     - scan chain ends, 8 for each slice and 10 for the top
 
 The bench holds ``scan_en`` and ``scan_in`` low. ``scan_out`` carries no function outside test.
 
@@ -286,7 +286,7 @@ Ordering rule
 
 Requests are ordered per (source, line). The requester's ordering point starts each sequence of a line at token 0 and adds one per request, modulo 256. It sets ``last`` on a request when nothing else for that line is queued behind it, and then sends nothing more for that line until that request's response has returned. A requester keeps at most 128 unanswered requests per (source, line), retried ones included, and never two unanswered requests with the same (source, line, token).
 
-The line picks one of four slices (``slice = fold(line >> HASH)``, where fold is the XOR of the 17 two-bit groups of the shifted line). Each slice keeps ``TRACKED_LINES`` tag entries (32), 64 reorder slots and 128 pending entries. On arrival, a request is compared with its slice's tag entry for (source, line), if one is held:
+The line picks one of four slices (``slice = fold(line >> HASH)``, where fold is the XOR of the 17 two-bit groups of the shifted line). Each slice keeps ``TRACKED_LINES`` tag entries (38), 64 reorder slots and 128 pending entries. On arrival, a request is compared with its slice's tag entry for (source, line), if one is held:
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +373,7 @@ The APB3 slave answers every access after the register access has crossed into t
    * - 0x004
      - ``CAPACITY``
      - RO
-     - 0x04804020
+     - 0x04804026
      - [7:0] entries (``TRACKED_LINES``), [15:8] slots, [23:16] pending entries, [31:24] reserved entries
    * - 0x008
      - ``HASH``

@@ -2,7 +2,7 @@
 package ght_pkg;
 
   // SIZES
-  localparam int TRACKED_LINES = 32;        // tag table entries per slice
+  localparam int TRACKED_LINES = 38;        // tag table entries per slice
   localparam int SLOTS = 64;                // reorder slots per slice
   localparam int PENDING = 128;             // pending entries per slice
   localparam int RESERVED_ENTRIES = 4;      // kept for in-order token 0
@@ -11,7 +11,7 @@ package ght_pkg;
 
   // SCAN
   localparam int SLICE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 6;
+  localparam int TOP_SCAN_CHAINS = 10;
   localparam int SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // WIDTHS
