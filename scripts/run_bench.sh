@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+out=build/bench
+mkdir -p "$out/logs"
+
+runs=(
+  "+test=workload"
+  "+test=latency"
+  "+test=order_busy"
+  "+test=last_free"
+  "+test=reserve"
+  "+test=stale"
+  "+test=reset_core"
+  "+test=reset_apb_tap"
+  "+test=bist"
+  "+test=cpl_drop"
+  "+test=random +seed=1"
+)
+traced="workload latency order_busy last_free reserve stale reset_core reset_apb_tap bist cpl_drop random"
+period_ns=1.111
+
+if [ "${1:-}" != "--no-build" ]; then
+  files=(rtl/common/ght_pkg.sv)
+  for f in rtl/common/*.sv rtl/macros/*.sv rtl/slice/*.sv rtl/top/*.sv; do
+    [ "$f" = rtl/common/ght_pkg.sv ] || files+=("$f")
+  done
+  files+=(tb/cells/asap7_cells.sv tb/ght_tb.sv)
+  verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module ght_tb -Mdir "$out/obj" -o ght_tb "${files[@]}" > "$out/logs/build.log" 2>&1 \
+    || { tail -40 "$out/logs/build.log"; echo "build failed"; exit 1; }
+else
+  shift
+fi
+
+[ $# -gt 0 ] && runs=("$@")
+
+failed=0
+total=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$out/logs/$name.log"
+  test=$(echo "$run" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p')
+  extra=""
+  case " $traced " in *" $test "*) extra="+trace" ;; esac
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$out/obj/ght_tb" $run $extra +period_ns=$period_ns > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  verdict=FAIL
+  # Verilator's own closing lines start with "- "
+  if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
+     && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
+    verdict=PASS
+  fi
+  if [ -n "$extra" ] && [ $verdict = PASS ]; then
+    if ! python3 model/ght_reference.py --check "$log" > "$out/logs/$name.model.log" 2>&1; then
+      verdict="FAIL (reference model)"
+    fi
+    # the check must also notice a damaged copy of the same trace
+    if [ "$test" = workload ]; then
+      for damage in swap drop retry; do
+        if python3 model/ght_reference.py --check "$log" --corrupt $damage > "$out/logs/$name.$damage.log" 2>&1; then
+          verdict="FAIL (model missed $damage)"
+        fi
+      done
+    fi
+  fi
+  figures=$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ' || true)
+  printf '%-28s %-22s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$figures"
+  [ "$verdict" = PASS ] || { failed=1; grep -m 3 -e "BENCH FAIL" -e "%Error" "$log" || true; }
+done
+printf 'total run time %.1f s\n' "$total"
+exit $failed

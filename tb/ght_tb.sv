@@ -1,0 +1,1982 @@
+`timescale 1ns/1ps
+
+module ght_tb;
+  import ght_pkg::*;
+
+  // REGISTER MAP AND TAP CODES
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CAPACITY = 12'h004;
+  localparam logic [11:0] ADDR_HASH = 12'h008;
+  localparam logic [11:0] ADDR_STALE = 12'h010;
+  localparam logic [11:0] ADDR_RETRY_ENTRY = 12'h014;
+  localparam logic [11:0] ADDR_RETRY_SLOT = 12'h018;
+  localparam logic [11:0] ADDR_CPL_DROP = 12'h01C;
+  localparam logic [11:0] ADDR_SLICE_STATUS = 12'h020;
+  localparam logic [31:0] ID_VALUE = 32'h4754_0100;
+  localparam logic [31:0] CAPACITY_VALUE = 32'h0480_4026;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1475_4001;
+
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_TEST_MODE = 4'h2;
+  localparam logic [3:0] IR_BIST_START = 4'h3;
+  localparam logic [3:0] IR_BIST_STATUS = 4'h4;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+
+  // BENCH CONSTANTS
+  localparam real PCLK_PERIOD_NS = 10.0;
+  localparam real TCK_PERIOD_NS = 20.0;
+  localparam real SAMPLE_DELAY_NS = 0.1;
+  localparam int LATENCY_LIMIT = 13;
+  localparam int BIST_CYCLE_LIMIT = 1400;
+  localparam int BIST_HOLD_LIMIT = 16;   // core cycles from Update-DR to the hold of every port
+  localparam int RESET_GRACE = 2;        // core cycles from rst_n low to the checked reset
+  localparam int READY_AFTER_RELEASE = 4;
+
+  localparam int ST_QUEUED = 0;
+  localparam int ST_ACCEPTED = 1;
+  localparam int ST_ISSUED = 2;
+  localparam int ST_ANSWERED = 3;
+  localparam int ST_DISCARDED = 4;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic link_req_valid [2];
+  logic link_req_ready [2];
+  logic [63:0] link_req_hdr [2];
+  logic [127:0] link_req_data [2];
+  logic link_rsp_valid [2];
+  logic link_rsp_ready [2];
+  logic [47:0] link_rsp_hdr [2];
+  logic [127:0] link_rsp_data [2];
+  logic mem_req_valid;
+  logic mem_req_ready;
+  logic [63:0] mem_req_hdr;
+  logic [127:0] mem_req_data;
+  logic mem_cpl_valid;
+  logic mem_cpl_ready;
+  logic [47:0] mem_cpl_hdr;
+  logic [127:0] mem_cpl_data;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic tck = 1'b0;
+  logic trst_n = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  ght_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .link0_req_valid(link_req_valid[0]),
+    .link0_req_ready(link_req_ready[0]),
+    .link0_req_hdr(link_req_hdr[0]),
+    .link0_req_data(link_req_data[0]),
+    .link1_req_valid(link_req_valid[1]),
+    .link1_req_ready(link_req_ready[1]),
+    .link1_req_hdr(link_req_hdr[1]),
+    .link1_req_data(link_req_data[1]),
+    .link0_rsp_valid(link_rsp_valid[0]),
+    .link0_rsp_ready(link_rsp_ready[0]),
+    .link0_rsp_hdr(link_rsp_hdr[0]),
+    .link0_rsp_data(link_rsp_data[0]),
+    .link1_rsp_valid(link_rsp_valid[1]),
+    .link1_rsp_ready(link_rsp_ready[1]),
+    .link1_rsp_hdr(link_rsp_hdr[1]),
+    .link1_rsp_data(link_rsp_data[1]),
+    .mem_req_valid(mem_req_valid),
+    .mem_req_ready(mem_req_ready),
+    .mem_req_hdr(mem_req_hdr),
+    .mem_req_data(mem_req_data),
+    .mem_cpl_valid(mem_cpl_valid),
+    .mem_cpl_ready(mem_cpl_ready),
+    .mem_cpl_hdr(mem_cpl_hdr),
+    .mem_cpl_data(mem_cpl_data),
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .paddr(paddr),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN OPTIONS
+  string test_name = "workload";
+  int seed = 1;
+  bit trace_on = 1'b0;
+  real period_ns = 1.111;
+  longint max_cycles = 200000;
+
+  // RANDOM NUMBERS
+  // A private generator keeps every run repeatable whatever the simulator does with $urandom.
+  longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[63:32];
+  endfunction
+
+  function automatic int urange(int low, int high);
+    return low + int'(rand32() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rand32() % 100) < percent;
+  endfunction
+
+  function automatic logic [127:0] rand128();
+    return {rand32(), rand32(), rand32(), rand32()};
+  endfunction
+
+  function automatic logic [LINE_W-1:0] rand_line();
+    logic [63:0] wide;
+    wide = {rand32(), rand32()};
+    return wide[LINE_W-1:0];
+  endfunction
+
+  // Flipping the lowest folded pair moves the line to the wanted slice.
+  function automatic logic [LINE_W-1:0] line_in_slice(int slice, logic [4:0] shift);
+    logic [LINE_W-1:0] line;
+    logic [1:0] delta;
+    line = rand_line();
+    delta = slice_of(line, shift) ^ 2'(slice);
+    line = line ^ (LINE_W'(delta) << shift);
+    return line;
+  endfunction
+
+  // SCOREBOARD STATE
+  typedef struct {
+    int link;
+    logic [3:0] opcode;
+    logic [3:0] source;
+    logic [11:0] tag;
+    logic [LINE_W-1:0] line;
+    logic [7:0] token;
+    bit last;
+    logic [127:0] data;
+    int seq;             // generator sequence, -1 for directed requests
+    int expect_status;   // -1 for any legal outcome
+    bit stale;           // sent as a stale or duplicate token
+    bit resend;          // send again on RETRY
+    bit retry_ok;        // may be retried even when in order (no credit held)
+    int state;
+    longint accept_cycle;
+    longint issue_cycle;
+    logic [8:0] ptag;
+    bit cpl_seen;
+    logic [1:0] cpl_status;
+    logic [127:0] cpl_data;
+    bit pred_issued;
+    logic [1:0] rsp_status;
+  } request_t;
+
+  request_t reqs[int];
+  int next_id = 0;
+  int by_tag[bit [15:0]];
+  int by_serial[int];
+  int exp_next[bit [37:0]];
+  int unsigned next_serial = 1;
+  logic [4:0] hash_shadow = '0;
+
+  // RUN TOTALS
+  int accepted_count = 0;
+  int answered_count = 0;
+  int okay_count = 0;
+  int retry_count = 0;
+  int error_count = 0;
+  int mem_count = 0;
+  int cpl_count = 0;
+  int drop_count = 0;
+  int discarded_count = 0;
+  int inorder_retry_count = 0;
+  int early_retry_count = 0;
+
+  // counts since the last write clear of each register
+  int stale_since_clear = 0;
+  int retry_since_clear = 0;
+  int drop_since_clear = 0;
+
+  int max_latency = 0;
+  int max_inorder_latency = 0;
+
+  // LINK REQUESTERS
+  int link_queue[2][$];
+  int link_current[2];
+  bit link_busy[2];
+  int req_valid_pct = 100;
+
+  // GENERATOR
+  typedef struct {
+    logic [3:0] source;
+    logic [LINE_W-1:0] line;
+    int slice;
+    int length;
+    bit multi;
+  } sequence_t;
+
+  sequence_t seqs[int];
+  int next_seq = 0;
+  int active_line[bit [37:0]];
+  int credits[16][SLICES];
+  bit tag_busy[bit [15:0]];
+  int next_tag[16];
+  int entries_cap = TRACKED_LINES;
+
+  bit gen_on = 1'b0;
+  int gen_depth = 16;
+  int gen_sources = 4;
+  int gen_single_pct = 50;
+  int gen_max_len = 6;
+  int gen_split_pct = 70;
+  int gen_swap_pct = 30;
+  int gen_pool = 0;            // 0 for fresh random lines, else a pool of this many lines
+  bit gen_spread = 1'b0;       // new sequences visit the slices in turn
+  int gen_reverse_pct = 0;     // sequences sent last token first on one link
+  int gen_defer = 0;           // token 0 of reversed sequences held back until this many wait
+  int gen_slice = -1;          // all new lines in this slice
+  int deferred[$];
+  logic [LINE_W-1:0] line_pool[$];
+
+  // CHANNEL CONTROLLER
+  typedef struct {
+    logic [8:0] ptag;
+    longint due;
+    logic [1:0] status;
+    logic [127:0] data;
+    bit drop;
+  } completion_t;
+
+  completion_t cpl_list[$];
+  completion_t cpl_current;
+  bit cpl_busy = 1'b0;
+  int ptag_owner[int];
+  int cpl_latency_min = 20;
+  int cpl_latency_max = 60;
+  int cpl_valid_pct = 100;
+  int cpl_status_pct = 3;
+  bit cpl_reorder = 1'b1;
+  bit cpl_hold = 1'b0;
+
+  // READY CONTROL
+  int rsp_ready_pct = 100;
+  int mem_ready_mode = 0;      // 0 always, 1 one cycle in four, 2 random
+  int mem_ready_pct = 100;
+
+  // RESET AND HOLD CONTROL
+  longint cycle = 0;
+  event sampled;
+  bit rst_n_target = 1'b0;
+  longint reset_fall_cycle = -1;
+  longint reset_check_from = 6;  // the reset at start is judged only once a random start has settled
+  longint reset_rise_cycle = -1;
+  longint bist_hold_from = -1;
+  longint bist_hold_seen = -1;
+  int bist_quiet_run = 0;
+  longint bist_start_cycle = -1;
+  real bist_start_time = 0.0;
+  bit bist_armed = 1'b0;
+  bit in_bist_hold = 1'b0;
+  longint first_ready_cycle[2];
+  int quiet_cycles = 0;
+  int hold_violations = 0;
+  longint window_start = -1;
+  longint window_end = -1;
+  int window_mem = 0;
+
+  // REPORTING
+  // $finish ends the run only at the end of the time step, so later checks are silenced here.
+  bit failed = 1'b0;
+
+  function automatic void fail(input string message);
+    if (!failed) $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic string req_text(int id);
+    return $sformatf("id %0d link %0d src %0d tag %03h line %09h token %0d last %0d", id, reqs[id].link,
+                     reqs[id].source, reqs[id].tag, reqs[id].line, reqs[id].token, reqs[id].last);
+  endfunction
+
+  function automatic void trace(input string text);
+    if (trace_on) $display("TRACE %0d %s", cycle, text);
+  endfunction
+
+  // REQUEST CREATION
+  function automatic logic [11:0] alloc_tag(logic [3:0] source);
+    logic [11:0] tag;
+    for (int tries = 0; tries < 4096; tries++) begin
+      tag = 12'(next_tag[source]);
+      next_tag[source] = (next_tag[source] + 1) % 4096;
+      if (!tag_busy.exists({source, tag})) begin
+        tag_busy[{source, tag}] = 1'b1;
+        return tag;
+      end
+    end
+    fail($sformatf("no free tag for source %0d", source));
+    return '0;
+  endfunction
+
+  function automatic int new_request(int link, logic [3:0] source, logic [LINE_W-1:0] line, int token, bit last,
+                                     int seq = -1, int expect_status = -1);
+    request_t r;
+    int id;
+    r = '{default: 0};
+    r.link = link;
+    r.opcode = 4'(rand32());
+    r.source = source;
+    r.tag = alloc_tag(source);
+    r.line = line;
+    r.token = 8'(token);
+    r.last = last;
+    r.data = {rand32(), rand32(), rand32(), next_serial};
+    next_serial++;
+    r.seq = seq;
+    r.expect_status = expect_status;
+    r.resend = 1'b1;
+    r.state = ST_QUEUED;
+    r.accept_cycle = -1;
+    r.issue_cycle = -1;
+    id = next_id++;
+    reqs[id] = r;
+    return id;
+  endfunction
+
+  function automatic int send(int link, logic [3:0] source, logic [LINE_W-1:0] line, int token, bit last,
+                              int expect_status = -1);
+    int id;
+    id = new_request(link, source, line, token, last, -1, expect_status);
+    link_queue[link].push_back(id);
+    return id;
+  endfunction
+
+  // A retried request goes out again unchanged, as a new transfer with the same tag and data.
+  function automatic int resend_copy(int id);
+    int copy;
+    copy = next_id++;
+    reqs[copy] = reqs[id];
+    reqs[copy].state = ST_QUEUED;
+    reqs[copy].accept_cycle = -1;
+    reqs[copy].issue_cycle = -1;
+    reqs[copy].cpl_seen = 1'b0;
+    reqs[copy].expect_status = -1;
+    tag_busy[{reqs[copy].source, reqs[copy].tag}] = 1'b1;
+    link_queue[reqs[copy].link].push_back(copy);
+    return copy;
+  endfunction
+
+  function automatic void release_tag(int id);
+    tag_busy.delete({reqs[id].source, reqs[id].tag});
+  endfunction
+
+  // GENERATOR
+  function automatic void new_sequence();
+    logic [3:0] source;
+    logic [LINE_W-1:0] line;
+    int slice;
+    int length;
+    int seq;
+    int order0[$];
+    int order1[$];
+    int one_link;
+    bit split;
+    int id;
+
+    source = 4'(urange(0, gen_sources - 1));
+    if (gen_pool > 0) line = line_pool[urange(0, gen_pool - 1)];
+    else if (gen_slice >= 0) line = line_in_slice(gen_slice, hash_shadow);
+    else if (gen_spread) line = line_in_slice(next_seq % SLICES, hash_shadow);
+    else line = rand_line();
+    if (active_line.exists({source, line})) return;
+    slice = int'(slice_of(line, hash_shadow));
+    length = chance(gen_single_pct) ? 1 : urange(2, gen_max_len);
+    if (length > 1 && credits[source][slice] == 0) length = 1;
+    if (length > 1) credits[source][slice]--;
+
+    seq = next_seq++;
+    seqs[seq] = '{source: source, line: line, slice: slice, length: length, multi: length > 1};
+    active_line[{source, line}] = seq;
+
+    split = chance(gen_split_pct);
+    one_link = urange(0, 1);
+    if (length > 1 && chance(gen_reverse_pct)) begin
+      for (int token = length - 1; token > 0; token--)
+        link_queue[one_link].push_back(new_request(one_link, source, line, token, token == length - 1, seq));
+      id = new_request(one_link, source, line, 0, 1'b0, seq);
+      if (gen_defer > 0) deferred.push_back(id);
+      else link_queue[one_link].push_back(id);
+      return;
+    end
+    for (int token = 0; token < length; token++) begin
+      id = new_request(split ? urange(0, 1) : one_link, source, line, token, token == length - 1, seq);
+      if (reqs[id].link == 0) order0.push_back(id);
+      else order1.push_back(id);
+    end
+
+    swap_neighbours(order0);
+    swap_neighbours(order1);
+    foreach (order0[i]) link_queue[0].push_back(order0[i]);
+    foreach (order1[i]) link_queue[1].push_back(order1[i]);
+  endfunction
+
+  // a successor swapped ahead of its predecessor on one link arrives first
+  function automatic void swap_neighbours(ref int order[$]);
+    int id;
+    for (int i = 0; i + 1 < order.size(); i++) begin
+      if (chance(gen_swap_pct)) begin
+        id = order[i];
+        order[i] = order[i + 1];
+        order[i + 1] = id;
+        i++;
+      end
+    end
+  endfunction
+
+  function automatic void generate_traffic();
+    for (int tries = 0; tries < 4; tries++) begin
+      if (link_queue[0].size() >= gen_depth && link_queue[1].size() >= gen_depth) break;
+      new_sequence();
+    end
+  endfunction
+
+  function automatic void set_credits(int sources);
+    for (int s = 0; s < 16; s++) begin
+      for (int k = 0; k < SLICES; k++) credits[s][k] = (s < sources) ? entries_cap / sources : 0;
+    end
+  endfunction
+
+  // RESET OF THE BENCH SIDE
+  // The requesters, the die links and the channel controller restart with the tracker.
+  function automatic void discard_all(input string why, bit core_registers);
+    foreach (reqs[id]) begin
+      if (reqs[id].state != ST_ANSWERED && reqs[id].state != ST_DISCARDED) begin
+        if (reqs[id].state != ST_QUEUED) discarded_count++;
+        reqs[id].state = ST_DISCARDED;
+      end
+    end
+    by_tag.delete();
+    by_serial.delete();
+    exp_next.delete();
+    ptag_owner.delete();
+    cpl_list.delete();
+    cpl_busy = 1'b0;
+    link_queue[0].delete();
+    link_queue[1].delete();
+    deferred.delete();
+    link_busy[0] = 1'b0;
+    link_busy[1] = 1'b0;
+    active_line.delete();
+    tag_busy.delete();
+    set_credits(gen_sources);
+    if (core_registers) begin
+      hash_shadow = '0;
+      stale_since_clear = 0;
+      retry_since_clear = 0;
+      drop_since_clear = 0;
+    end
+    trace($sformatf("RESET discard %s", why));
+  endfunction
+
+  // TRANSFER HANDLERS
+  function automatic void on_accept(int link);
+    int id;
+    bit [37:0] key;
+    id = link_current[link];
+    key = {reqs[id].source, reqs[id].line};
+    if (by_tag.exists({reqs[id].source, reqs[id].tag})) fail($sformatf("bench sent a busy tag: %s", req_text(id)));
+    reqs[id].state = ST_ACCEPTED;
+    reqs[id].accept_cycle = cycle;
+    reqs[id].pred_issued = (exp_next.exists(key) ? exp_next[key] : 0) == int'(reqs[id].token);
+    by_tag[{reqs[id].source, reqs[id].tag}] = id;
+    by_serial[int'(reqs[id].data[31:0])] = id;
+    accepted_count++;
+    link_busy[link] = 1'b0;
+    trace($sformatf("REQ %0d %016h %032h quiet=%0d", link, link_req_hdr[link], link_req_data[link], quiet_cycles));
+  endfunction
+
+  function automatic void on_mem();
+    mem_hdr_t header;
+    int id;
+    int serial;
+    int expected;
+    int latency;
+    bit [37:0] key;
+    header = mem_hdr_t'(mem_req_hdr);
+    serial = int'(mem_req_data[31:0]);
+    trace($sformatf("MEM %016h %032h", mem_req_hdr, mem_req_data));
+    if (header.reserved != '0) fail($sformatf("memory request reserved bits set: %016h", mem_req_hdr));
+    if (!by_serial.exists(serial)) begin
+      fail($sformatf("memory request matches no waiting request: %016h %032h", mem_req_hdr, mem_req_data));
+      return;
+    end
+    id = by_serial[serial];
+    if (reqs[id].stale) fail($sformatf("stale request issued: %s", req_text(id)));
+    if (mem_req_data != reqs[id].data) fail($sformatf("memory request data %032h, expected %032h for %s",
+                                                      mem_req_data, reqs[id].data, req_text(id)));
+    if (header.line != reqs[id].line || header.opcode != reqs[id].opcode)
+      fail($sformatf("memory request header %016h does not match %s", mem_req_hdr, req_text(id)));
+    key = {reqs[id].source, reqs[id].line};
+    expected = exp_next.exists(key) ? exp_next[key] : 0;
+    if (int'(reqs[id].token) != expected)
+      fail($sformatf("order: token %0d issued, %0d expected: %s", reqs[id].token, expected, req_text(id)));
+    if (reqs[id].last) exp_next.delete(key);
+    else exp_next[key] = (expected + 1) % 256;
+    if (header.ptag.slice != slice_of(reqs[id].line, hash_shadow))
+      fail($sformatf("pending tag slice %0d, line %09h belongs to slice %0d", header.ptag.slice, reqs[id].line,
+                     slice_of(reqs[id].line, hash_shadow)));
+    if (ptag_owner.exists(int'(header.ptag))) fail($sformatf("pending tag %03h already outstanding", header.ptag));
+    ptag_owner[int'(header.ptag)] = id;
+    reqs[id].state = ST_ISSUED;
+    reqs[id].issue_cycle = cycle;
+    reqs[id].ptag = header.ptag;
+    by_serial.delete(serial);
+    mem_count++;
+    if (cycle >= window_start && cycle < window_end) window_mem++;
+    latency = int'(cycle - reqs[id].accept_cycle);
+    if (latency > max_latency) max_latency = latency;
+    if (reqs[id].pred_issued && latency > max_inorder_latency) max_inorder_latency = latency;
+    schedule_completion(header.ptag);
+  endfunction
+
+  function automatic void schedule_completion(logic [8:0] ptag);
+    completion_t c;
+    c.ptag = ptag;
+    c.due = cycle + urange(cpl_latency_min, cpl_latency_max);
+    c.status = chance(cpl_status_pct) ? (chance(50) ? STATUS_ERROR : 2'd3) : STATUS_OKAY;
+    c.data = rand128();
+    c.drop = 1'b0;
+    cpl_list.push_back(c);
+  endfunction
+
+  function automatic void on_cpl();
+    int id;
+    trace($sformatf("CPL %012h %032h", mem_cpl_hdr, mem_cpl_data));
+    cpl_busy = 1'b0;
+    cpl_count++;
+    if (cpl_current.drop) begin
+      if (ptag_owner.exists(int'(cpl_current.ptag))) fail("bench error: dropped completion names a live tag");
+      drop_count++;
+      drop_since_clear++;
+      return;
+    end
+    if (!ptag_owner.exists(int'(cpl_current.ptag))) begin
+      fail($sformatf("completion for idle tag %03h", cpl_current.ptag));
+      return;
+    end
+    id = ptag_owner[int'(cpl_current.ptag)];
+    reqs[id].cpl_seen = 1'b1;
+    reqs[id].cpl_status = cpl_current.status;
+    reqs[id].cpl_data = cpl_current.data;
+    ptag_owner.delete(int'(cpl_current.ptag));
+  endfunction
+
+  function automatic void on_response(int link);
+    rsp_hdr_t header;
+    int id;
+    header = rsp_hdr_t'(link_rsp_hdr[link]);
+    trace($sformatf("RSP %0d %012h %032h", link, link_rsp_hdr[link], link_rsp_data[link]));
+    if (!by_tag.exists({header.source, header.tag})) begin
+      fail($sformatf("response on link %0d without request: %012h", link, link_rsp_hdr[link]));
+      return;
+    end
+    id = by_tag[{header.source, header.tag}];
+    if (header.reserved != '0) fail($sformatf("response reserved bits set: %012h", link_rsp_hdr[link]));
+    if (reqs[id].link != link) fail($sformatf("response on link %0d for %s", link, req_text(id)));
+    if (header.opcode != reqs[id].opcode || header.token != reqs[id].token || header.last != reqs[id].last)
+      fail($sformatf("response header %012h does not match %s", link_rsp_hdr[link], req_text(id)));
+
+    if (reqs[id].state == ST_ISSUED) begin
+      if (!reqs[id].cpl_seen) fail($sformatf("response before completion: %s", req_text(id)));
+      if (header.status != reqs[id].cpl_status || link_rsp_data[link] != reqs[id].cpl_data)
+        fail($sformatf("response status %0d data %032h, completion gave %0d %032h: %s", header.status,
+                       link_rsp_data[link], reqs[id].cpl_status, reqs[id].cpl_data, req_text(id)));
+      okay_count++;
+    end else begin
+      if (link_rsp_data[link] != '0) fail($sformatf("tracker response with data: %s", req_text(id)));
+      if (header.status == STATUS_RETRY) begin
+        if (reqs[id].stale) fail($sformatf("RETRY for a stale token: %s", req_text(id)));
+        if (reqs[id].pred_issued && !reqs[id].retry_ok) begin
+          inorder_retry_count++;
+          fail($sformatf("RETRY of an in-order request: %s", req_text(id)));
+        end
+        if (!reqs[id].pred_issued) early_retry_count++;
+        retry_count++;
+        retry_since_clear++;
+      end else if (header.status == STATUS_ERROR) begin
+        if (!reqs[id].stale) fail($sformatf("ERROR for a token in the window: %s", req_text(id)));
+        error_count++;
+        stale_since_clear++;
+      end else begin
+        fail($sformatf("status %0d without a memory request: %s", header.status, req_text(id)));
+      end
+    end
+    if (reqs[id].expect_status >= 0 && int'(header.status) != reqs[id].expect_status)
+      fail($sformatf("status %0d, expected %0d: %s", header.status, reqs[id].expect_status, req_text(id)));
+
+    if (reqs[id].state == ST_ACCEPTED) by_serial.delete(int'(reqs[id].data[31:0]));
+    by_tag.delete({header.source, header.tag});
+    reqs[id].state = ST_ANSWERED;
+    reqs[id].rsp_status = header.status;
+    answered_count++;
+
+    if (header.status == STATUS_RETRY && reqs[id].issue_cycle < 0) begin
+      if (reqs[id].resend) void'(resend_copy(id));
+      else release_tag(id);
+    end else begin
+      release_tag(id);
+      if (reqs[id].seq >= 0 && reqs[id].last) begin
+        if (seqs[reqs[id].seq].multi) credits[seqs[reqs[id].seq].source][seqs[reqs[id].seq].slice]++;
+        active_line.delete({seqs[reqs[id].seq].source, seqs[reqs[id].seq].line});
+      end
+    end
+  endfunction
+
+  // CORE CLOCK CYCLE
+  // Inputs change at the falling edge of clk and every port is sampled shortly after, so each
+  // sample sees exactly the values of the next rising edge.
+  function automatic bit neighbours_in_reset();
+    return (!rst_n && cycle <= reset_fall_cycle + 1) || in_bist_hold;
+  endfunction
+
+  function automatic void pick_completion();
+    int pick;
+    pick = -1;
+    foreach (cpl_list[i]) begin
+      if (cpl_list[i].due <= cycle) begin
+        if (pick < 0 || (!cpl_reorder && cpl_list[i].due < cpl_list[pick].due) || (cpl_reorder && chance(30)))
+          pick = i;
+      end
+    end
+    if (pick >= 0) begin
+      cpl_current = cpl_list[pick];
+      cpl_list.delete(pick);
+      cpl_busy = 1'b1;
+    end
+  endfunction
+
+  function automatic void core_drive();
+    req_hdr_t header;
+    if (rst_n != rst_n_target) begin
+      rst_n = rst_n_target;
+      if (!rst_n) begin
+        reset_fall_cycle = cycle;
+        reset_check_from = cycle + RESET_GRACE;
+        trace("RESET core assert");
+      end else begin
+        reset_rise_cycle = cycle;
+        in_bist_hold = 1'b0;
+        bist_armed = 1'b0;
+        first_ready_cycle[0] = -1;
+        first_ready_cycle[1] = -1;
+        trace("RESET core release");
+      end
+    end
+
+    if (gen_on && rst_n && !neighbours_in_reset()) generate_traffic();
+    if (deferred.size() > 0 && (deferred.size() >= gen_defer || !gen_on)) begin
+      foreach (deferred[i]) link_queue[reqs[deferred[i]].link].push_back(deferred[i]);
+      deferred.delete();
+    end
+
+    // link requesters
+    for (int link = 0; link < 2; link++) begin
+      if (neighbours_in_reset()) begin
+        link_busy[link] = 1'b0;
+      end else if (!link_busy[link] && link_queue[link].size() > 0 && chance(req_valid_pct)) begin
+        link_current[link] = link_queue[link].pop_front();
+        link_busy[link] = 1'b1;
+      end
+      if (link_busy[link]) begin
+        header.reserved = 1'(rand32());
+        header.last = reqs[link_current[link]].last;
+        header.token = reqs[link_current[link]].token;
+        header.line = reqs[link_current[link]].line;
+        header.tag = reqs[link_current[link]].tag;
+        header.source = reqs[link_current[link]].source;
+        header.opcode = reqs[link_current[link]].opcode;
+        link_req_valid[link] = 1'b1;
+        link_req_hdr[link] = header;
+        link_req_data[link] = reqs[link_current[link]].data;
+      end else begin
+        link_req_valid[link] = 1'b0;
+        link_req_hdr[link] = {rand32(), rand32()};
+        link_req_data[link] = rand128();
+      end
+      link_rsp_ready[link] = rst_n && chance(rsp_ready_pct);
+    end
+
+    // channel controller
+    if (neighbours_in_reset()) cpl_busy = 1'b0;
+    else if (!cpl_busy && !cpl_hold && chance(cpl_valid_pct)) pick_completion();
+    if (cpl_busy) begin
+      mem_cpl_valid = 1'b1;
+      mem_cpl_hdr = {5'(rand32()), rand32(), cpl_current.status, cpl_current.ptag};
+      mem_cpl_data = cpl_current.data;
+    end else begin
+      mem_cpl_valid = 1'b0;
+      mem_cpl_hdr = {rand32(), rand32()};
+      mem_cpl_data = rand128();
+    end
+    case (mem_ready_mode)
+      0: mem_req_ready = rst_n;
+      1: mem_req_ready = rst_n && (cycle % 4 == 0);
+      default: mem_req_ready = rst_n && chance(mem_ready_pct);
+    endcase
+  endfunction
+
+  // An output offered and not taken must be offered again unchanged, unless a reset intervenes.
+  bit held_rsp[2];
+  logic [175:0] held_rsp_value[2];
+  bit held_mem = 1'b0;
+  logic [191:0] held_mem_value;
+
+  function automatic void check_stable();
+    bit in_reset;
+    in_reset = !rst_n || in_bist_hold;
+    for (int link = 0; link < 2; link++) begin
+      if (held_rsp[link] && !in_reset && (!link_rsp_valid[link] ||
+          {link_rsp_hdr[link], link_rsp_data[link]} != held_rsp_value[link]))
+        fail($sformatf("link %0d response changed before it was taken", link));
+      held_rsp[link] = link_rsp_valid[link] && !link_rsp_ready[link] && !in_reset;
+      held_rsp_value[link] = {link_rsp_hdr[link], link_rsp_data[link]};
+    end
+    if (held_mem && !in_reset && (!mem_req_valid || {mem_req_hdr, mem_req_data} != held_mem_value))
+      fail("memory request changed before it was taken");
+    held_mem = mem_req_valid && !mem_req_ready && !in_reset;
+    held_mem_value = {mem_req_hdr, mem_req_data};
+  endfunction
+
+  function automatic bit all_ports_quiet();
+    return !link_req_ready[0] && !link_req_ready[1] && !mem_cpl_ready && !link_rsp_valid[0] &&
+           !link_rsp_valid[1] && !mem_req_valid;
+  endfunction
+
+  function automatic void core_sample();
+    bit checked;
+    if (failed) return;
+    checked = (!rst_n && cycle >= reset_check_from) || in_bist_hold;
+    if (checked && !all_ports_quiet()) begin
+      if (hold_violations < 12)
+        $display("cycle %0d: port active %0d cycles into %s: req_ready %b%b cpl_ready %b rsp_valid %b%b mem_valid %b",
+                 cycle, in_bist_hold ? cycle - bist_hold_seen : cycle - reset_fall_cycle,
+                 in_bist_hold ? "the BIST hold" : "reset", link_req_ready[1], link_req_ready[0], mem_cpl_ready,
+                 link_rsp_valid[1], link_rsp_valid[0], mem_req_valid);
+      hold_violations++;
+    end
+    if (hold_violations > 0 && (!checked || all_ports_quiet() || hold_violations >= 12))
+      fail($sformatf("ports active in %0d checked cycles of reset or BIST hold", hold_violations));
+
+    // the hold counts from the first of three quiet cycles after Update-DR
+    if (bist_armed && !in_bist_hold) begin
+      if (!all_ports_quiet()) bist_quiet_run = 0;
+      else if (bist_quiet_run++ == 0) bist_hold_seen = cycle;
+      if (bist_quiet_run >= 3) begin
+        discard_all("bist", 1'b0);
+        in_bist_hold = 1'b1;
+      end else if (cycle > bist_hold_from) begin
+        fail($sformatf("ports still active %0d cycles after BIST_START Update-DR", cycle - bist_hold_from +
+                       BIST_HOLD_LIMIT));
+      end
+    end
+
+    check_stable();
+    for (int link = 0; link < 2; link++) begin
+      if (link_rsp_valid[link] && link_rsp_ready[link]) on_response(link);
+    end
+    if (mem_req_valid && mem_req_ready) on_mem();
+    if (mem_cpl_valid && mem_cpl_ready) on_cpl();
+    for (int link = 0; link < 2; link++) begin
+      if (link_req_valid[link] && link_req_ready[link]) on_accept(link);
+    end
+
+    // first ready after a release
+    if (rst_n && reset_rise_cycle >= 0) begin
+      for (int link = 0; link < 2; link++) begin
+        if (first_ready_cycle[link] < 0) begin
+          if (link_req_ready[link]) first_ready_cycle[link] = cycle;
+          else if (cycle > reset_rise_cycle + READY_AFTER_RELEASE)
+            fail($sformatf("link %0d request ready still low %0d cycles after release", link,
+                           cycle - reset_rise_cycle));
+        end
+      end
+    end
+
+    if (!rst_n && cycle == reset_fall_cycle + 1) discard_all("core", 1'b1);
+
+    if (link_req_valid[0] || link_req_valid[1] || link_rsp_valid[0] || link_rsp_valid[1] || mem_req_valid ||
+        mem_cpl_valid)
+      quiet_cycles = 0;
+    else if (quiet_cycles < 1000000)
+      quiet_cycles++;
+
+    if (cycle >= max_cycles) fail("watchdog: cycle limit reached");
+    cycle++;
+  endfunction
+
+  task automatic core_loop();
+    forever begin
+      @(negedge clk);
+      core_drive();
+      #(SAMPLE_DELAY_NS);
+      core_sample();
+      ->sampled;
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(sampled);
+  endtask
+
+  // APB MASTER
+  int apb_reset_pclks = 0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    int waits;
+    aborted = 1'b0;
+    rdata = '0;
+    error = 1'b0;
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? wdata : rand32();
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      #(SAMPLE_DELAY_NS);
+      if (!presetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (pready) break;
+      @(negedge pclk);
+      waits++;
+      if (waits > 100) fail($sformatf("APB access to %03h never completed", address));
+    end
+    if (aborted) begin
+      psel = 1'b0;
+      penable = 1'b0;
+      trace($sformatf("APB %s %03h abandoned", write ? "W" : "R", address));
+      return;
+    end
+    rdata = prdata;
+    error = pslverr;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    trace($sformatf("APB %s %03h %08h %0d quiet=%0d", write ? "W" : "R", address, write ? wdata : rdata, error,
+                    quiet_cycles));
+    if (error && rdata != '0) fail($sformatf("APB error response with read data %08h", rdata));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    bit aborted;
+    apb_access(1'b0, address, '0, data, error, aborted);
+    if (aborted) fail("APB read abandoned without presetn");
+    if (error != expect_error) fail($sformatf("APB read of %03h: pslverr %0d, expected %0d", address, error,
+                                               expect_error));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    apb_access(1'b1, address, data, unused, error, aborted);
+    if (aborted) fail("APB write abandoned without presetn");
+    if (error != expect_error) fail($sformatf("APB write of %03h: pslverr %0d, expected %0d", address, error,
+                                               expect_error));
+    if (!error) begin
+      case (address)
+        ADDR_HASH: hash_shadow = data[4:0];
+        ADDR_STALE: stale_since_clear = 0;
+        ADDR_RETRY_ENTRY, ADDR_RETRY_SLOT: retry_since_clear = 0;
+        ADDR_CPL_DROP: drop_since_clear = 0;
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != (expected & mask)) fail($sformatf("%s reads %08h, expected %08h", name, data, expected));
+  endtask
+
+  // pready must stay low while the APB side is in reset
+  task automatic apb_reset_monitor();
+    forever begin
+      @(negedge pclk);
+      #(SAMPLE_DELAY_NS);
+      if (!presetn) apb_reset_pclks++;
+      else apb_reset_pclks = 0;
+      if (apb_reset_pclks > RESET_GRACE && pready) fail("pready high during presetn");
+    end
+  endtask
+
+  // TAP MASTER
+  real tck_half_ns = TCK_PERIOD_NS / 2.0;
+  longint tap_capture_cycle = -1;
+  real tap_capture_time = 0.0;
+
+  task automatic tap_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    #(tck_half_ns - 1.0);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle(int count);
+    bit unused;
+    repeat (count) tap_clock(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_logic_reset();
+    bit unused;
+    repeat (5) tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code);
+    bit unused;
+    logic [3:0] captured;
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) tap_clock(i == 3, code[i], captured[i]);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    if (captured[1:0] != 2'b01) fail($sformatf("IR capture %04b lacks the 01 pattern", captured));
+  endtask
+
+  // The update takes effect at the falling edge in Update-DR, which is where the start of BIST is timed.
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out,
+                        input bit starts_bist = 1'b0);
+    bit unused;
+    data_out = '0;
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_capture_cycle = cycle;
+    tap_capture_time = $realtime;
+    for (int i = 0; i < length; i++) tap_clock(i == length - 1, data_in[i], data_out[i]);
+    tap_clock(1'b1, 1'b0, unused);
+    @(negedge tck);
+    if (starts_bist) begin
+      bist_hold_from = cycle + BIST_HOLD_LIMIT;
+      bist_start_cycle = cycle;
+      bist_start_time = $realtime;
+      bist_hold_seen = -1;
+      bist_quiet_run = 0;
+      bist_armed = 1'b1;
+      trace("BIST start");
+    end
+    tms = 1'b0;
+    tdi = 1'b0;
+    #(tck_half_ns - 1.0);
+  endtask
+
+  // Repeated captures of BIST_STATUS, shifting out done and fail only, from Run-Test/Idle back to it.
+  task automatic tap_poll_done(input real deadline, output int busy_at, output int done_at);
+    bit unused;
+    bit done;
+    bit failing;
+    int at;
+    busy_at = -1;
+    done_at = -1;
+    tap_clock(1'b1, 1'b0, unused);
+    forever begin
+      tap_clock(1'b0, 1'b0, unused);
+      tap_clock(1'b0, 1'b0, unused);
+      at = int'(($realtime + 1.0 - bist_start_time) / period_ns);
+      tap_clock(1'b0, 1'b0, done);
+      tap_clock(1'b1, 1'b0, failing);
+      tap_clock(1'b1, 1'b0, unused);
+      if (done) done_at = at;
+      else busy_at = at;
+      if (done || failing || $realtime > deadline) break;
+      tap_clock(1'b1, 1'b0, unused);
+    end
+    tap_clock(1'b0, 1'b0, unused);
+    if (failing) fail($sformatf("BIST reports a failure at %0d cycles", at));
+  endtask
+
+  // An instruction load and a DR scan that each stop in Pause and go on through Exit2.
+  task automatic tap_paused_idcode();
+    bit unused;
+    logic [63:0] value;
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, IR_IDCODE[0], unused);
+    tap_clock(1'b1, IR_IDCODE[1], unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, IR_IDCODE[2], unused);
+    tap_clock(1'b1, IR_IDCODE[3], unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+
+    value = '0;
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    for (int i = 0; i < 16; i++) tap_clock(i == 15, 1'b0, value[i]);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    for (int i = 16; i < 32; i++) tap_clock(i == 31, 1'b0, value[i]);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    if (value[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE %08h through Pause-IR and Pause-DR", value[31:0]));
+  endtask
+
+  task automatic tap_expect_idcode(input string when);
+    logic [63:0] value;
+    tap_dr(32, 64'(rand32()), value);
+    if (value[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE %08h %s", value[31:0], when));
+  endtask
+
+  task automatic tap_expect_bypass(input string when);
+    logic [63:0] pattern;
+    logic [63:0] value;
+    pattern = {32'h0, rand32()};
+    tap_dr(33, pattern, value);
+    if (value[0] != 1'b0 || value[32:1] != pattern[31:0])
+      fail($sformatf("BYPASS %s returned %09h for %08h", when, value[32:0], pattern[31:0]));
+  endtask
+
+  // WAITING
+  function automatic bit bench_idle(int parked);
+    return link_queue[0].size() == 0 && link_queue[1].size() == 0 && !link_busy[0] && !link_busy[1] &&
+           by_tag.size() <= parked && cpl_list.size() == 0 && !cpl_busy && ptag_owner.size() == 0 &&
+           !mem_req_valid && !link_rsp_valid[0] && !link_rsp_valid[1];
+  endfunction
+
+  task automatic wait_idle(int limit, input string what, int parked = 0);
+    int waited;
+    waited = 0;
+    while (!bench_idle(parked)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        foreach (by_tag[key]) $display("  unanswered: %s state %0d", req_text(by_tag[key]), reqs[by_tag[key]].state);
+        fail($sformatf("%s: not drained after %0d cycles (%0d unanswered, %0d queued)", what, limit, by_tag.size(),
+                       link_queue[0].size() + link_queue[1].size()));
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_answered(int id, int limit);
+    int waited;
+    waited = 0;
+    while (reqs[id].state != ST_ANSWERED) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) fail($sformatf("no response after %0d cycles: %s", limit, req_text(id)));
+    end
+  endtask
+
+  task automatic wait_issued(int id, int limit);
+    int waited;
+    waited = 0;
+    while (reqs[id].issue_cycle < 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) fail($sformatf("no memory request after %0d cycles: %s", limit, req_text(id)));
+    end
+  endtask
+
+  task automatic core_reset(int length);
+    rst_n_target = 1'b0;
+    wait_cycles(length);
+    rst_n_target = 1'b1;
+    wait_cycles(1);
+  endtask
+
+  // COMMON CHECKS
+  task automatic check_slice_status(input string when, int entries [SLICES], int slots [SLICES]);
+    logic [31:0] value;
+    for (int k = 0; k < SLICES; k++) begin
+      apb_read(ADDR_SLICE_STATUS + 12'(4 * k), value);
+      if (int'(value[5:0]) != entries[k] || int'(value[14:8]) != slots[k] || int'(value[23:16]) != ptag_in_slice(k))
+        fail($sformatf("%s: SLICE_STATUS%0d %08h, expected entries %0d slots %0d pending %0d", when, k, value,
+                       entries[k], slots[k], ptag_in_slice(k)));
+    end
+  endtask
+
+  function automatic int ptag_in_slice(int k);
+    int count;
+    count = 0;
+    foreach (ptag_owner[ptag]) if (ptag[8:7] == k) count++;
+    return count;
+  endfunction
+
+  task automatic check_empty(input string when);
+    int zero [SLICES];
+    zero = '{default: 0};
+    check_slice_status(when, zero, zero);
+  endtask
+
+  task automatic check_counters(input string when);
+    logic [31:0] stale;
+    logic [31:0] retry_entry;
+    logic [31:0] retry_slot;
+    logic [31:0] drops;
+    apb_read(ADDR_STALE, stale);
+    apb_read(ADDR_RETRY_ENTRY, retry_entry);
+    apb_read(ADDR_RETRY_SLOT, retry_slot);
+    apb_read(ADDR_CPL_DROP, drops);
+    if (stale != stale_since_clear) fail($sformatf("%s: STALE_COUNT %0d, expected %0d", when, stale,
+                                                   stale_since_clear));
+    if (retry_entry + retry_slot != retry_since_clear)
+      fail($sformatf("%s: RETRY_ENTRY_COUNT %0d + RETRY_SLOT_COUNT %0d, expected %0d RETRY responses", when,
+                     retry_entry, retry_slot, retry_since_clear));
+    if (drops != drop_since_clear) fail($sformatf("%s: CPL_DROP_COUNT %0d, expected %0d", when, drops,
+                                                  drop_since_clear));
+  endtask
+
+  task automatic finish_run();
+    gen_on = 1'b0;
+    wait_idle(20000, "end of run");
+    check_counters("end of run");
+    check_empty("end of run");
+    apb_expect(ADDR_ID, ID_VALUE, '1, "ID");
+    apb_expect(ADDR_CAPACITY, {CAPACITY_VALUE[31:8], 8'(entries_cap)}, '1, "CAPACITY");
+    apb_expect(ADDR_HASH, 32'(hash_shadow), 32'h1F, "HASH");
+    if (inorder_retry_count != 0) fail($sformatf("%0d in-order requests retried", inorder_retry_count));
+    $display("requests accepted %0d, answered %0d (OKAY %0d, RETRY %0d, ERROR %0d), discarded %0d",
+             accepted_count, answered_count, okay_count, retry_count, error_count, discarded_count);
+    $display("memory requests %0d, completions %0d (%0d dropped), longest latency %0d (in order %0d)", mem_count,
+             cpl_count, drop_count, max_latency, max_inorder_latency);
+    trace($sformatf("END accepted=%0d answered=%0d okay=%0d retry=%0d error=%0d mem=%0d cpl=%0d drop=%0d",
+                    accepted_count, answered_count, okay_count, retry_count, error_count, mem_count, cpl_count,
+                    drop_count));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // RESET AT START
+  task automatic initial_reset();
+    logic [31:0] value;
+    rst_n_target = 1'b0;
+    reset_fall_cycle = 0;
+    wait_cycles(20);
+    fork
+      begin
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+      begin
+        @(negedge tck);
+        trst_n = 1'b1;
+        tap_logic_reset();
+      end
+    join
+    rst_n_target = 1'b1;
+    // the first access right after presetn belongs to the reset_apb run, so the bench waits here
+    wait_cycles(40);
+    apb_expect(ADDR_ID, ID_VALUE, '1, "ID");
+    apb_read(ADDR_CAPACITY, value);
+    // entries follow TRACKED_LINES, which a build may change
+    if (value[31:8] != CAPACITY_VALUE[31:8] || value[7:0] < 8'd8 || value[7:0] > 8'd63)
+      fail($sformatf("CAPACITY reads %08h, expected %08h", value, CAPACITY_VALUE));
+    entries_cap = int'(value[7:0]);
+    set_credits(gen_sources);
+    trace($sformatf("CONFIG entries=%0d slots=%0d pending=%0d reserved=%0d", value[7:0], value[15:8], value[23:16],
+                    value[31:24]));
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload(int window);
+    int spread;
+    gen_sources = 4;
+    set_credits(gen_sources);
+    gen_single_pct = 50;
+    gen_max_len = 6;
+    gen_split_pct = 60;
+    gen_swap_pct = 30;
+    gen_depth = 16;
+    gen_spread = 1'b1;
+    if ($value$plusargs("spread=%d", spread)) gen_spread = spread != 0;
+    cpl_latency_min = 20;
+    cpl_latency_max = 60;
+    cpl_status_pct = 2;
+    gen_on = 1'b1;
+    wait_cycles(400);
+    window_start = cycle;
+    window_end = cycle + window;
+    wait_cycles(window + 1);
+    gen_on = 1'b0;
+    $display("FIGURE mem_req_per_kcycle %0d", (window_mem * 1000) / window);
+    $display("workload: %0d memory requests in %0d cycles, %0d early requests retried, %0d in-order retried",
+             window_mem, window, early_retry_count, inorder_retry_count);
+    if (window_mem * 1000 < 990 * window) fail($sformatf("throughput %0d per 1000 cycles is below 990",
+                                                         (window_mem * 1000) / window));
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int first;
+    int second;
+    int latency;
+    int worst;
+    int idle;
+    logic [LINE_W-1:0] line;
+    worst = 0;
+    cpl_latency_min = 6;
+    cpl_latency_max = 6;
+    cpl_status_pct = 0;
+
+    for (int i = 0; i < 16; i++) begin
+      line = line_in_slice(i % SLICES, hash_shadow);
+      first = send(i % 2, 4'(i % 3), line, 0, i % 4 != 3);
+      wait_answered(first, 200);
+      latency = int'(reqs[first].issue_cycle - reqs[first].accept_cycle);
+      if (latency > worst) worst = latency;
+      if (!reqs[first].last) begin
+        wait_cycles(5);
+        second = send(1 - i % 2, 4'(i % 3), line, 1, 1);
+        wait_answered(second, 200);
+        latency = int'(reqs[second].issue_cycle - reqs[second].accept_cycle);
+        if (latency > worst) worst = latency;
+      end
+      wait_cycles(8);
+    end
+    $display("idle in-order latency: longest %0d cycles", worst);
+    idle = worst;
+
+    // successor one cycle behind on the other link
+    for (int pair = 0; pair < 8; pair++) begin
+      line = line_in_slice(pair / 2, hash_shadow);
+      first = send(pair % 2, 4'd5, line, 0, 1'b0);
+      wait_cycles(1);
+      second = send(1 - pair % 2, 4'd5, line, 1, 1'b1);
+      wait_answered(first, 200);
+      wait_answered(second, 200);
+      if (reqs[second].accept_cycle != reqs[first].accept_cycle + 1)
+        fail("successor was not taken one cycle behind its predecessor");
+      latency = int'(reqs[second].issue_cycle - reqs[second].accept_cycle);
+      $display("successor on link %0d one cycle behind: latency %0d (predecessor %0d)", 1 - pair % 2, latency,
+               reqs[first].issue_cycle - reqs[first].accept_cycle);
+      if (reqs[second].issue_cycle != reqs[first].issue_cycle + 1)
+        fail($sformatf("successor left %0d cycles after its predecessor, expected 1",
+                       reqs[second].issue_cycle - reqs[first].issue_cycle));
+      if (latency != idle) fail($sformatf("successor latency %0d, an idle in-order request takes %0d", latency, idle));
+      if (latency > worst) worst = latency;
+      wait_cycles(8);
+    end
+
+    // parked successor
+    for (int k = 0; k < SLICES; k++) begin
+      line = line_in_slice(k, hash_shadow);
+      second = send(0, 4'd6, line, 1, 1'b1);
+      wait_cycles(20);
+      first = send(1, 4'd6, line, 0, 1'b0);
+      wait_answered(second, 200);
+      wait_answered(first, 200);
+      latency = int'(reqs[first].issue_cycle - reqs[first].accept_cycle);
+      if (latency > worst) worst = latency;
+      $display("parked successor in slice %0d left %0d cycles after its predecessor", k,
+               reqs[second].issue_cycle - reqs[first].issue_cycle);
+    end
+
+    $display("FIGURE in_order_latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT) fail($sformatf("in-order latency %0d exceeds %0d", worst, LATENCY_LIMIT));
+  endtask
+
+  // ORDER UNDER A BUSY ISSUE REGISTER
+  task automatic test_order_busy();
+    logic [LINE_W-1:0] lines[8];
+    int link;
+    int token;
+    mem_ready_mode = 1;
+    cpl_latency_min = 5;
+    cpl_latency_max = 30;
+    for (int round = 0; round < 3; round++) begin
+      for (int j = 0; j < 8; j++) lines[j] = line_in_slice(j % SLICES, hash_shadow);
+      gen_on = round == 1;
+      gen_depth = 3;
+      gen_single_pct = 70;
+      for (int pair = 0; pair < 6; pair++) begin
+        for (int j = 0; j < 8; j++) begin
+          token = 2 * pair;
+          link = (j + round) % 2;
+          void'(send(link, 4'(1 + j % 2), lines[j], token + 1, token + 1 == 11));
+          if ((j + pair) % 2 == 0) void'(send(link, 4'(1 + j % 2), lines[j], token, 1'b0));
+          else void'(send(1 - link, 4'(1 + j % 2), lines[j], token, 1'b0));
+        end
+      end
+      wait_cycles(200);
+      gen_on = 1'b0;
+      wait_idle(20000, "order_busy round");
+      check_empty("order_busy round");
+    end
+  endtask
+
+  // ENTRY RELEASE ON LAST
+  task automatic last_free_sweep(int source_a, int source_b, int slice, int parked);
+    logic [LINE_W-1:0] line_a;
+    logic [LINE_W-1:0] line_b;
+    for (int gap = 0; gap < 10; gap++) begin
+      line_a = line_in_slice(slice, hash_shadow);
+      line_b = line_in_slice(slice, hash_shadow);
+      void'(send(0, 4'(source_a), line_a, 0, 1'b0));
+      wait_cycles(1);
+      void'(send(0, 4'(source_a), line_a, 1, 1'b1));
+      wait_cycles(gap);
+      void'(send(1, 4'(source_b), line_b, 2, 1'b1));
+      wait_cycles(30);
+      void'(send(1, 4'(source_b), line_b, 0, 1'b0));
+      void'(send(0, 4'(source_b), line_b, 1, 1'b0));
+      wait_idle(2000, "last_free sweep", parked);
+    end
+  endtask
+
+  task automatic test_last_free();
+    logic [LINE_W-1:0] fillers[$];
+    logic [LINE_W-1:0] line;
+    int counts [SLICES];
+    int slots [SLICES];
+    cpl_latency_min = 4;
+    cpl_latency_max = 12;
+
+    for (int k = 0; k < SLICES; k++) last_free_sweep(3, 4, k, 0);
+    check_empty("after sweeps on an empty table");
+
+    // the freed entry is the only one left above the reserve
+    for (int i = 0; i < entries_cap - 5; i++) begin
+      line = line_in_slice(2, hash_shadow);
+      fillers.push_back(line);
+      void'(send(i % 2, 4'd7, line, 1, 1'b1));
+    end
+    wait_cycles(60);
+    counts = '{default: 0};
+    slots = '{default: 0};
+    counts[2] = entries_cap - 5;
+    slots[2] = entries_cap - 5;
+    check_slice_status("fillers parked", counts, slots);
+    last_free_sweep(3, 4, 2, entries_cap - 5);
+    foreach (fillers[i]) void'(send(i % 2, 4'd7, fillers[i], 0, 1'b0));
+    wait_idle(4000, "fillers");
+
+    // chains of sequences that start with early tokens
+    for (int round = 0; round < 24; round++) begin
+      line = line_in_slice(round % SLICES, hash_shadow);
+      void'(send(round % 2, 4'(round % 4), line, 2, 1'b1));
+      void'(send(1 - round % 2, 4'(round % 4), line, 1, 1'b0));
+      void'(send(round % 2, 4'(round % 4), line, 0, 1'b0));
+      wait_cycles(round % 5);
+    end
+    wait_idle(4000, "chains");
+    check_empty("end of last_free");
+  endtask
+
+  // RESERVE AND RETRY
+  task automatic test_reserve();
+    logic [LINE_W-1:0] fill[$];
+    logic [LINE_W-1:0] opened[$];
+    logic [LINE_W-1:0] line;
+    logic [LINE_W-1:0] miss_line;
+    logic [LINE_W-1:0] nocredit_line;
+    logic [LINE_W-1:0] slot_lines[8];
+    logic [31:0] value;
+    int ids[$];
+    int retried[$];
+    int counts [SLICES];
+    int slots [SLICES];
+    int id;
+    int miss;
+    int nocredit;
+    int latency;
+    cpl_latency_min = 4;
+    cpl_latency_max = 8;
+    cpl_status_pct = 0;
+
+    // early misses take all but the reserve
+    for (int i = 0; i < entries_cap - 4; i++) begin
+      line = line_in_slice(1, hash_shadow);
+      fill.push_back(line);
+      id = send(i % 2, 4'd0, line, 1, 1'b1, STATUS_OKAY);
+    end
+    wait_cycles(60);
+    counts = '{default: 0};
+    slots = '{default: 0};
+    counts[1] = entries_cap - 4;
+    slots[1] = entries_cap - 4;
+    check_slice_status("reserve reached", counts, slots);
+
+    miss_line = line_in_slice(1, hash_shadow);
+    miss = send(0, 4'd0, miss_line, 1, 1'b1, STATUS_RETRY);
+    reqs[miss].resend = 1'b0;
+    wait_answered(miss, 200);
+
+    line = line_in_slice(1, hash_shadow);
+    opened.push_back(line);
+    id = send(1, 4'd0, line, 0, 1'b0, STATUS_OKAY);
+    wait_issued(id, 100);
+    latency = int'(reqs[id].issue_cycle - reqs[id].accept_cycle);
+    $display("in-order token 0 with %0d of %0d entries taken: latency %0d", entries_cap - 4, entries_cap, latency);
+    if (latency > LATENCY_LIMIT) fail($sformatf("in-order token 0 at the reserve took %0d cycles", latency));
+    wait_cycles(40);
+    apb_expect(ADDR_RETRY_ENTRY, 32'd1, '1, "RETRY_ENTRY_COUNT");
+    apb_expect(ADDR_RETRY_SLOT, 32'd0, '1, "RETRY_SLOT_COUNT");
+
+    // without credits the last entries go to token 0 requests, then token 0 is retried too
+    for (int i = 0; i < 3; i++) begin
+      line = line_in_slice(1, hash_shadow);
+      opened.push_back(line);
+      void'(send(i % 2, 4'd0, line, 0, 1'b0, STATUS_OKAY));
+    end
+    wait_cycles(40);
+    counts[1] = entries_cap;
+    check_slice_status("every entry taken", counts, slots);
+    nocredit_line = line_in_slice(1, hash_shadow);
+    nocredit = send(0, 4'd0, nocredit_line, 0, 1'b0, STATUS_RETRY);
+    reqs[nocredit].retry_ok = 1'b1;
+    reqs[nocredit].resend = 1'b0;
+    wait_answered(nocredit, 200);
+    wait_cycles(20);
+    apb_expect(ADDR_RETRY_ENTRY, 32'd2, '1, "RETRY_ENTRY_COUNT");
+
+    // drain, then send the retried requests again
+    foreach (fill[i]) void'(send(i % 2, 4'd0, fill[i], 0, 1'b0));
+    foreach (opened[i]) void'(send(i % 2, 4'd0, opened[i], 1, 1'b1));
+    wait_idle(4000, "reserve drain");
+    void'(resend_copy(miss));
+    wait_cycles(20);
+    void'(send(1, 4'd0, miss_line, 0, 1'b0));
+    void'(resend_copy(nocredit));
+    wait_cycles(20);
+    void'(send(1, 4'd0, nocredit_line, 1, 1'b1));
+    wait_idle(4000, "retried requests");
+    check_empty("reserve released");
+    apb_write(ADDR_RETRY_ENTRY, '0);
+    apb_write(ADDR_RETRY_SLOT, '0);
+
+    // slot exhaustion: 8 lines of 9 early tokens on one link
+    for (int j = 0; j < 8; j++) slot_lines[j] = line_in_slice(2, hash_shadow);
+    for (int j = 0; j < 8; j++) begin
+      for (int token = 1; token <= 9; token++) begin
+        id = send(0, 4'd1, slot_lines[j], token, token == 9);
+        reqs[id].resend = 1'b0;
+        ids.push_back(id);
+      end
+    end
+    wait_cycles(300);
+    foreach (ids[i]) if (reqs[ids[i]].state == ST_ANSWERED && reqs[ids[i]].rsp_status == STATUS_RETRY)
+      retried.push_back(ids[i]);
+    if (retried.size() != 72 - SLOTS) fail($sformatf("%0d early requests retried, expected %0d", retried.size(),
+                                                     72 - SLOTS));
+    counts = '{default: 0};
+    slots = '{default: 0};
+    counts[2] = 8;
+    slots[2] = SLOTS;
+    check_slice_status("every slot taken", counts, slots);
+    apb_expect(ADDR_RETRY_SLOT, 32'(72 - SLOTS), '1, "RETRY_SLOT_COUNT");
+    apb_expect(ADDR_RETRY_ENTRY, 32'd0, '1, "RETRY_ENTRY_COUNT");
+    for (int j = 0; j < 8; j++) void'(send(1, 4'd1, slot_lines[j], 0, 1'b0));
+    wait_cycles(300);
+    foreach (retried[i]) void'(resend_copy(retried[i]));
+    wait_idle(4000, "slot drain");
+    check_empty("slots released");
+    apb_write(ADDR_RETRY_SLOT, '0);
+    apb_expect(ADDR_RETRY_SLOT, 32'd0, '1, "RETRY_SLOT_COUNT after clear");
+  endtask
+
+  // STALE TOKENS
+  task automatic stale_send(int link, logic [3:0] source, logic [LINE_W-1:0] line, int token);
+    int id;
+    id = send(link, source, line, token % 256, 1'b0, STATUS_ERROR);
+    reqs[id].stale = 1'b1;
+    wait_answered(id, 200);
+  endtask
+
+  task automatic test_stale();
+    logic [LINE_W-1:0] line_a;
+    logic [LINE_W-1:0] line_b;
+    int counts [SLICES];
+    int slots [SLICES];
+    cpl_latency_min = 4;
+    cpl_latency_max = 20;
+    cpl_status_pct = 0;
+    line_a = line_in_slice(0, hash_shadow);
+    line_b = line_in_slice(3, hash_shadow);
+
+    for (int token = 0; token < 5; token++) void'(send(token % 2, 4'd2, line_a, token, 1'b0));
+    wait_idle(1000, "line A start");
+    stale_send(1, 4'd2, line_a, 3);
+    stale_send(0, 4'd2, line_a, 5 + 128);
+    stale_send(1, 4'd2, line_a, 4);
+
+    // 127 ahead parks, and the line drains through it
+    void'(send(0, 4'd2, line_a, 132, 1'b1));
+    wait_cycles(40);
+    counts = '{default: 0};
+    slots = '{default: 0};
+    counts[0] = 1;
+    slots[0] = 1;
+    check_slice_status("token 127 ahead parked", counts, slots);
+    for (int token = 5; token < 132; token++) void'(send(token % 2, 4'd2, line_a, token, 1'b0));
+    wait_idle(4000, "line A drain");
+    apb_expect(ADDR_STALE, 32'd3, '1, "STALE_COUNT");
+
+    // line B wraps from 255 to 0 with early tokens on both sides
+    for (int token = 0; token < 250; token++) void'(send(token % 2, 4'd2, line_b, token, 1'b0));
+    wait_idle(4000, "line B start");
+    void'(send(0, 4'd2, line_b, 253, 1'b0));
+    void'(send(1, 4'd2, line_b, 252, 1'b0));
+    void'(send(0, 4'd2, line_b, 0, 1'b0));
+    void'(send(1, 4'd2, line_b, 255, 1'b0));
+    wait_cycles(30);
+    void'(send(0, 4'd2, line_b, 250, 1'b0));
+    void'(send(1, 4'd2, line_b, 251, 1'b0));
+    void'(send(0, 4'd2, line_b, 254, 1'b0));
+    wait_idle(2000, "line B wrap");
+    stale_send(0, 4'd2, line_b, 1 + 128);
+    stale_send(1, 4'd2, line_b, 0);
+    stale_send(0, 4'd2, line_b, 255);
+    void'(send(1, 4'd2, line_b, 1, 1'b1));
+    wait_idle(2000, "line B end");
+    apb_expect(ADDR_STALE, 32'd6, '1, "STALE_COUNT");
+    apb_write(ADDR_STALE, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STALE, 32'd0, '1, "STALE_COUNT after clear");
+  endtask
+
+  // CORE RESET
+  task automatic traffic_mix(int valid_pct, int rsp_pct, int mem_pct);
+    req_valid_pct = valid_pct;
+    rsp_ready_pct = rsp_pct;
+    mem_ready_mode = 2;
+    mem_ready_pct = mem_pct;
+    gen_sources = 3;
+    set_credits(gen_sources);
+    gen_single_pct = 40;
+    gen_max_len = 8;
+    gen_depth = 8;
+    cpl_latency_min = 4;
+    cpl_latency_max = 80;
+  endtask
+
+  task automatic reset_in_traffic(int run_cycles, int length, bit with_apb);
+    int fresh[2];
+    logic [31:0] value;
+    gen_on = 1'b1;
+    wait_cycles(run_cycles);
+    gen_on = 1'b0;
+    rst_n_target = 1'b0;
+    wait_cycles(2);
+    fresh[0] = send(0, 4'd9, rand_line(), 0, 1'b1);
+    fresh[1] = send(1, 4'd9, rand_line(), 0, 1'b1);
+    if (with_apb) begin
+      apb_read(ADDR_ID, value, 1'b1);
+      apb_write(ADDR_HASH, 32'h3, 1'b1);
+    end
+    wait_cycles(length);
+    rst_n_target = 1'b1;
+    wait_cycles(1);
+    for (int link = 0; link < 2; link++) begin
+      wait_answered(fresh[link], 200);
+      if (reqs[fresh[link]].accept_cycle != first_ready_cycle[link])
+        fail($sformatf("link %0d: request offered through reset taken at %0d, ready from %0d", link,
+                       reqs[fresh[link]].accept_cycle, first_ready_cycle[link]));
+      $display("link %0d ready %0d cycles after rst_n release", link, first_ready_cycle[link] - reset_rise_cycle);
+    end
+    wait_idle(500, "after core reset");
+    check_empty("after core reset");
+  endtask
+
+  task automatic test_reset_core();
+    traffic_mix(90, 80, 80);
+    apb_write(ADDR_HASH, 32'h7);
+    fork
+      tap_expect_idcode("across a core reset");
+    join_none
+    reset_in_traffic(urange(300, 600), 120, 1'b1);
+    apb_expect(ADDR_HASH, 32'h0, '1, "HASH after core reset");
+    check_counters("after core reset");
+    traffic_mix(100, 60, 50);
+    reset_in_traffic(urange(200, 400), 10, 1'b0);
+    gen_on = 1'b1;
+    wait_cycles(500);
+  endtask
+
+  // APB RESET
+  task automatic test_reset_apb();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    gen_on = 1'b0;
+    wait_idle(20000, "before the HASH write");
+    apb_write(ADDR_HASH, 32'h0B);
+    traffic_mix(100, 80, 90);
+    gen_on = 1'b1;
+    wait_cycles(300);
+    fork
+      apb_access(1'b0, ADDR_CAPACITY, '0, value, error, aborted);
+      begin
+        repeat (3) @(negedge pclk);
+        presetn = 1'b0;
+        repeat (6) @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    if (!aborted) fail("APB access completed through presetn");
+    apb_access(1'b0, ADDR_ID, '0, value, error, aborted);
+    if (error || value != ID_VALUE) begin
+      int failing;
+      failing = 1;
+      do begin
+        apb_access(1'b0, ADDR_ID, '0, value, error, aborted);
+        failing += error;
+      end while (error && failing < 20);
+      fail($sformatf("first APB access after presetn: pslverr, ID %08h; %0d accesses failed before one passed",
+                     value, failing));
+    end
+    apb_expect(ADDR_HASH, 32'h0B, '1, "HASH after presetn");
+    wait_cycles(300);
+    gen_on = 1'b0;
+    wait_idle(20000, "reset_apb");
+    check_counters("after presetn");
+  endtask
+
+  // TAP RESET
+  task automatic test_reset_tap();
+    logic [63:0] value;
+    bit unused;
+    tap_expect_idcode("after reset");
+    tap_ir(IR_TEST_MODE);
+    tap_dr(1, 64'h1, value);
+    tap_ir(IR_BYPASS);
+    @(negedge tck);
+    trst_n = 1'b0;
+    @(negedge tck);
+    trst_n = 1'b1;
+    tap_clock(1'b0, 1'b0, unused);
+    tap_ir(IR_TEST_MODE);
+    tap_dr(1, 64'h0, value);
+    $display("TEST_MODE captures %0d after trst_n", value[0]);
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(16, 64'h0, value);
+    if (value[15:0] != 16'h0) fail($sformatf("BIST_STATUS %04h before any run", value[15:0]));
+
+    traffic_mix(100, 90, 90);
+    gen_on = 1'b1;
+    wait_cycles(200);
+    fork
+      begin
+        logic [31:0] data;
+        for (int i = 0; i < 6; i++) begin
+          apb_expect(ADDR_ID, ID_VALUE, '1, "ID during trst_n");
+          apb_read(ADDR_SLICE_STATUS + 12'(4 * (i % 4)), data);
+        end
+      end
+      begin
+        tap_ir(IR_BYPASS);
+        tap_clock(1'b1, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+        for (int i = 0; i < 10; i++) tap_clock(1'b0, 1'(i), unused);
+        @(negedge tck);
+        #(3.0);
+        trst_n = 1'b0;
+        repeat (3) @(negedge tck);
+        trst_n = 1'b1;
+        tap_clock(1'b0, 1'b0, unused);
+        tap_expect_idcode("after trst_n in Shift-DR");
+      end
+    join
+    wait_cycles(200);
+  endtask
+
+  // BIST
+  task automatic test_bist();
+    logic [63:0] value;
+    logic [31:0] data;
+    real deadline;
+    int busy_at;
+    int done_at;
+
+    tap_expect_idcode("after reset");
+    tap_ir(IR_BYPASS);
+    tap_expect_bypass("instruction 0xF");
+    tap_ir(4'h0);
+    tap_expect_bypass("instruction 0x0");
+    tap_ir(4'h8);
+    tap_expect_bypass("instruction 0x8");
+    tap_ir(IR_IDCODE);
+    tap_expect_idcode("instruction 0x1");
+    tap_ir(IR_BYPASS);
+    tap_paused_idcode();
+
+    traffic_mix(100, 100, 100);
+    gen_on = 1'b1;
+    wait_cycles(300);
+    tap_ir(IR_BIST_START);
+    tap_dr(1, 64'h1, value, 1'b1);
+    gen_on = 1'b0;
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(16, 64'h0, value);
+    $display("BIST_STATUS %04h at %0d cycles", value[15:0], tap_capture_cycle - bist_start_cycle);
+    if (value[2:0] != 3'b100) fail($sformatf("BIST_STATUS %04h early in the run, expected running", value[15:0]));
+    apb_read(ADDR_ID, data, 1'b1);
+    apb_write(ADDR_STALE, '0, 1'b1);
+
+    // done crosses into the TAP clock through two tck flops, which the deadline allows for
+    deadline = bist_start_time + BIST_CYCLE_LIMIT * period_ns + 2.0 * TCK_PERIOD_NS;
+    while ($realtime < bist_start_time + 1150.0 * period_ns) tap_idle(1);
+    tap_poll_done(deadline, busy_at, done_at);
+    $display("BIST done between %0d and %0d cycles after Update-DR, every port held from %0d cycles",
+             busy_at, done_at, bist_hold_seen - bist_start_cycle);
+    if (done_at < 0 || done_at > BIST_CYCLE_LIMIT + int'(2.0 * TCK_PERIOD_NS / period_ns))
+      fail($sformatf("BIST not done within %0d cycles", BIST_CYCLE_LIMIT));
+    tap_dr(16, 64'h0, value);
+    if (value[15:0] != 16'h0001) fail($sformatf("BIST_STATUS %04h after the run, expected done and pass",
+                                                value[15:0]));
+    wait_cycles(100);
+    core_reset(20);
+    wait_cycles(10);
+    tap_dr(16, 64'h0, value);
+    if (value[15:0] != 16'h0) fail($sformatf("BIST_STATUS %04h after rst_n", value[15:0]));
+    traffic_mix(100, 100, 100);
+    gen_on = 1'b1;
+    wait_cycles(400);
+  endtask
+
+  // COMPLETION DROP, COUNTERS AND HASH
+  function automatic void inject_drop(int slice);
+    completion_t c;
+    int index;
+    do index = urange(0, PENDING - 1); while (ptag_owner.exists((slice << 7) | index));
+    c.ptag = 9'((slice << 7) | index);
+    c.due = cycle;
+    c.status = 2'(rand32());
+    c.data = rand128();
+    c.drop = 1'b1;
+    cpl_list.push_back(c);
+  endfunction
+
+  task automatic test_cpl_drop();
+    logic [11:0] unlisted[4] = '{12'h00C, 12'h030, 12'h100, 12'hFFC};
+    logic [31:0] value;
+    logic [LINE_W-1:0] line;
+    bit error;
+    bit aborted;
+    int id;
+    int moved;
+    cpl_latency_min = 6;
+    cpl_latency_max = 20;
+
+    foreach (unlisted[i]) begin
+      apb_read(unlisted[i], value, 1'b1);
+      if (value != '0) fail($sformatf("unlisted address %03h reads %08h", unlisted[i], value));
+    end
+    apb_access(1'b1, 12'h00C, 32'hFFFF_FFFF, value, error, aborted);
+    if (!error) fail("write to an unlisted address without pslverr");
+    apb_access(1'b1, ADDR_ID, 32'h0, value, error, aborted);
+    apb_access(1'b1, ADDR_CAPACITY, 32'h0, value, error, aborted);
+    apb_expect(ADDR_ID, ID_VALUE, '1, "ID after a write");
+    apb_expect(ADDR_CAPACITY, {CAPACITY_VALUE[31:8], 8'(entries_cap)}, '1, "CAPACITY after a write");
+
+    for (int k = 0; k < SLICES; k++) inject_drop(k);
+    wait_idle(500, "dropped completions");
+    wait_cycles(40);
+    apb_expect(ADDR_CPL_DROP, 32'd4, '1, "CPL_DROP_COUNT");
+    apb_write(ADDR_CPL_DROP, 32'h1);
+    apb_expect(ADDR_CPL_DROP, 32'd0, '1, "CPL_DROP_COUNT after clear");
+
+    // a drop while a request waits for its completion
+    cpl_hold = 1'b1;
+    id = send(0, 4'd3, line_in_slice(1, hash_shadow), 0, 1'b1);
+    wait_issued(id, 100);
+    inject_drop(1);
+    cpl_hold = 1'b0;
+    wait_idle(500, "drop beside a live request");
+    apb_expect(ADDR_CPL_DROP, 32'd1, '1, "CPL_DROP_COUNT");
+
+    // slice hash
+    apb_write(ADDR_HASH, 32'hFFFF_FFFF);
+    apb_expect(ADDR_HASH, 32'h1F, 32'h1F, "HASH");
+    apb_write(ADDR_HASH, 32'h09);
+    apb_expect(ADDR_HASH, 32'h09, '1, "HASH");
+    moved = 0;
+    for (int i = 0; i < 40; i++) begin
+      line = rand_line();
+      if (slice_of(line, 5'h09) != slice_of(line, 5'h00)) moved++;
+      if (i % 4 == 0) begin
+        void'(send(i % 2, 4'd4, line, 1, 1'b1));
+        void'(send(1 - i % 2, 4'd4, line, 0, 1'b0));
+      end else begin
+        void'(send(i % 2, 4'd4, line, 0, 1'b1));
+      end
+    end
+    wait_idle(2000, "hashed lines");
+    $display("HASH 9: %0d of 40 lines moved to another slice", moved);
+    if (moved < 10) fail("too few lines moved by HASH for a meaningful check");
+    apb_write(ADDR_HASH, 32'h0);
+    traffic_mix(100, 100, 100);
+    gen_on = 1'b1;
+    wait_cycles(300);
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random(int phases, int phase_cycles);
+    logic [31:0] value;
+    apb_write(ADDR_HASH, 32'(urange(0, 31)));
+    for (int phase = 0; phase < phases; phase++) begin
+      gen_on = 1'b0;
+      wait_idle(20000, "random phase change");
+      gen_pool = chance(25) ? 0 : urange(4, 48);
+      line_pool.delete();
+      for (int i = 0; i < gen_pool; i++) line_pool.push_back(rand_line());
+      gen_sources = urange(1, 8);
+      gen_single_pct = urange(10, 80);
+      gen_max_len = urange(2, 16);
+      gen_split_pct = urange(0, 100);
+      gen_swap_pct = urange(0, 60);
+      gen_depth = urange(2, 24);
+      req_valid_pct = urange(40, 100);
+      rsp_ready_pct = urange(30, 100);
+      mem_ready_mode = 2;
+      mem_ready_pct = urange(30, 100);
+      cpl_valid_pct = urange(50, 100);
+      cpl_latency_min = urange(1, 10);
+      cpl_latency_max = cpl_latency_min + urange(0, 150);
+      cpl_status_pct = 5;
+      cpl_reorder = chance(70);
+      gen_reverse_pct = chance(50) ? urange(0, 30) : 0;
+      gen_defer = 0;
+      gen_slice = -1;
+      // the last two phases park as much as they can in one slice, short sequences running out of
+      // entries and long ones out of slots
+      if (phase >= phases - 2) begin
+        gen_pool = 0;
+        gen_sources = 4;
+        gen_single_pct = 10;
+        gen_max_len = phase == phases - 1 ? 16 : 2;
+        gen_reverse_pct = 100;
+        gen_defer = urange(29, 31);
+        gen_slice = urange(0, SLICES - 1);
+        mem_ready_pct = 100;
+      end
+      $display("phase %0d: %0d lines, %0d sources, %0d%% single, up to %0d tokens, %0d%% reversed (batch %0d)",
+               phase, gen_pool, gen_sources, gen_single_pct, gen_max_len, gen_reverse_pct, gen_defer);
+      $display("  ready %0d/%0d%%, completion latency %0d..%0d", rsp_ready_pct, mem_ready_pct, cpl_latency_min,
+               cpl_latency_max);
+      set_credits(gen_sources);
+      gen_on = 1'b1;
+      fork
+        begin
+          for (int i = 0; i < 4; i++) apb_read(ADDR_SLICE_STATUS + 12'(4 * i), value);
+        end
+      join_none
+      wait_cycles(phase_cycles);
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    int cycles;
+    int unsigned mix;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("period_ns=%f", period_ns)) ;
+    trace_on = $test$plusargs("trace");
+    cycles = 0;
+    if ($value$plusargs("cycles=%d", cycles)) ;
+    mix = 32'(seed) * 32'h9E37_79B1;
+    for (int i = 0; i < test_name.len(); i++) mix = (mix ^ 32'(test_name[i])) * 32'h0100_0193;
+    rng_state = {mix, ~mix} ^ 64'h2545_F491_4F6C_DD1D;
+    for (int i = 0; i < 16; i++) next_tag[i] = 0;
+    link_busy[0] = 1'b0;
+    link_busy[1] = 1'b0;
+    held_rsp[0] = 1'b0;
+    held_rsp[1] = 1'b0;
+    link_req_valid[0] = 1'b0;
+    link_req_valid[1] = 1'b0;
+    link_rsp_ready[0] = 1'b0;
+    link_rsp_ready[1] = 1'b0;
+    mem_req_ready = 1'b0;
+    mem_cpl_valid = 1'b0;
+    first_ready_cycle[0] = 0;
+    first_ready_cycle[1] = 0;
+    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(3.3);
+        forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+      end
+      begin
+        #(7.7);
+        forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+      end
+      core_loop();
+      apb_reset_monitor();
+    join_none
+
+    max_cycles = 400000;
+    initial_reset();
+    case (test_name)
+      "workload": test_workload(cycles > 0 ? cycles : 8000);
+      "latency": test_latency();
+      "order_busy": test_order_busy();
+      "last_free": test_last_free();
+      "reserve": test_reserve();
+      "stale": test_stale();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_tap": test_reset_tap();
+      "reset_apb_tap": begin
+        test_reset_tap();
+        test_reset_apb();
+      end
+      "bist": test_bist();
+      "cpl_drop": test_cpl_drop();
+      "random": test_random(8, cycles > 0 ? cycles : 1200);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
