@@ -73,9 +73,11 @@ module ght_apb_regs (
   logic [COUNTERS-1:0][31:0] counter_value;
 
   // APB SIDE SYNCHRONIZERS
+  // The core state is not cleared by presetn, so that an access right after an APB reset alone
+  // sees the core as it is and is not refused.
   ght_sync u_core_up_sync (
     .clk(pclk),
-    .rst_n(preset_n),
+    .rst_n(1'b1),
     .d(core_rst_n),
     .q(core_up)
   );
