@@ -424,10 +424,10 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, reset to
      - 32 bits, 0x14754001
    * - 0x2
      - ``TEST_MODE``
-     - 1 bit, test mode from Update-DR; 0 on TAP reset
+     - 1 bit; Capture-DR loads the current test mode, Update-DR sets it; 0 on TAP reset
    * - 0x3
      - ``BIST_START``
-     - 1 bit; Update-DR with a 1 starts a BIST run
+     - 1 bit; Capture-DR loads 0, Update-DR with a 1 starts a BIST run
    * - 0x4
      - ``BIST_STATUS``
      - 16 bits captured at Capture-DR: [0] done, [1] fail, [2] running, [7:3] failing macro, [14:8] failing address, [15] zero
@@ -435,7 +435,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, reset to
      - ``BYPASS``
      - 1 bit
 
-Data registers shift least significant bit first.
+Data registers shift least significant bit first. ``BYPASS`` captures 0. ``tdo`` is driven low outside the Shift-IR and Shift-DR states, since the port has no enable.
 
 Memory BIST
 -----------
@@ -457,7 +457,11 @@ A BIST run tests all 22 macros together with March C- at the core clock, over ad
 Resets
 ------
 
-Each clock domain has its own reset port, synchronized inside in two ``clk`` cycles (``pclk`` for ``presetn``). A ready output is low in every cycle in which the logic behind it is in reset, so no transfer is taken then, and a transfer offered in the first cycle after release is taken.
+Each clock domain has its own reset port, synchronized inside by two registers of its clock. A ready output is low in every cycle in which the logic behind it is in reset, so no transfer is taken then, and a transfer offered in the first cycle after release is taken.
+
+- ``rst_n`` is synchronized and then registered once more before it reaches the core logic. The core is in reset from the third rising edge of ``clk`` at which ``rst_n`` is sampled low, so every ``clk`` ready and valid output is low from that edge on, and a transfer at one of the two edges before it is discarded with the rest of the state. On release, the readies rise after the third rising edge at which ``rst_n`` is sampled high.
+- ``presetn`` reaches the APB logic after the second rising edge of ``pclk`` at which it is sampled low, and ``pready`` is low from that edge until the second rising edge at which ``presetn`` is sampled high. An access that starts after that is answered normally, with wait states while the register handshake settles.
+- ``trst_n`` resets the TAP asynchronously.
 
 .. list-table::
    :header-rows: 1
