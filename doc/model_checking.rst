@@ -1,7 +1,7 @@
 Model checking of the ordering protocol
 =======================================
 
-The ordering and replay rules of the slice (Gloxinia-HT specification, sections Slice data flow and Ordering rule) are checked with two Murphi models before the slice RTL is written. ``model/ght_messages.m`` models the messages between the requesters and one slice, with each slice action taken in one step. ``model/ght_pipeline.m`` models the slice clock by clock, from the input register to the issue register, with the tag table, the reorder store and the wake path. Both are checked by Rumur, an explicit-state model checker for Murphi.
+The ordering and replay rules of the slice (Gloxinia-HT specification, sections Slice data flow and Ordering rule) are checked with two Murphi models. ``model/ght_messages.m`` models the messages between the requesters and one slice, with each slice action taken in one step. ``model/ght_pipeline.m`` models the slice RTL (``ght_slice``) clock by clock, from the input register to the issue register, with the tag table, the reorder store and the wake path. Both are checked by Rumur, an explicit-state model checker for Murphi.
 
 Running the models
 ------------------
@@ -64,7 +64,7 @@ The model leaves out the pipeline timing (the pipeline model covers it), stale a
 Pipeline model
 --------------
 
-One rule firing is one rising edge of ``clk``. Every register is computed from the state before the edge, and the downstream ready of the issue register and the arrivals are free inputs.
+One rule firing is one rising edge of ``clk``. Every register is computed from the state before the edge. The arrivals, ``mem_ready`` and the pending table's free flag are free inputs. The free flag can hold the issue register's input in any cycle, so the model covers every stall of the commit.
 
 .. list-table::
    :header-rows: 1
@@ -72,41 +72,50 @@ One rule firing is one rising edge of ``clk``. Every register is computed from t
    * - Register
      - Loaded with
      - Holds while
-   * - input register
+   * - input register (output of the input skid buffer)
      - one arrival per cycle, any line, any token not yet sent
      - the decision register holds
    * - decision register
      - lookup result (in order, early or RETRY) with its entry
-     - an in-order request finds the issue register full or a replay in the read register
-   * - issue register
+     - an in-order request is not taken by the issue register
+   * - issue register (skid buffer, output and spare)
      - the replay if there is one, else the in-order decision (the commit)
-     - downstream ready is low
+     - ``mem_ready`` is low, and the input is refused while the spare is full or no pending entry is free
    * - wake register
      - (entry, t+1) at each commit of a tracked request without ``last``
      - never, it lasts one cycle
    * - pick register
      - oldest slot that is ready or matches the wake compare
-     - it is valid and the read register cannot move
+     - the read register holds
    * - read register
-     - the picked slot, which is freed on this edge
-     - the issue register is full
+     - match fields and macro output of the picked slot
+     - the replay register holds
+   * - replay register
+     - the read register
+     - the replay is not taken by the issue register
 
-The tag table holds valid, line and next expected token per entry. Each slot holds its request, its entry and a ready bit, and the age order is the upper triangle of an age matrix. The model has 3 lines, sequences of 1 to 3 requests (tokens 0 to 2), 2 tag entries with 1 kept for in-order token 0, 3 slots and 2 credits for open multi-request sequences. The two-line case of review finding R2 is contained in it, with the third line idle.
+A commit enters the issue register, and on the same edge the tag table is written. A commit without ``last`` sets the entry's next expected token to t+1 and loads the wake register, and a commit with ``last`` frees the entry. A lookup in the cycle of a commit sees the old table. If the commit comes from an in-order request in the decision register, the lookup takes t+1 from the decision register instead (the bypass), and this happens only for a hit on the same entry. A replay commit has no bypass. Entries are allocated at the decision edge. A token 0 without ``last`` writes next expected 1 there, ahead of its commit, and an early miss writes 0.
+
+A parked request is written into the lowest free slot on the edge after its decision. It is written ready if its token equals the table's next expected token in that cycle, or the next token of a replay of the same entry that commits on the write edge. A picked slot loses its ready bit and stays valid until its replay enters the issue register, where it is freed. Each slot holds its request, its entry and a ready bit, and the age order is the upper triangle of an age matrix.
+
+The model has 3 lines, sequences of 1 to 3 requests (tokens 0 to 2), 2 tag entries with 1 kept for in-order token 0, 3 slots and 2 credits for open multi-request sequences. The two-line case of review finding R2 is contained in it, with the third line idle.
 
 The model checks the following:
 
 - Each commit carries the token that a reference counter per line expects (order at the issue register, R1).
-- A slot whose token equals its entry's next expected token is ready, or its wake compare is in the current cycle (R1).
-- A request looked up while its predecessor is in the decision register in order is decided in order (R4).
-- Each entry has at most one ready slot, each line at most one entry, each slot a valid entry of its line, and no entry belongs to a line without an open sequence (R2).
+- A slot whose token equals its entry's next expected token is ready, is matched by the wake compare in the current cycle, or is in the pick, read or replay register (R1).
+- A slot in the pick, read or replay register is neither ready nor matched by the wake compare, so it cannot be picked twice.
+- A request looked up while its predecessor is in the decision register in order is decided in order (R4). The bypass is used only on an edge at which the decision register commits.
+- A replay enters the issue register no sooner than four edges after its predecessor. The model counts the edges since each line's last commit.
+- Each entry has at most one slot that is ready or being replayed, each line at most one entry, each slot a valid entry of its line, and no entry belongs to a line without an open sequence (R2). A parked request reads a valid entry.
 - When the pipeline is empty and every line is idle, every entry and slot is free (R2).
 - With the pipeline empty, each line with parked requests has a ready slot or a request still to arrive.
 - From every state, a state with every line idle and the pipeline empty can be reached (Rumur liveness).
 - An in-order token 0 is never retried for lack of an entry.
 
-Cover properties show a successor in order through the bypass, a replay and an in-order arrival competing for the issue register, a replay held while the issue register is full, and an early miss retried to keep the reserve.
+Cover properties show a replay that enters the issue register exactly four edges after its predecessor, a successor in order through the bypass, a replay and an in-order arrival competing for the issue register, the replay and read registers held while the issue register's spare is full, and an early miss retried to keep the reserve.
 
-The model leaves out stale tokens and the token wrap (the message model covers them), the pending table, completions and responses, the ingress path, the slice port and its skid buffers, and data. The choice between two ready slots by age was not reached (see Findings).
+The model leaves out stale tokens and the token wrap (the message model covers them), the pending table apart from its free flag, completions and responses, the ingress path, the slice port, the spare register of the input skid buffer, and data. RETRY decisions leave the decision register at once. In the RTL they wait for the response merge, which only delays later lookups, as a later arrival does. The RTL writes the key and next token of every captured request into the lowest free entry. The model writes only real allocations, because nothing reads a free entry, which the check on the parked request's entry confirms. The choice between two ready slots by age was not reached (see Findings).
 
 Results
 -------
@@ -124,20 +133,22 @@ These runs used four threads on a machine running other jobs.
    * - ``ght_messages``
      - 2,025,616
      - 7,691,786
-     - 51 s to 57 s
+     - 49 s
      - no error, 4 covers reached
    * - ``ght_pipeline``
-     - 135,674
-     - 788,380
-     - 10 s to 11 s
-     - no error, 4 covers reached, liveness proved
+     - 513,518
+     - 4,837,130
+     - 81 s
+     - no error, 5 covers reached, liveness proved
+
+The pipeline time includes about 65 s for the liveness proof, which runs on one thread. Without the edge count per line, the pipeline model has 343,238 states. A line with nothing parked and no early request in the decision register cannot replay within four edges, so its count is held at four, which keeps the count from multiplying the state space by seven.
 
 A build of the message model with two requests per link, and a Rumur liveness property (every state can drain) in place of the last two checks in its list, explored 8,355,862 states without error. It took 433 s, of which 330 s went to the liveness proof, so the shipped model holds one request per link and uses the invariant form.
 
 Seeded bugs
 -----------
 
-Each mutant changes one setting at the head of its model. ``make model-mutants`` runs them all on one thread, so the search is breadth first and each gives its shortest counterexample. The states are those explored up to the first error.
+Each mutant changes one or more settings at the head of its model. ``make model-mutants`` runs them all on one thread, so the search is breadth first and each gives its shortest counterexample. The states are those explored up to the first error.
 
 .. list-table::
    :header-rows: 1
@@ -157,25 +168,25 @@ Each mutant changes one setting at the head of its model. ``make model-mutants``
    * - ``mutant_no_forwarding``
      - lookup does not see the decision register
      - successor right behind its predecessor not in order
-     - 454
+     - 2,658
    * - ``mutant_no_write_ready``
      - slots are written not ready
      - expected token is ready or being woken
-     - 66,500
+     - 195,942
    * - ``mutant_wake_on_last``
-     - a ``last`` commit wakes (entry, t+1), and an entry freed by a commit can be allocated on the same edge
-     - order broken at the issue register
-     - 75,595
+     - a ``last`` commit wakes (entry, t+1), an entry freed by a commit can be allocated on the same edge, and a slot write also counts the wake compare of its cycle
+     - picked slot is neither ready nor woken
+     - 99,343
 
 The counterexamples were as follows.
 
 - No credits. (source 0, line A) sends token 0, which stays on link 0, and token 1, which misses, takes an entry and parks. (source 0, line B) sends token 0 without ``last``, which takes the second entry. (source 1, line A) then opens a third sequence, and its in-order token 0 gets RETRY.
 - Wide window. Stream 0 sends tokens 0 to 4. Token 0 stays on link 0, tokens 1 and 2 park, and token 3 gets RETRY for lack of a slot and stays unanswered. Token 4 arrives 4 ahead of the next expected token 0 and is answered with ERROR.
-- No forwarding. A line sends tokens 0 and 1 on consecutive cycles. Token 1 is looked up while token 0 is in the decision register, sees next expected 0 and is decided early.
-- No write-ready. A line of three requests sends token 1 first, which takes an entry and parks, then token 0, which issues and wakes token 1. Token 2 arrives while token 1 is in the read register and is decided early. Token 1 commits, and the wake for token 2 compares while token 2 is still in the decision register. Token 2 is written not ready one edge later, and no later commit wakes it, so the line hangs.
-- Wake on ``last`` with same-edge reuse. Line 0 sends tokens 0 and 1 (with ``last``) on consecutive cycles. Line 1's early token 2 is looked up in the cycle in which line 0's token 1 enters the issue register, and takes the entry that this commit frees. The commit wakes (entry, 2), and line 1's token 2 is written into its slot in the cycle of that compare, so it is written ready. It replays ahead of line 1's tokens 0 and 1. This is review finding R2.
+- No forwarding. A line sends tokens 0, 1 and 2 on consecutive cycles. Token 1 is in order from the table, because token 0 wrote next expected 1 at its decision. Token 2 is looked up while token 1 is in the decision register, sees next expected 1 and is decided early.
+- No write-ready. A line of three requests sends token 1 first, which takes an entry and parks, then token 0, which issues and wakes token 1. Token 2 arrives while token 1 is in the replay register, and it is looked up in the cycle in which token 1 commits. Without a bypass from the replay register it sees next expected 1 and is decided early. The wake for token 2 compares while token 2 is still in the decision register, and token 2 is written not ready one edge later, so the line hangs.
+- Wake on ``last`` with same-edge reuse and ready on wake. Line 0 sends tokens 0 and 1 (with ``last``) on consecutive cycles. Line 1's early token 2 is looked up in the cycle in which line 0's token 1 enters the issue register, and takes the entry that this commit frees. The commit wakes (entry, 2) while line 1's token 2 is in the decision register, so it is written ready and picked at once. Line 1's tokens 0 and 1 then issue, and the commit of token 1 wakes the slot of token 2 a second time while it is in the read register. This is review finding R2.
 
-Either half of the last mutant alone passed (137,768 states with wake on ``last`` only, 135,218 states with same-edge reuse only).
+Any two of the three changes of the last mutant passed (521,402 states with wake on ``last`` and same-edge reuse, 521,504 with wake on ``last`` and ready on wake, 512,966 with same-edge reuse and ready on wake).
 
 Findings
 --------
@@ -183,22 +194,24 @@ Findings
 - Credits are needed and are enough. With credits, entries in use never exceed the open multi-request sequences, so an in-order token 0 always finds an entry. Without them, a third open sequence on two entries is retried.
 - The window of half the token space is tight. One more unanswered request turns a legal early request into a stale one. Retried requests count toward the window, as the interface note states, because the retried token 3 above is still unanswered when token 4 is sent.
 - Completions return in any order, so the response to ``last`` can return before the responses to earlier requests of the same sequence. The model lets the requester then start the next sequence at token 0 while those responses are out. The tracker keeps order in that case, because its pending entries do not depend on the token, and the requester must match responses by its tag. The rule of the interface note (section Ordering rule) that a requester never keeps two unanswered requests with the same (source, line, token) is therefore stricter than the tracker needs, and the model does not rely on it.
-- At the pipeline's timing, no wake on ``last`` and no reuse of an entry in the cycle it is freed each prevent R2 alone. Entries are allocated at the decision edge and a wake compares only in the cycle after its commit, so the two hazards meet only when both rules are broken. We keep both rules, since the margin that each leaves depends on these two timings.
-- The model writes the next expected token at the commit edge, so the next lookup reads the issue register's effect from the table. RTL that writes the table one cycle after the commit must also forward from the issue register, as the specification states.
-- A lookup does not see the pick and read registers. A successor that arrives while its predecessor replays therefore parks and relies on the ready-at-write rule, and that rule must include the wake compare of the same cycle.
-- An entry never has more than one ready slot, so the age order never decides order within a line. With three lines, the pick never had two ready slots to choose from. By hand, that needs a wake while the pick and read registers both hold, with four lines parked. A four-line run was stopped after 29 million states without result, so oldest-first replay is left to the bench.
-- By the stages of the specification (section Slice data flow), a replay enters the issue register on the third edge after its predecessor: compare in the cycle after the commit, then the pick register, the read register and the issue register. The interface note (section Latency and throughput) says that a parked request leaves at least four cycles after its predecessor. The order checks do not depend on this figure, but the two documents must agree before the bench measures it.
+- The pipeline model follows the RTL's stages, and no check failed. We found no error in the RTL's ordering behaviour.
+- A replay enters the issue register four edges after its predecessor: compare in the cycle after the commit, then the pick register, the read register, the replay register and the issue register. The model checks that no replay is sooner and reaches exactly four, which agrees with the interface note (section Latency and throughput) and the specification (section Slice data flow).
+- The RTL writes the tag table on the commit edge, so a lookup in the next cycle reads the commit from the table. The bypass from the decision register covers the lookup in the cycle of the commit. The specification's rule that a lookup sees the issue register is therefore met through the table, with no bypass from the issue register. Because token 0 writes next expected 1 at its decision, the bypass is needed only from token 1 onward, and a successor of token t behind its predecessor exercises it only for t of 1 or more.
+- A lookup does not see the pick, read and replay registers. A successor that arrives while its predecessor replays therefore parks and relies on the ready-at-write rule. The RTL reads the table for that rule in the cycle after the decision, which already holds a commit of the previous edge, and it also compares with a replay commit on the write edge. The second term is never needed, because a slot written on the commit edge is in place when the wake compares, but it does no harm.
+- At the RTL's timing, the two rules of R2 (no wake on ``last``, no reuse of an entry in the cycle it is freed) have margin. The slot write reads the table rather than the wake register, and a slot of a reused entry is written one edge after the stale wake compares, so breaking both rules is harmless. The hazard returns only when the slot write also counts the wake compare of its cycle. We keep both rules, since the margin depends on the write-ready rule.
+- A picked slot stays valid until its replay enters the issue register, and it counts as used in ``stat_slots`` and in the slot check of an early decision until then.
+- An entry never has more than one ready slot, so the age order never decides order within a line. The pick never had two ready slots to choose from. With 2 entries and 1 reserved, only one line at a time can hold an early miss. The other line can park only its token 2, which becomes ready only through a wake, and there is one wake per cycle, so two slots never become eligible in the same cycle. A run with 3 entries and 2 credits explored 3,386,678 states in 520 s without error, and a cover for two eligible slots was not reached in that configuration either. A four-line run of the earlier model was stopped after 29 million states. Oldest-first replay is left to the bench.
 
 Decisions
 ---------
 
 The specification left these points open, and the models take them as follows.
 
-- An early miss and a token 0 without ``last`` take their entry at the decision edge, with next expected token 0. The commit of token 0 sets it to 1.
+- An early miss and a token 0 without ``last`` take their entry at the decision edge. An early miss writes next expected token 0, and token 0 writes 1, which its commit writes again.
 - An early decision counts the slot still owed to an early request in the decision register, and is retried if none is left.
-- A slot is freed on the edge at which the macros are read, and is not written again on that edge.
+- A slot is freed on the edge at which its replay enters the issue register, and is not written again on that edge.
 - The input register holds while the decision register holds an in-order request.
-- The pick register loads a new slot when it is empty, even while the read register holds.
+- The pick register loads a new slot when it is empty, even while the read register holds. A woken slot that loses the pick stays ready.
 - The requester's tag, not the token, identifies a response.
 
 Bench cases
@@ -219,7 +232,7 @@ Each counterexample gives a case for the top-level testbench, driven and checked
      - On one (source, line), hold token n back and send n+1 to n+127 (64 park, the rest get RETRY and are kept unanswered). Then, against the window rule, send a token 128 ahead. It must get ERROR and ``STALE_COUNT`` must rise by one. After token n, tokens n+1 to n+64 leave in order on ``mem_req_``.
      - ``mutant_wide_window``
    * - ``back_to_back_pair``
-     - Tokens t and t+1 of one line on consecutive cycles, on one link and across both. Token t+1 leaves on ``mem_req_`` one cycle after token t, at 10 cycles.
+     - Tokens t and t+1 of one line on consecutive cycles, with t of 0 and of 1 or more, on one link and across both. Token t+1 leaves on ``mem_req_`` one cycle after token t, at 10 cycles.
      - ``mutant_no_forwarding``
    * - ``successor_behind_replay``
      - A line sends token 1, then token 0, then token 2 at 0 to 8 cycles after token 0, with ``mem_req_ready`` high and again high one cycle in four. ``mem_req_`` order must be 0, 1, 2, every request must be answered, and ``SLICE_STATUS`` must read zero after the drain.
@@ -234,5 +247,5 @@ Each counterexample gives a case for the top-level testbench, driven and checked
      - Four or more lines on one slice each park a request, with ``mem_req_ready`` low while their predecessors issue, so that several slots become ready together. After ready rises, the replays must leave in the order in which they parked.
      - cover not reached
    * - ``replay_latency``
-     - A request parks, and its predecessor arrives later. Print the cycles between the two on ``mem_req_``, to be compared with the figure that the specification settles.
-     - finding on replay latency
+     - A request parks, and its predecessor arrives later, with ``mem_req_ready`` high and a free pending entry. The replay leaves on ``mem_req_`` four cycles after its predecessor.
+     - cover of the four-edge replay

@@ -7,8 +7,10 @@ const
   RESERVED: 1;              -- entries kept for in-order token 0
   SLOTS: 3;
   CREDITS: 2;               -- open multi-request sequences, at most ENTRIES
-  FORWARD_LOOKUP: true;     -- lookup sees in-order requests in the decision stage
+  REPLAY_GAP: 4;            -- edges from a commit to the earliest replay of its successor
+  FORWARD_LOOKUP: true;     -- lookup sees the in-order request in the decision register
   WRITE_READY: true;        -- slot written ready when its token is already expected
+  READY_ON_WAKE: false;     -- slot write also counts the wake compare of its cycle
   WAKE_ON_LAST: false;
   REUSE_FREED_ENTRY: false; -- allocate an entry in the cycle it is freed
 
@@ -21,6 +23,7 @@ type
   Arrival: 0..LINES;        -- LINES means no arrival
   EntryIndex: 0..ENTRIES-1;
   SlotIndex: 0..SLOTS-1;
+  Gap: 0..REPLAY_GAP;
   Decision: enum { IN_ORDER, EARLY, RETRY };
   Progress: enum { UNSENT, IN_FLIGHT, ANSWERED };
 
@@ -37,7 +40,13 @@ type
     valid: boolean;
     request: Request;
     decision: Decision;
-    forwarded: boolean;     -- in order only through the decision stage bypass
+    forwarded: boolean;     -- looked up through the decision register bypass
+  end;
+
+  Issued: record
+    valid: boolean;
+    line: Line;
+    token: Token;
   end;
 
   Wake: record
@@ -58,7 +67,7 @@ type
     ready: boolean;
   end;
 
-  Pick: record
+  Stage: record
     valid: boolean;
     slot: SlotIndex;
   end;
@@ -71,17 +80,20 @@ type
 -- STATE
 
 var
-  input: Request;           -- slice input register, looked up this cycle
-  decided: Decided;         -- decision stage
-  issue: Request;           -- slice issue register
-  wake: Wake;               -- compare of the cycle after a commit
-  pick: Pick;
-  read: Request;            -- reorder macro read
+  input: Request;           -- output register of the input skid buffer
+  decided: Decided;         -- decision register
+  issue: Issued;            -- output register of the issue skid buffer
+  spare: Issued;            -- spare register of the issue skid buffer
+  wake: Wake;
+  pick: Stage;
+  read: Stage;              -- match fields and macro output of the picked slot
+  replay: Stage;
   entry: array [EntryIndex] of Entry;
   slot: array [SlotIndex] of Slot;
   older: array [SlotIndex] of array [SlotIndex] of boolean;  -- row slot older than column slot
   requester: array [Line] of Requester;
   expect: array [Line] of Token;                             -- reference order at the issue register
+  since: array [Line] of Gap;                                -- edges since the line's last commit
 
 -- HELPERS
 
@@ -89,6 +101,18 @@ procedure clear_request(var r: Request);
 begin
   undefine r;
   r.valid := false;
+end;
+
+procedure clear_issued(var r: Issued);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+procedure clear_stage(var s: Stage);
+begin
+  undefine s;
+  s.valid := false;
 end;
 
 function free_slots(): 0..SLOTS;
@@ -107,6 +131,22 @@ begin
   return !older[j][i];
 end;
 
+function woken(i: SlotIndex): boolean;
+begin
+  return wake.valid & slot[i].valid
+         & slot[i].request.entry = wake.entry & slot[i].request.token = wake.token;
+end;
+
+function eligible(i: SlotIndex): boolean;
+begin
+  return slot[i].valid & (slot[i].ready | woken(i));
+end;
+
+function in_replay(i: SlotIndex): boolean;
+begin
+  return (pick.valid & pick.slot = i) | (read.valid & read.slot = i) | (replay.valid & replay.slot = i);
+end;
+
 function line_idle(l: Line): boolean;
 begin
   return requester[l].length = 0;
@@ -114,7 +154,8 @@ end;
 
 function pipeline_empty(): boolean;
 begin
-  return !input.valid & !decided.valid & !issue.valid & !wake.valid & !pick.valid & !read.valid;
+  return !input.valid & !decided.valid & !issue.valid & !spare.valid & !wake.valid
+         & !pick.valid & !read.valid & !replay.valid;
 end;
 
 function open_sequences(): 0..LINES;
@@ -139,14 +180,15 @@ end;
 startstate
 begin
   clear_request(input);
-  clear_request(issue);
-  clear_request(read);
   undefine decided;
   decided.valid := false;
+  clear_issued(issue);
+  clear_issued(spare);
   undefine wake;
   wake.valid := false;
-  undefine pick;
-  pick.valid := false;
+  clear_stage(pick);
+  clear_stage(read);
+  clear_stage(replay);
   for e: EntryIndex do
     undefine entry[e];
     entry[e].valid := false;
@@ -160,6 +202,7 @@ begin
     requester[l].length := 0;
     undefine requester[l].progress;
     expect[l] := 0;
+    since[l] := REPLAY_GAP;
   end;
 end;
 
@@ -181,92 +224,106 @@ end;
 
 -- One rule firing is one rising edge of clk. Every register is computed from
 -- the state before the edge, so the body reads old values before it writes.
-ruleset ready: boolean; arrival: Arrival; arrival_token: Token do
+-- The pending table's free flag is a free input, because it can hold the
+-- issue register's input in any cycle.
+ruleset mem_ready: boolean; pending_free: boolean; arrival: Arrival; arrival_token: Token do
   rule "clock"
     (arrival = LINES & arrival_token = 0)
     | (arrival < LINES
        & arrival_token < requester[arrival].length
        & requester[arrival].progress[arrival_token] = UNSENT)
   ==>
-  var issue_free: boolean;
-  var waking: Wake;
+  var issue_take: boolean;
+  var replay_take: boolean;
+  var decision_take: boolean;
+  var decision_load: boolean;
   var commit: Request;
-  var freed: EntryIndex;
-  var freeing: boolean;
-  var matched: array [SlotIndex] of boolean;
-  var pick_moves: boolean;
-  var read_next: Request;
-  var pick_next: Pick;
-  var best: SlotIndex;
-  var found: boolean;
-  var decided_moves: boolean;
+  var replay_load: boolean;
+  var read_load: boolean;
+  var pick_load: boolean;
+  var wake_hit: array [SlotIndex] of boolean;
+  var chosen: SlotIndex;
+  var chosen_any: boolean;
+  var pick_next: Stage;
+  var read_next: Stage;
+  var replay_next: Stage;
   var decided_next: Decided;
   var allocate: boolean;
   var allocated: EntryIndex;
+  var freeing: boolean;
+  var freed: EntryIndex;
   var hit: boolean;
   var e: EntryIndex;
   var next: Token;
   var free_entries: 0..ENTRIES;
-  var write: SlotIndex;
   var early_pending: 0..1;
+  var write: SlotIndex;
+  var found: boolean;
+  var park_ready: boolean;
   begin
-    -- ISSUE REGISTER AND REPLAY PRIORITY
-    issue_free := !issue.valid | ready;
-    if issue.valid & ready then
+    -- ISSUE SELECT
+    -- Entry into the issue register is the commit. The replay goes first, and
+    -- the skid buffer's spare register decides whether the register can take.
+    issue_take := (replay.valid | (decided.valid & decided.decision = IN_ORDER))
+                  & !spare.valid & pending_free;
+    replay_take := issue_take & replay.valid;
+    decision_take := issue_take & !replay.valid;
+
+    clear_request(commit);
+    if replay_take then
+      commit := slot[replay.slot].request;
+      cover "replay enters the issue register four cycles after its predecessor"
+        since[commit.line] + 1 = REPLAY_GAP;
+      assert since[commit.line] + 1 >= REPLAY_GAP "replay sooner than four cycles after its predecessor";
+    elsif decision_take then
+      commit := decided.request;
+    end;
+
+    if issue.valid & mem_ready then
       requester[issue.line].progress[issue.token] := ANSWERED;
     end;
 
-    clear_request(commit);
-    decided_moves := !decided.valid;
-    if read.valid & issue_free then
-      commit := read;
-    end;
-    if decided.valid then
-      if decided.decision = IN_ORDER then
-        if issue_free & !read.valid then
-          commit := decided.request;
-          decided_moves := true;
-        end;
-      else
-        decided_moves := true;
-      end;
+    if !decided.valid then
+      decision_load := true;
+    elsif decided.decision = IN_ORDER then
+      decision_load := decision_take;
+    else
+      decision_load := true;
     end;
 
     -- WAKE COMPARE AND PICK
-    waking := wake;
+    chosen_any := false;
     for i: SlotIndex do
-      matched[i] := wake.valid & slot[i].valid
-                    & slot[i].request.entry = wake.entry & slot[i].request.token = wake.token;
-    end;
-
-    pick_moves := pick.valid & (!read.valid | (read.valid & issue_free));
-    clear_request(read_next);
-    if read.valid & !issue_free then
-      read_next := read;
-    end;
-    if pick_moves then
-      read_next := slot[pick.slot].request;
-    end;
-
-    undefine pick_next;
-    pick_next.valid := false;
-    if pick.valid & !pick_moves then
-      pick_next := pick;
-    else
-      found := false;
-      for i: SlotIndex do
-        if slot[i].valid & (slot[i].ready | matched[i]) & !(pick.valid & pick.slot = i) then
-          if !found then
-            best := i;
-            found := true;
-          elsif is_older(i, best) then
-            best := i;
-          end;
+      wake_hit[i] := woken(i);
+      if eligible(i) then
+        if !chosen_any then
+          chosen := i;
+          chosen_any := true;
+        elsif is_older(i, chosen) then
+          chosen := i;
         end;
       end;
-      if found then
+    end;
+
+    -- REPLAY STAGES
+    replay_load := read.valid & (!replay.valid | replay_take);
+    read_load := pick.valid & (!read.valid | replay_load);
+    pick_load := chosen_any & (!pick.valid | read_load);
+
+    replay_next := replay;
+    if !replay.valid | replay_take then
+      replay_next := read;
+    end;
+    read_next := read;
+    if !read.valid | replay_load then
+      read_next := pick;
+    end;
+    pick_next := pick;
+    if !pick.valid | read_load then
+      clear_stage(pick_next);
+      if chosen_any then
         pick_next.valid := true;
-        pick_next.slot := best;
+        pick_next.slot := chosen;
       end;
     end;
 
@@ -274,7 +331,7 @@ ruleset ready: boolean; arrival: Arrival; arrival_token: Token do
     undefine decided_next;
     decided_next.valid := false;
     allocate := false;
-    if decided_moves & input.valid then
+    if decision_load & input.valid then
       hit := false;
       for x: EntryIndex do
         if entry[x].valid & entry[x].line = input.line then
@@ -284,22 +341,31 @@ ruleset ready: boolean; arrival: Arrival; arrival_token: Token do
         end;
       end;
 
-      if FORWARD_LOOKUP & decided.valid & decided.decision = IN_ORDER
-         & decided.request.line = input.line then
-        assert decided.request.tracked & !decided.request.last
-          "request looked up behind the last of its line";
+      -- The bypass carries the next token of an in-order request that
+      -- commits on this edge, since the table is written only then.
+      decided_next.forwarded := false;
+      if FORWARD_LOOKUP & hit & decided.valid & decided.decision = IN_ORDER
+         & decided.request.tracked & decided.request.entry = e then
+        assert decision_take "bypass used without a commit on this edge";
+        assert !decided.request.last "request looked up behind the last of its line";
         next := decided.request.token + 1;
         decided_next.forwarded := true;
-      else
-        decided_next.forwarded := false;
       end;
 
+      found := false;
+      for x: EntryIndex do
+        if !found
+           & (!entry[x].valid
+              | (REUSE_FREED_ENTRY & commit.valid & commit.tracked & commit.last & commit.entry = x)) then
+          allocated := x;
+          found := true;
+        end;
+      end;
       free_entries := 0;
       for x: EntryIndex do
         if !entry[x].valid
            | (REUSE_FREED_ENTRY & commit.valid & commit.tracked & commit.last & commit.entry = x) then
           free_entries := free_entries + 1;
-          allocated := x;
         end;
       end;
       early_pending := 0;
@@ -350,10 +416,31 @@ ruleset ready: boolean; arrival: Arrival; arrival_token: Token do
       end;
     end;
 
+    -- PARK
+    -- The table is read in the cycle after the decision, and a replay of the
+    -- same entry that commits on the write edge takes its place.
+    park_ready := false;
+    if decided.valid & decided.decision = EARLY then
+      assert entry[decided.request.entry].valid "park reads a free entry";
+      if replay_take & commit.entry = decided.request.entry then
+        park_ready := decided.request.token = commit.token + 1;
+      else
+        park_ready := decided.request.token = entry[decided.request.entry].next;
+      end;
+      if READY_ON_WAKE & wake.valid & wake.entry = decided.request.entry
+         & wake.token = decided.request.token then
+        park_ready := true;
+      end;
+      park_ready := WRITE_READY & park_ready;
+    end;
+
     -- COMMIT: ORDER, NEXT EXPECTED TOKEN, RELEASE, WAKE
     undefine wake;
     wake.valid := false;
     freeing := false;
+    for l: Line do
+      if since[l] < REPLAY_GAP then since[l] := since[l] + 1; end;
+    end;
     if commit.valid then
       assert commit.token = expect[commit.line] "order broken at the issue register";
       if commit.last then
@@ -361,6 +448,7 @@ ruleset ready: boolean; arrival: Arrival; arrival_token: Token do
       else
         expect[commit.line] := commit.token + 1;
       end;
+      since[commit.line] := 0;
 
       if commit.tracked then
         if commit.last then
@@ -380,6 +468,7 @@ ruleset ready: boolean; arrival: Arrival; arrival_token: Token do
       end;
     end;
 
+    -- A token 0 writes next expected 1 at its decision, ahead of its commit.
     if freeing then
       undefine entry[freed];
       entry[freed].valid := false;
@@ -387,27 +476,37 @@ ruleset ready: boolean; arrival: Arrival; arrival_token: Token do
     if allocate then
       entry[allocated].valid := true;
       entry[allocated].line := input.line;
-      entry[allocated].next := 0;
+      if input.token = 0 then
+        entry[allocated].next := 1;
+      else
+        entry[allocated].next := 0;
+      end;
     end;
 
-    -- SLOT UPDATE: MATCH, READ, WRITE
+    -- SLOT UPDATE: READY, RELEASE, WRITE
+    -- A woken slot that loses the pick stays ready.
     for i: SlotIndex do
-      if matched[i] then slot[i].ready := true; end;
+      if slot[i].valid then
+        slot[i].ready := slot[i].ready | wake_hit[i];
+      end;
+    end;
+    if pick_load then
+      slot[chosen].ready := false;
     end;
 
-    if pick_moves then
-      undefine slot[pick.slot];
-      slot[pick.slot].valid := false;
+    if replay_take then
+      undefine slot[replay.slot];
+      slot[replay.slot].valid := false;
       for i: SlotIndex do
-        if i < pick.slot then undefine older[i][pick.slot]; end;
-        if i > pick.slot then undefine older[pick.slot][i]; end;
+        if i < replay.slot then undefine older[i][replay.slot]; end;
+        if i > replay.slot then undefine older[replay.slot][i]; end;
       end;
     end;
 
     if decided.valid & decided.decision = EARLY then
       found := false;
       for i: SlotIndex do
-        if !found & !slot[i].valid & !(pick_moves & pick.slot = i) then
+        if !found & !slot[i].valid & !(replay_take & replay.slot = i) then
           write := i;
           found := true;
         end;
@@ -415,11 +514,7 @@ ruleset ready: boolean; arrival: Arrival; arrival_token: Token do
       assert found "early request without a free slot";
       slot[write].valid := true;
       slot[write].request := decided.request;
-      slot[write].ready :=
-        (WRITE_READY & entry[decided.request.entry].valid
-                     & decided.request.token = entry[decided.request.entry].next)
-        | (WRITE_READY & waking.valid & waking.entry = decided.request.entry
-                       & waking.token = decided.request.token);
+      slot[write].ready := park_ready;
       for i: SlotIndex do
         if i != write & slot[i].valid then
           if i < write then older[i][write] := true; end;
@@ -432,19 +527,33 @@ ruleset ready: boolean; arrival: Arrival; arrival_token: Token do
       requester[decided.request.line].progress[decided.request.token] := UNSENT;
     end;
 
-    -- REGISTERS
-    if commit.valid then
-      issue := commit;
-    elsif ready then
-      clear_request(issue);
+    -- ISSUE SKID BUFFER
+    if !issue.valid | mem_ready then
+      if spare.valid then
+        issue := spare;
+      elsif issue_take then
+        issue.valid := true;
+        issue.line := commit.line;
+        issue.token := commit.token;
+      else
+        clear_issued(issue);
+      end;
+      clear_issued(spare);
+    elsif issue_take then
+      spare.valid := true;
+      spare.line := commit.line;
+      spare.token := commit.token;
     end;
-    read := read_next;
+
+    -- REGISTERS
     pick := pick_next;
-    if decided_moves then
+    read := read_next;
+    replay := replay_next;
+    if decision_load then
       decided := decided_next;
     end;
 
-    if decided_moves | !input.valid then
+    if decision_load | !input.valid then
       clear_request(input);
       if arrival != LINES then
         input.valid := true;
@@ -452,6 +561,15 @@ ruleset ready: boolean; arrival: Arrival; arrival_token: Token do
         input.token := arrival_token;
         input.last := arrival_token + 1 = requester[arrival].length;
         requester[arrival].progress[arrival_token] := IN_FLIGHT;
+      end;
+    end;
+
+    -- A line with nothing parked or about to park cannot replay within four
+    -- edges, so its count is held at four to keep the state space small.
+    for l: Line do
+      if !(decided.valid & decided.decision = EARLY & decided.request.line = l)
+         & !exists i: SlotIndex do slot[i].valid & slot[i].request.line = l end then
+        since[l] := REPLAY_GAP;
       end;
     end;
 
@@ -472,8 +590,7 @@ invariant "expected token is ready or being woken"
   forall i: SlotIndex do
     (slot[i].valid & entry[slot[i].request.entry].valid
      & slot[i].request.token = entry[slot[i].request.entry].next)
-      -> (slot[i].ready
-          | (wake.valid & wake.entry = slot[i].request.entry & wake.token = slot[i].request.token))
+      -> (slot[i].ready | woken(i) | in_replay(i))
   end;
 
 invariant "slot belongs to a live entry of its line"
@@ -485,9 +602,15 @@ invariant "slot belongs to a live entry of its line"
 
 invariant "one ready slot per entry"
   forall i: SlotIndex do forall j: SlotIndex do
-    (i != j & slot[i].valid & slot[j].valid & slot[i].ready & slot[j].ready)
+    (i != j & slot[i].valid & slot[j].valid
+     & (slot[i].ready | in_replay(i)) & (slot[j].ready | in_replay(j)))
       -> slot[i].request.entry != slot[j].request.entry
   end end;
+
+invariant "picked slot is neither ready nor woken"
+  forall i: SlotIndex do
+    in_replay(i) -> (slot[i].valid & !slot[i].ready & !woken(i))
+  end;
 
 invariant "one entry per line"
   forall x: EntryIndex do forall y: EntryIndex do
@@ -517,10 +640,10 @@ cover "successor in order through the bypass"
   decided.valid & decided.forwarded;
 
 cover "replay and in-order arrival compete for the issue register"
-  read.valid & decided.valid & decided.decision = IN_ORDER;
+  replay.valid & decided.valid & decided.decision = IN_ORDER;
 
 cover "replay held while the issue register is full"
-  read.valid & pick.valid & issue.valid;
+  replay.valid & read.valid & spare.valid;
 
 cover "early miss retried to keep the reserve"
   decided.valid & decided.decision = RETRY & !decided.request.tracked & decided.request.token != 0;
