@@ -21,13 +21,14 @@ module ght_slice #(parameter int TRACKED_LINES = ght_pkg::TRACKED_LINES) (
 
   // LOCAL RESET
   // The core reset is registered once more at the slice edge, so that no slice output
-  // depends on the rst_n port within the cycle. The register loads only when it changes.
+  // depends on the rst_n port within the cycle. The register is clocked while either value is low,
+  // which also loads it from an unknown start.
   logic local_rst_n;
   logic reset_clk;
 
   ght_clock_gate u_reset_gate (
     .clk(clk),
-    .enable(rst_n ^ local_rst_n),
+    .enable(!(rst_n && local_rst_n)),
     .scan_en(scan_en),
     .gclk(reset_clk)
   );

@@ -84,7 +84,7 @@ module ght_top (
     .sync_reset_n(core_reset_source)
   );
 
-  // The core reset register loads only when its value changes.
+  // The core reset register is clocked while either value is low, which also loads it from an unknown start.
   logic core_reset_next;
   logic core_reset_clk;
 
@@ -92,7 +92,7 @@ module ght_top (
 
   ght_clock_gate u_core_reset_gate (
     .clk(clk),
-    .enable(core_reset_next ^ core_rst_n),
+    .enable(!(core_reset_next && core_rst_n)),
     .scan_en(scan_en),
     .gclk(core_reset_clk)
   );
