@@ -35,6 +35,9 @@ COUNTER_MAX = 0xFFFFFFFF
 # A read is compared exactly only when no port has been valid for this many cycles.
 SETTLED_CYCLES = 32
 
+# The core leaves reset after the third clk edge at which rst_n is sampled high.
+CORE_RESET_EDGES = 3
+
 
 def capacity_value(entries=TRACKED_LINES):
     return (RESERVED_ENTRIES << 24) | (PENDING << 16) | (SLOTS << 8) | entries
@@ -379,6 +382,7 @@ class TraceChecker:
         self.next_token = {}
         self.walks = defaultdict(list)
         self.in_reset = False
+        self.release_end = 0
         self.totals = defaultdict(int)
         self.since_clear = dict(stale=[], drop=0)
         self.retries = []
@@ -755,7 +759,7 @@ def check_trace(path, corrupt=None):
         for words in lines:
             checker.cycle = int(words[1])
             kind = words[2]
-            if kind in ("REQ", "MEM", "CPL", "RSP") and checker.in_reset:
+            if kind in ("REQ", "MEM", "CPL", "RSP") and (checker.in_reset or checker.cycle < checker.release_end):
                 checker.error(f"{kind} transfer in reset or BIST hold")
             if kind == "REQ":
                 quiet = int(words[6].split("=")[1]) if len(words) > 6 else 0
@@ -774,6 +778,7 @@ def check_trace(path, corrupt=None):
                     checker.discard(words[4] == "core")
                 elif words[3] == "core" and words[4] == "release":
                     checker.in_reset = False
+                    checker.release_end = checker.cycle + CORE_RESET_EDGES
             elif kind == "END":
                 checker.on_end({name: int(value) for name, value in (word.split("=") for word in words[3:])})
         if not checker.end_seen:

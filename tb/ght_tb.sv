@@ -29,8 +29,9 @@ module ght_tb;
   localparam int LATENCY_LIMIT = 13;
   localparam int BIST_CYCLE_LIMIT = 1400;
   localparam int BIST_HOLD_LIMIT = 16;   // core cycles from Update-DR to the hold of every port
-  localparam int RESET_GRACE = 2;        // core cycles from rst_n low to the checked reset
-  localparam int READY_AFTER_RELEASE = 4;
+  localparam int CORE_RESET_EDGES = 3;   // clk edges with rst_n sampled low or high before the core follows
+  localparam int APB_RESET_EDGES = 2;    // pclk edges with presetn sampled low or high before the APB logic follows
+  localparam int BIST_DONE_CROSSING = 3; // tck edges from done in the core to the captured status
 
   localparam int ST_QUEUED = 0;
   localparam int ST_ACCEPTED = 1;
@@ -299,11 +300,12 @@ module ght_tb;
   int bist_quiet_run = 0;
   longint bist_start_cycle = -1;
   real bist_start_time = 0.0;
+  real bist_hold_time = 0.0;
   bit bist_armed = 1'b0;
   bit in_bist_hold = 1'b0;
-  longint first_ready_cycle[2];
   int quiet_cycles = 0;
   int hold_violations = 0;
+  int reset_edge_transfers = 0;    // transfers at the edges before the core follows rst_n
   longint window_start = -1;
   longint window_end = -1;
   int window_mem = 0;
@@ -659,8 +661,12 @@ module ght_tb;
   // CORE CLOCK CYCLE
   // Inputs change at the falling edge of clk and every port is sampled shortly after, so each
   // sample sees exactly the values of the next rising edge.
-  function automatic bit neighbours_in_reset();
-    return (!rst_n && cycle <= reset_fall_cycle + 1) || in_bist_hold;
+
+  // The core follows rst_n after its third sampling edge in either direction. The ports are judged
+  // from the edge after that, and the transfers at the first three edges of a reset are discarded.
+  function automatic bit core_in_reset();
+    return (!rst_n && cycle >= reset_check_from) || in_bist_hold ||
+           (rst_n && reset_rise_cycle >= 0 && cycle < reset_rise_cycle + CORE_RESET_EDGES);
   endfunction
 
   function automatic void pick_completion();
@@ -685,19 +691,19 @@ module ght_tb;
       rst_n = rst_n_target;
       if (!rst_n) begin
         reset_fall_cycle = cycle;
-        reset_check_from = cycle + RESET_GRACE;
+        reset_check_from = cycle + CORE_RESET_EDGES;
         trace("RESET core assert");
       end else begin
         reset_rise_cycle = cycle;
         in_bist_hold = 1'b0;
         bist_armed = 1'b0;
-        first_ready_cycle[0] = -1;
-        first_ready_cycle[1] = -1;
         trace("RESET core release");
       end
     end
 
-    if (gen_on && rst_n && !neighbours_in_reset()) generate_traffic();
+    // New sequences stop with rst_n, but queued traffic runs on until the discard, so that it meets
+    // the first edges of the reset.
+    if (gen_on && rst_n && !in_bist_hold) generate_traffic();
     if (deferred.size() > 0 && (deferred.size() >= gen_defer || !gen_on)) begin
       foreach (deferred[i]) link_queue[reqs[deferred[i]].link].push_back(deferred[i]);
       deferred.delete();
@@ -705,7 +711,7 @@ module ght_tb;
 
     // link requesters
     for (int link = 0; link < 2; link++) begin
-      if (neighbours_in_reset()) begin
+      if (in_bist_hold) begin
         link_busy[link] = 1'b0;
       end else if (!link_busy[link] && link_queue[link].size() > 0 && chance(req_valid_pct)) begin
         link_current[link] = link_queue[link].pop_front();
@@ -727,11 +733,11 @@ module ght_tb;
         link_req_hdr[link] = {rand32(), rand32()};
         link_req_data[link] = rand128();
       end
-      link_rsp_ready[link] = rst_n && chance(rsp_ready_pct);
+      link_rsp_ready[link] = chance(rsp_ready_pct);
     end
 
     // channel controller
-    if (neighbours_in_reset()) cpl_busy = 1'b0;
+    if (in_bist_hold) cpl_busy = 1'b0;
     else if (!cpl_busy && !cpl_hold && chance(cpl_valid_pct)) pick_completion();
     if (cpl_busy) begin
       mem_cpl_valid = 1'b1;
@@ -743,9 +749,9 @@ module ght_tb;
       mem_cpl_data = rand128();
     end
     case (mem_ready_mode)
-      0: mem_req_ready = rst_n;
-      1: mem_req_ready = rst_n && (cycle % 4 == 0);
-      default: mem_req_ready = rst_n && chance(mem_ready_pct);
+      0: mem_req_ready = 1'b1;
+      1: mem_req_ready = cycle % 4 == 0;
+      default: mem_req_ready = chance(mem_ready_pct);
     endcase
   endfunction
 
@@ -779,13 +785,13 @@ module ght_tb;
   function automatic void core_sample();
     bit checked;
     if (failed) return;
-    checked = (!rst_n && cycle >= reset_check_from) || in_bist_hold;
+    checked = core_in_reset();
     if (checked && !all_ports_quiet()) begin
       if (hold_violations < 12)
-        $display("cycle %0d: port active %0d cycles into %s: req_ready %b%b cpl_ready %b rsp_valid %b%b mem_valid %b",
-                 cycle, in_bist_hold ? cycle - bist_hold_seen : cycle - reset_fall_cycle,
-                 in_bist_hold ? "the BIST hold" : "reset", link_req_ready[1], link_req_ready[0], mem_cpl_ready,
-                 link_rsp_valid[1], link_rsp_valid[0], mem_req_valid);
+        $display("cycle %0d: port active at edge %0d of %s: req_ready %b%b cpl_ready %b rsp_valid %b%b mem_valid %b",
+                 cycle, in_bist_hold ? cycle - bist_hold_seen : rst_n ? cycle - reset_rise_cycle : cycle - reset_fall_cycle,
+                 in_bist_hold ? "the BIST hold" : rst_n ? "the release" : "reset", link_req_ready[1], link_req_ready[0],
+                 mem_cpl_ready, link_rsp_valid[1], link_rsp_valid[0], mem_req_valid);
       hold_violations++;
     end
     if (hold_violations > 0 && (!checked || all_ports_quiet() || hold_violations >= 12))
@@ -794,7 +800,10 @@ module ght_tb;
     // the hold counts from the first of three quiet cycles after Update-DR
     if (bist_armed && !in_bist_hold) begin
       if (!all_ports_quiet()) bist_quiet_run = 0;
-      else if (bist_quiet_run++ == 0) bist_hold_seen = cycle;
+      else if (bist_quiet_run++ == 0) begin
+        bist_hold_seen = cycle;
+        bist_hold_time = $realtime;
+      end
       if (bist_quiet_run >= 3) begin
         discard_all("bist", 1'b0);
         in_bist_hold = 1'b1;
@@ -805,6 +814,11 @@ module ght_tb;
     end
 
     check_stable();
+    if (!rst_n && cycle < reset_check_from &&
+        ((link_req_valid[0] && link_req_ready[0]) || (link_req_valid[1] && link_req_ready[1]) ||
+         (link_rsp_valid[0] && link_rsp_ready[0]) || (link_rsp_valid[1] && link_rsp_ready[1]) ||
+         (mem_req_valid && mem_req_ready) || (mem_cpl_valid && mem_cpl_ready)))
+      reset_edge_transfers++;
     for (int link = 0; link < 2; link++) begin
       if (link_rsp_valid[link] && link_rsp_ready[link]) on_response(link);
     end
@@ -814,19 +828,13 @@ module ght_tb;
       if (link_req_valid[link] && link_req_ready[link]) on_accept(link);
     end
 
-    // first ready after a release
-    if (rst_n && reset_rise_cycle >= 0) begin
-      for (int link = 0; link < 2; link++) begin
-        if (first_ready_cycle[link] < 0) begin
-          if (link_req_ready[link]) first_ready_cycle[link] = cycle;
-          else if (cycle > reset_rise_cycle + READY_AFTER_RELEASE)
-            fail($sformatf("link %0d request ready still low %0d cycles after release", link,
-                           cycle - reset_rise_cycle));
-        end
-      end
-    end
+    // readies in the first cycle after a release
+    if (rst_n && reset_rise_cycle >= 0 && cycle == reset_rise_cycle + CORE_RESET_EDGES &&
+        !(link_req_ready[0] && link_req_ready[1] && mem_cpl_ready))
+      fail($sformatf("readies %b%b, completion ready %b at edge %0d after rst_n release", link_req_ready[1],
+                     link_req_ready[0], mem_cpl_ready, CORE_RESET_EDGES + 1));
 
-    if (!rst_n && cycle == reset_fall_cycle + 1) discard_all("core", 1'b1);
+    if (!rst_n && cycle == reset_fall_cycle + CORE_RESET_EDGES - 1) discard_all("core", 1'b1);
 
     if (link_req_valid[0] || link_req_valid[1] || link_rsp_valid[0] || link_rsp_valid[1] || mem_req_valid ||
         mem_cpl_valid)
@@ -853,7 +861,6 @@ module ght_tb;
   endtask
 
   // APB MASTER
-  int apb_reset_pclks = 0;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit aborted);
@@ -933,14 +940,27 @@ module ght_tb;
     if ((data & mask) != (expected & mask)) fail($sformatf("%s reads %08h, expected %08h", name, data, expected));
   endtask
 
-  // pready must stay low while the APB side is in reset
+  // pready must stay low while the APB logic is in reset, which it enters and leaves two edges late
   task automatic apb_reset_monitor();
+    int low_edges;
+    int high_edges;
+    bit in_reset;
+    low_edges = 0;
+    high_edges = 0;
+    in_reset = 1'b0;
     forever begin
       @(negedge pclk);
       #(SAMPLE_DELAY_NS);
-      if (!presetn) apb_reset_pclks++;
-      else apb_reset_pclks = 0;
-      if (apb_reset_pclks > RESET_GRACE && pready) fail("pready high during presetn");
+      if (!presetn) begin
+        high_edges = 0;
+        if (++low_edges > APB_RESET_EDGES) in_reset = 1'b1;
+      end else begin
+        low_edges = 0;
+        if (++high_edges > APB_RESET_EDGES) in_reset = 1'b0;
+      end
+      if (in_reset && pready)
+        fail($sformatf("pready high %s", presetn ? $sformatf("at edge %0d after presetn release", high_edges)
+                                                 : $sformatf("at edge %0d of presetn", low_edges)));
     end
   endtask
 
@@ -958,8 +978,11 @@ module ght_tb;
   endtask
 
   task automatic tap_idle(int count);
-    bit unused;
-    repeat (count) tap_clock(1'b0, 1'b0, unused);
+    bit out;
+    repeat (count) begin
+      tap_clock(1'b0, 1'b0, out);
+      if (out !== 1'b0) fail($sformatf("tdo %b in Run-Test/Idle", out));
+    end
   endtask
 
   task automatic tap_logic_reset();
@@ -1008,29 +1031,34 @@ module ght_tb;
     #(tck_half_ns - 1.0);
   endtask
 
-  // Repeated captures of BIST_STATUS, shifting out done and fail only, from Run-Test/Idle back to it.
-  task automatic tap_poll_done(input real deadline, output int busy_at, output int done_at);
+  // Captures of BIST_STATUS every five tck cycles, the shortest DR loop that shifts out done. The
+  // loop is started so that one capture falls on the first tck edge at or after the deadline.
+  task automatic tap_poll_done(inout real deadline, output real busy_at, output real done_at);
     bit unused;
     bit done;
-    bit failing;
-    int at;
-    busy_at = -1;
-    done_at = -1;
+    real capture;
+    real first;
+    int edges;
+    busy_at = -1.0;
+    done_at = -1.0;
+    first = $realtime + 1.0 + 3.0 * TCK_PERIOD_NS;
+    edges = int'($ceil((deadline - first) / TCK_PERIOD_NS - 0.01));
+    if (edges < 0) fail("BIST poll started after its deadline");
+    deadline = first + edges * TCK_PERIOD_NS;
+    tap_idle(edges % 5);
     tap_clock(1'b1, 1'b0, unused);
     forever begin
       tap_clock(1'b0, 1'b0, unused);
       tap_clock(1'b0, 1'b0, unused);
-      at = int'(($realtime + 1.0 - bist_start_time) / period_ns);
-      tap_clock(1'b0, 1'b0, done);
-      tap_clock(1'b1, 1'b0, failing);
+      capture = $realtime + 1.0;
+      tap_clock(1'b1, 1'b0, done);
       tap_clock(1'b1, 1'b0, unused);
-      if (done) done_at = at;
-      else busy_at = at;
-      if (done || failing || $realtime > deadline) break;
+      if (done) done_at = capture;
+      else busy_at = capture;
+      if (done || capture > deadline + 1000.0 * period_ns) break;
       tap_clock(1'b1, 1'b0, unused);
     end
     tap_clock(1'b0, 1'b0, unused);
-    if (failing) fail($sformatf("BIST reports a failure at %0d cycles", at));
   endtask
 
   // An instruction load and a DR scan that each stop in Pause and go on through Exit2.
@@ -1285,19 +1313,28 @@ module ght_tb;
     $display("idle in-order latency: longest %0d cycles", worst);
     idle = worst;
 
-    // successor one cycle behind on the other link
-    for (int pair = 0; pair < 8; pair++) begin
-      line = line_in_slice(pair / 2, hash_shadow);
-      first = send(pair % 2, 4'd5, line, 0, 1'b0);
-      wait_cycles(1);
-      second = send(1 - pair % 2, 4'd5, line, 1, 1'b1);
+    // successor one cycle behind, from token 0 and from token 3, on the other link and on the same one
+    for (int pair = 0; pair < 16; pair++) begin
+      int token;
+      int link;
+      line = line_in_slice(pair % SLICES, hash_shadow);
+      token = pair < 8 ? 0 : 3;
+      link = (pair / SLICES) % 2 == 0 ? 1 - pair % 2 : pair % 2;
+      for (int earlier = 0; earlier < token; earlier++) begin
+        first = send(pair % 2, 4'd5, line, earlier, 1'b0);
+        wait_answered(first, 200);
+      end
+      wait_cycles(4);
+      first = send(pair % 2, 4'd5, line, token, 1'b0);
+      if (link != pair % 2) wait_cycles(1);
+      second = send(link, 4'd5, line, token + 1, 1'b1);
       wait_answered(first, 200);
       wait_answered(second, 200);
       if (reqs[second].accept_cycle != reqs[first].accept_cycle + 1)
         fail("successor was not taken one cycle behind its predecessor");
       latency = int'(reqs[second].issue_cycle - reqs[second].accept_cycle);
-      $display("successor on link %0d one cycle behind: latency %0d (predecessor %0d)", 1 - pair % 2, latency,
-               reqs[first].issue_cycle - reqs[first].accept_cycle);
+      $display("token %0d on link %0d one cycle behind token %0d on link %0d: latency %0d (predecessor %0d)",
+               token + 1, link, token, pair % 2, latency, reqs[first].issue_cycle - reqs[first].accept_cycle);
       if (reqs[second].issue_cycle != reqs[first].issue_cycle + 1)
         fail($sformatf("successor left %0d cycles after its predecessor, expected 1",
                        reqs[second].issue_cycle - reqs[first].issue_cycle));
@@ -1306,18 +1343,21 @@ module ght_tb;
       wait_cycles(8);
     end
 
-    // parked successor
-    for (int k = 0; k < SLICES; k++) begin
-      line = line_in_slice(k, hash_shadow);
-      second = send(0, 4'd6, line, 1, 1'b1);
+    // parked successor, replayed four cycles behind its predecessor
+    for (int k = 0; k < 2 * SLICES; k++) begin
+      line = line_in_slice(k % SLICES, hash_shadow);
+      second = send(k / SLICES, 4'd6, line, 1, 1'b1);
       wait_cycles(20);
-      first = send(1, 4'd6, line, 0, 1'b0);
+      first = send(1 - k / SLICES, 4'd6, line, 0, 1'b0);
       wait_answered(second, 200);
       wait_answered(first, 200);
       latency = int'(reqs[first].issue_cycle - reqs[first].accept_cycle);
       if (latency > worst) worst = latency;
-      $display("parked successor in slice %0d left %0d cycles after its predecessor", k,
+      $display("parked successor in slice %0d left %0d cycles after its predecessor", k % SLICES,
                reqs[second].issue_cycle - reqs[first].issue_cycle);
+      if (reqs[second].issue_cycle != reqs[first].issue_cycle + 4)
+        fail($sformatf("replay left %0d cycles after its predecessor, expected 4",
+                       reqs[second].issue_cycle - reqs[first].issue_cycle));
     end
 
     $display("FIGURE in_order_latency_cycles %0d", worst);
@@ -1351,6 +1391,81 @@ module ght_tb;
       wait_idle(20000, "order_busy round");
       check_empty("order_busy round");
     end
+    successor_behind_replay();
+    replay_oldest_first();
+  endtask
+
+  // Token 2 arrives while token 1 replays behind token 0, with the memory side free and throttled.
+  task automatic successor_behind_replay();
+    logic [LINE_W-1:0] line;
+    int ids[3];
+    for (int mode = 0; mode < 2; mode++) begin
+      mem_ready_mode = mode;
+      for (int gap = 0; gap <= 8; gap++) begin
+        for (int link = 0; link < 2; link++) begin
+          line = line_in_slice(gap % SLICES, hash_shadow);
+          ids[1] = send(0, 4'd11, line, 1, 1'b0);
+          wait_cycles(20);
+          ids[0] = send(0, 4'd11, line, 0, 1'b0);
+          wait_cycles(gap);
+          ids[2] = send(link, 4'd11, line, 2, 1'b1);
+          wait_idle(1000, "successor behind replay");
+        end
+      end
+      check_empty("successor behind replay");
+    end
+    mem_ready_mode = 1;
+  endtask
+
+  // Line P parks tokens 1 and, later, 2 behind Q's tokens 1 and 2. When P's token 2 is decided in the
+  // cycle in which P's token 1 replays, its slot is written ready, and it meets Q's token 2, which Q's
+  // token 1 wakes in the next cycle. Q's older slot must win, although P's takes the lower index.
+  // At the pins this shows as: P's token 2 leaving four or more cycles after Q's token 1 means that
+  // Q's token 2 was a candidate at its pick, so Q's token 2 must leave first.
+  task automatic replay_oldest_first();
+    logic [LINE_W-1:0] line_p;
+    logic [LINE_W-1:0] line_q;
+    int p1;
+    int q1;
+    int x;
+    int p0;
+    int q0;
+    int a;
+    int checked;
+    string gaps;
+    mem_ready_mode = 0;
+    cpl_latency_min = 5;
+    cpl_latency_max = 10;
+    checked = 0;
+    gaps = "";
+    for (int k = 0; k < SLICES; k++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        line_p = line_in_slice(k, hash_shadow);
+        line_q = line_in_slice(k, hash_shadow);
+        p1 = send(0, 4'd10, line_p, 1, 1'b0);
+        q1 = send(0, 4'd10, line_q, 1, 1'b0);
+        x = send(0, 4'd10, line_q, 2, 1'b1);
+        wait_cycles(30);
+        p0 = send(0, 4'd10, line_p, 0, 1'b0);
+        q0 = send(0, 4'd10, line_q, 0, 1'b0);
+        wait_cycles(offset);
+        a = send(1, 4'd10, line_p, 2, 1'b1);
+        wait_idle(1000, "oldest first");
+        if (reqs[a].issue_cycle >= reqs[q1].issue_cycle + 4) begin
+          if (reqs[x].issue_cycle > reqs[a].issue_cycle)
+            fail($sformatf("slice %0d offset %0d: younger replay left at %0d, older at %0d", k, offset,
+                           reqs[a].issue_cycle, reqs[x].issue_cycle));
+          checked++;
+        end
+        if (k == 0) gaps = {gaps, $sformatf(" %0d", reqs[a].issue_cycle - reqs[p1].issue_cycle)};
+      end
+    end
+    $display("oldest first: token 2 of P behind its token 1 by%s cycles over the offsets in slice 0", gaps);
+    $display("oldest first: check applied at %0d of %0d points", checked, SLICES * 12);
+    $display("FIGURE oldest_first_checked %0d", checked);
+    if (checked == 0) fail("no offset put P's token 2 at the pick with Q's");
+    check_empty("oldest first");
+    mem_ready_mode = 1;
   endtask
 
   // ENTRY RELEASE ON LAST
@@ -1493,6 +1608,37 @@ module ght_tb;
     apb_write(ADDR_RETRY_ENTRY, '0);
     apb_write(ADDR_RETRY_SLOT, '0);
 
+    // credit overrun: E open sequences, then token 0 of one more line
+    opened.delete();
+    for (int i = 0; i < entries_cap; i++) begin
+      line = line_in_slice(3, hash_shadow);
+      opened.push_back(line);
+      void'(send(i % 2, 4'd8, line, 0, 1'b0, STATUS_OKAY));
+    end
+    wait_idle(2000, "open sequences");
+    counts = '{default: 0};
+    slots = '{default: 0};
+    counts[3] = entries_cap;
+    check_slice_status("every entry open", counts, slots);
+    nocredit_line = line_in_slice(3, hash_shadow);
+    nocredit = send(1, 4'd8, nocredit_line, 0, 1'b0, STATUS_RETRY);
+    reqs[nocredit].retry_ok = 1'b1;
+    reqs[nocredit].resend = 1'b0;
+    wait_answered(nocredit, 200);
+    wait_cycles(20);
+    apb_expect(ADDR_RETRY_ENTRY, 32'd1, '1, "RETRY_ENTRY_COUNT after the overrun");
+    id = send(0, 4'd8, opened[0], 1, 1'b1, STATUS_OKAY);
+    wait_answered(id, 200);
+    id = resend_copy(nocredit);
+    reqs[id].expect_status = STATUS_OKAY;
+    wait_issued(id, 100);
+    for (int i = 1; i < entries_cap; i++) void'(send(i % 2, 4'd8, opened[i], 1, 1'b1));
+    void'(send(0, 4'd8, nocredit_line, 1, 1'b1));
+    wait_idle(4000, "credit overrun drain");
+    apb_expect(ADDR_RETRY_ENTRY, 32'd1, '1, "RETRY_ENTRY_COUNT after the resend");
+    check_empty("credit overrun drained");
+    apb_write(ADDR_RETRY_ENTRY, '0);
+
     // slot exhaustion: 8 lines of 9 early tokens on one link
     for (int j = 0; j < 8; j++) slot_lines[j] = line_in_slice(2, hash_shadow);
     for (int j = 0; j < 8; j++) begin
@@ -1580,6 +1726,52 @@ module ght_tb;
     apb_expect(ADDR_STALE, 32'd6, '1, "STALE_COUNT");
     apb_write(ADDR_STALE, 32'hFFFF_FFFF);
     apb_expect(ADDR_STALE, 32'd0, '1, "STALE_COUNT after clear");
+    window_boundary(160);
+  endtask
+
+  // Token n is held back while n+1 to n+127 are sent, so that the retried ones stay unanswered and
+  // token n+128 falls outside the window.
+  task automatic window_boundary(int first);
+    logic [LINE_W-1:0] line;
+    int ids[$];
+    int retried[$];
+    int counts [SLICES];
+    int slots [SLICES];
+    int id;
+    line = line_in_slice(1, hash_shadow);
+    for (int token = 0; token < first; token++) void'(send(token % 2, 4'd2, line, token, 1'b0));
+    wait_idle(4000, "window line start");
+    apb_write(ADDR_RETRY_SLOT, '0);
+
+    for (int ahead = 1; ahead < 128; ahead++) begin
+      id = send(0, 4'd2, line, (first + ahead) % 256, 1'b0);
+      reqs[id].resend = 1'b0;
+      ids.push_back(id);
+    end
+    wait_cycles(400);
+    foreach (ids[i]) begin
+      if (i >= SLOTS && reqs[ids[i]].state == ST_ANSWERED && reqs[ids[i]].rsp_status == STATUS_RETRY)
+        retried.push_back(ids[i]);
+      else if (i >= SLOTS || reqs[ids[i]].state != ST_ACCEPTED)
+        fail($sformatf("window: token %0d state %0d, expected %s", reqs[ids[i]].token, reqs[ids[i]].state,
+                       i < SLOTS ? "parked" : "RETRY"));
+    end
+    counts = '{default: 0};
+    slots = '{default: 0};
+    counts[1] = 1;
+    slots[1] = SLOTS;
+    check_slice_status("window open", counts, slots);
+    stale_send(1, 4'd2, line, first + 128);
+    apb_expect(ADDR_STALE, 32'd1, '1, "STALE_COUNT at the window boundary");
+    apb_expect(ADDR_RETRY_SLOT, 32'(127 - SLOTS), '1, "RETRY_SLOT_COUNT at the window boundary");
+
+    id = send(1, 4'd2, line, first, 1'b0);
+    wait_issued(ids[SLOTS - 1], 400);
+    foreach (retried[i]) void'(resend_copy(retried[i]));
+    wait_idle(4000, "window drain");
+    void'(send(0, 4'd2, line, (first + 128) % 256, 1'b1));
+    wait_idle(1000, "window line end");
+    check_empty("window closed");
   endtask
 
   // CORE RESET
@@ -1597,30 +1789,40 @@ module ght_tb;
     cpl_latency_max = 80;
   endtask
 
+  // Link 0 offers a request through the reset and link 1 offers one from the first cycle after it.
+  // Both must be taken at that cycle.
   task automatic reset_in_traffic(int run_cycles, int length, bit with_apb);
-    int fresh[2];
+    int held;
+    int fresh;
+    int valid_pct;
     logic [31:0] value;
     gen_on = 1'b1;
     wait_cycles(run_cycles);
     gen_on = 1'b0;
     rst_n_target = 1'b0;
-    wait_cycles(2);
-    fresh[0] = send(0, 4'd9, rand_line(), 0, 1'b1);
-    fresh[1] = send(1, 4'd9, rand_line(), 0, 1'b1);
+    wait_cycles(CORE_RESET_EDGES);
+    valid_pct = req_valid_pct;
+    req_valid_pct = 100;
+    held = send(0, 4'd9, rand_line(), 0, 1'b1);
     if (with_apb) begin
       apb_read(ADDR_ID, value, 1'b1);
       apb_write(ADDR_HASH, 32'h3, 1'b1);
     end
     wait_cycles(length);
     rst_n_target = 1'b1;
-    wait_cycles(1);
-    for (int link = 0; link < 2; link++) begin
-      wait_answered(fresh[link], 200);
-      if (reqs[fresh[link]].accept_cycle != first_ready_cycle[link])
-        fail($sformatf("link %0d: request offered through reset taken at %0d, ready from %0d", link,
-                       reqs[fresh[link]].accept_cycle, first_ready_cycle[link]));
-      $display("link %0d ready %0d cycles after rst_n release", link, first_ready_cycle[link] - reset_rise_cycle);
-    end
+    wait_cycles(CORE_RESET_EDGES);
+    fresh = send(1, 4'd9, rand_line(), 0, 1'b1);
+    wait_answered(held, 200);
+    wait_answered(fresh, 200);
+    req_valid_pct = valid_pct;
+    if (reqs[held].accept_cycle != reset_rise_cycle + CORE_RESET_EDGES ||
+        reqs[fresh].accept_cycle != reset_rise_cycle + CORE_RESET_EDGES)
+      fail($sformatf("requests after rst_n release taken at edges %0d and %0d, expected both at %0d",
+                     reqs[held].accept_cycle - reset_rise_cycle + 1, reqs[fresh].accept_cycle - reset_rise_cycle + 1,
+                     CORE_RESET_EDGES + 1));
+    $display("reset of %0d cycles: requests taken at edge %0d after release, %0d cycles with transfers discarded",
+             reset_rise_cycle - reset_fall_cycle, reqs[fresh].accept_cycle - reset_rise_cycle + 1,
+             reset_edge_transfers);
     wait_idle(500, "after core reset");
     check_empty("after core reset");
   endtask
@@ -1636,6 +1838,7 @@ module ght_tb;
     check_counters("after core reset");
     traffic_mix(100, 60, 50);
     reset_in_traffic(urange(200, 400), 10, 1'b0);
+    if (reset_edge_transfers == 0) fail("no transfer met the first edges of a reset");
     gen_on = 1'b1;
     wait_cycles(500);
   endtask
@@ -1661,6 +1864,8 @@ module ght_tb;
       end
     join
     if (!aborted) fail("APB access completed through presetn");
+    // the setup phase falls on the third edge with presetn high, the first after the reset
+    repeat (APB_RESET_EDGES - 1) @(negedge pclk);
     apb_access(1'b0, ADDR_ID, '0, value, error, aborted);
     if (error || value != ID_VALUE) begin
       int failing;
@@ -1681,11 +1886,18 @@ module ght_tb;
 
   // TAP RESET
   task automatic test_reset_tap();
+    bit mode_writes[4] = '{1'b1, 1'b1, 1'b0, 1'b1};
+    bit mode_held;
     logic [63:0] value;
     bit unused;
+    mode_held = 1'b0;
     tap_expect_idcode("after reset");
     tap_ir(IR_TEST_MODE);
-    tap_dr(1, 64'h1, value);
+    foreach (mode_writes[i]) begin
+      tap_dr(1, 64'(mode_writes[i]), value);
+      if (value[0] != mode_held) fail($sformatf("TEST_MODE captures %0d, holds %0d", value[0], mode_held));
+      mode_held = mode_writes[i];
+    end
     tap_ir(IR_BYPASS);
     @(negedge tck);
     trst_n = 1'b0;
@@ -1694,7 +1906,7 @@ module ght_tb;
     tap_clock(1'b0, 1'b0, unused);
     tap_ir(IR_TEST_MODE);
     tap_dr(1, 64'h0, value);
-    $display("TEST_MODE captures %0d after trst_n", value[0]);
+    if (value[0] != 1'b0) fail("TEST_MODE captures 1 after trst_n");
     tap_ir(IR_BIST_STATUS);
     tap_dr(16, 64'h0, value);
     if (value[15:0] != 16'h0) fail($sformatf("BIST_STATUS %04h before any run", value[15:0]));
@@ -1732,9 +1944,10 @@ module ght_tb;
   task automatic test_bist();
     logic [63:0] value;
     logic [31:0] data;
+    real run_start;
     real deadline;
-    int busy_at;
-    int done_at;
+    real busy_at;
+    real done_at;
 
     tap_expect_idcode("after reset");
     tap_ir(IR_BYPASS);
@@ -1753,6 +1966,7 @@ module ght_tb;
     wait_cycles(300);
     tap_ir(IR_BIST_START);
     tap_dr(1, 64'h1, value, 1'b1);
+    if (value[0] != 1'b0) fail("BIST_START captures 1");
     gen_on = 1'b0;
     tap_ir(IR_BIST_STATUS);
     tap_dr(16, 64'h0, value);
@@ -1761,14 +1975,22 @@ module ght_tb;
     apb_read(ADDR_ID, data, 1'b1);
     apb_write(ADDR_STALE, '0, 1'b1);
 
-    // done crosses into the TAP clock through two tck flops, which the deadline allows for
-    deadline = bist_start_time + BIST_CYCLE_LIMIT * period_ns + 2.0 * TCK_PERIOD_NS;
-    while ($realtime < bist_start_time + 1150.0 * period_ns) tap_idle(1);
+    // The run is taken to start at the edge before the first held cycle. done reaches the capture
+    // through the two tck flops of its crossing, up to three tck periods after it rises, so the
+    // deadline capture proves a run shorter than the limit plus two tck periods only.
+    run_start = bist_hold_time - SAMPLE_DELAY_NS - period_ns / 2.0;
+    deadline = run_start + BIST_CYCLE_LIMIT * period_ns + BIST_DONE_CROSSING * TCK_PERIOD_NS;
+    while ($realtime < run_start + 1000.0 * period_ns) tap_idle(1);
     tap_poll_done(deadline, busy_at, done_at);
-    $display("BIST done between %0d and %0d cycles after Update-DR, every port held from %0d cycles",
-             busy_at, done_at, bist_hold_seen - bist_start_cycle);
-    if (done_at < 0 || done_at > BIST_CYCLE_LIMIT + int'(2.0 * TCK_PERIOD_NS / period_ns))
-      fail($sformatf("BIST not done within %0d cycles", BIST_CYCLE_LIMIT));
+    $display("BIST held every port %0d cycles after Update-DR", bist_hold_seen - bist_start_cycle);
+    $display("BIST done captured between %0d and %0d cycles after the run started, deadline capture at %0d cycles",
+             int'((busy_at - run_start) / period_ns), int'((done_at - run_start) / period_ns),
+             int'((deadline - run_start) / period_ns));
+    $display("FIGURE bist_done_capture_cycles %0d", int'((done_at - run_start) / period_ns));
+    if (done_at < 0.0) fail("BIST done never captured");
+    else if (done_at > deadline + 0.5)
+      fail($sformatf("BIST done not captured by %0d cycles after the run started, first seen at %0d cycles",
+                     int'((deadline - run_start) / period_ns), int'((done_at - run_start) / period_ns)));
     tap_dr(16, 64'h0, value);
     if (value[15:0] != 16'h0001) fail($sformatf("BIST_STATUS %04h after the run, expected done and pass",
                                                 value[15:0]));
@@ -1833,6 +2055,8 @@ module ght_tb;
     wait_idle(500, "drop beside a live request");
     apb_expect(ADDR_CPL_DROP, 32'd1, '1, "CPL_DROP_COUNT");
 
+    last_response_first();
+
     // slice hash
     apb_write(ADDR_HASH, 32'hFFFF_FFFF);
     apb_expect(ADDR_HASH, 32'h1F, 32'h1F, "HASH");
@@ -1856,6 +2080,36 @@ module ght_tb;
     traffic_mix(100, 100, 100);
     gen_on = 1'b1;
     wait_cycles(300);
+  endtask
+
+  // The controller completes a three-request sequence last token first. The next sequence of the line
+  // starts with early tokens while the first two responses are still out.
+  task automatic last_response_first();
+    logic [LINE_W-1:0] line;
+    int ids[3];
+    int next[5];
+    line = line_in_slice(2, hash_shadow);
+    cpl_hold = 1'b1;
+    for (int token = 0; token < 3; token++) ids[token] = send(token % 2, 4'd12, line, token, token == 2);
+    for (int token = 0; token < 3; token++) wait_issued(ids[token], 100);
+    foreach (cpl_list[i]) begin
+      for (int token = 0; token < 3; token++)
+        if (cpl_list[i].ptag == reqs[ids[token]].ptag) cpl_list[i].due = cycle + 4 + 16 * (2 - token);
+    end
+    cpl_reorder = 1'b0;
+    cpl_hold = 1'b0;
+    wait_answered(ids[2], 200);
+    if (reqs[ids[0]].state == ST_ANSWERED || reqs[ids[1]].state == ST_ANSWERED)
+      fail("response to last did not come first");
+    next[4] = send(0, 4'd12, line, 4, 1'b1);
+    next[3] = send(1, 4'd12, line, 3, 1'b0);
+    wait_answered(ids[0], 200);
+    for (int token = 0; token < 3; token++) next[token] = send(token % 2, 4'd12, line, token, 1'b0);
+    wait_idle(500, "next sequence after the last response");
+    for (int token = 1; token < 5; token++)
+      if (reqs[next[token]].issue_cycle <= reqs[next[token - 1]].issue_cycle)
+        fail($sformatf("next sequence: token %0d left before token %0d", token, token - 1));
+    cpl_reorder = 1'b1;
   endtask
 
   // RANDOM TRAFFIC
@@ -1937,8 +2191,6 @@ module ght_tb;
     link_rsp_ready[1] = 1'b0;
     mem_req_ready = 1'b0;
     mem_cpl_valid = 1'b0;
-    first_ready_cycle[0] = 0;
-    first_ready_cycle[1] = 0;
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
     fork
