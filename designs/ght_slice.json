@@ -56,7 +56,8 @@
       "+test=reset_apb_tap",
       "+test=bist",
       "+test=cpl_drop",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=slot_age"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,9 +64,9 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      - R3, S3
      - ``FIGURE mem_req_per_kcycle``
    * - ``latency``
-     - Sixteen single requests into an idle design, over both links and all slices. Then token t+1 one cycle behind token t, for t of 0 and 3, on the other link and on the same link, in every slice (``back_to_back_pair``). It must leave exactly one cycle after token t and so take the idle latency. Then a successor that arrives first and parks, on either link in every slice, which must leave exactly four cycles after its predecessor (``replay_latency``). Every in-order latency must be at most 13 cycles.
+     - Sixteen single requests into an idle design, over both links and all slices. Then token t+1 one cycle behind token t, for t of 0 and 3, on the other link and on the same link, in every slice (``back_to_back_pair``). It must leave exactly one cycle after token t and so take the idle latency. Then a successor that arrives first and parks, on either link in every slice, which must leave exactly four cycles after its predecessor (``replay_latency``). Every in-order latency must be at most 13 cycles. Then the ingress capacity (``ingress_capacity``): with ``mem_req_ready`` low, each link in turn takes single requests of slice 1 until its ready has stayed low for 40 cycles, once back to back and once one at a time, 8 cycles apart. The four counts must be equal and at least 64, and every request must then drain.
      - R4
-     - ``FIGURE in_order_latency_cycles``; successor and parked latencies
+     - ``FIGURE in_order_latency_cycles``, ``FIGURE ingress_capacity``; successor and parked latencies
    * - ``order_busy``
      - ``mem_req_ready`` high one cycle in four. Eight lines over all slices, each with 12 tokens sent in swapped pairs (token t+1 before t, on the same link or on the other), in three rounds, one of them with background traffic. Order must hold and every line must drain. Then token 1, token 0 and token 2 at 0 to 8 cycles behind token 0, on either link, with ``mem_req_ready`` always high and one cycle in four (``successor_behind_replay``). Then the oldest-first sweep (``replay_oldest_first``) described below.
      - R1
@@ -76,7 +76,7 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      - R2
      -
    * - ``reserve``
-     - Reads E from ``CAPACITY.entries``. E-4 early misses park and an early miss more is retried. An in-order token 0 without ``last`` of a new line must reach ``mem_req`` within 13 cycles. Three more token 0 take the last entries and a further token 0 without credit is retried. Then E lines each open a sequence with token 0, and token 0 of one more line gets RETRY with zero data. One sequence is closed, and the retried request, sent again unchanged, must issue, with ``RETRY_ENTRY_COUNT`` up by one (``credit_overrun``). Eight lines of nine early tokens fill the 64 slots and exactly eight are retried. The retried requests are sent again and every line drains. ``RETRY_ENTRY_COUNT``, ``RETRY_SLOT_COUNT`` and ``SLICE_STATUS`` are read at each step, and the counters clear on write.
+     - Reads E from ``CAPACITY.entries``. E-4 early misses park and an early miss more is retried. An in-order token 0 without ``last`` of a new line must reach ``mem_req`` within 13 cycles. Three more token 0 take the last entries and a further token 0 without credit is retried. Then E lines each open a sequence with token 0, and token 0 of one more line gets RETRY with zero data. One sequence is closed, and the retried request, sent again unchanged, must issue, with ``RETRY_ENTRY_COUNT`` up by one (``credit_overrun``). Eight lines of nine early tokens fill the 64 slots and exactly eight are retried. The retried requests are sent again and every line drains. ``RETRY_ENTRY_COUNT``, ``RETRY_SLOT_COUNT`` and ``SLICE_STATUS`` are read at each step, and the counters clear on write. Then every entry of every slice serves two lines in turn (``entry_reuse``). E lines per slice open with token 0 and ``SLICE_STATUS`` must show E entries. Each line then sends token 2, which parks, a single request of another line of its slice, and token 1, which must issue and wake token 2. Nothing may be retried, and the table must be empty after each round.
      - R3, S3
      - in-order latency at the reserve
    * - ``stale``
@@ -92,7 +92,7 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      - R6
      -
    * - ``bist``
-     - IDCODE, ``BYPASS`` and the unlisted instruction codes 0x0 and 0x8 (which select ``BYPASS``), with ``tdo`` low in Run-Test/Idle. ``BIST_START`` in mid-workload, capturing 0. Every port must be held within 16 cycles of Update-DR and stay held until ``rst_n``. ``BIST_STATUS`` must show running early, and done with pass at the deadline capture described below. An APB read and an APB write during the hold complete with ``pslverr``. After ``rst_n``, ``BIST_STATUS`` reads zero and traffic runs again.
+     - IDCODE, ``BYPASS`` and the unlisted instruction codes 0x0 and 0x8 (which select ``BYPASS``), with ``tdo`` low in Run-Test/Idle. In mid-workload, ``BIST_START`` is scanned with two bits, so that a 1 passes through the register and Update-DR loads 0, and then scanned with a 1 that is left in Pause-DR until ``trst_n``. Neither may start a run: 200 cycles later ``BIST_STATUS`` must read zero and memory requests must go on. Then ``BIST_START`` with a 1, capturing 0. Every port must be held within 16 cycles of Update-DR and stay held until ``rst_n``. ``BIST_STATUS`` must show running early, and done with pass at the deadline capture described below. An APB read and an APB write during the hold complete with ``pslverr``. After ``rst_n``, ``BIST_STATUS`` reads zero and traffic runs again.
      - R5, S1
      - hold delay, done bracket, ``FIGURE bist_done_capture_cycles``
    * - ``cpl_drop``
@@ -103,10 +103,10 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      - Eight phases of random traffic with random valid gaps, ready throttling on every output, completion latency and order, line pools, source counts, sequence lengths and ``HASH``. The last two phases send reversed sequences into one slice with token 0 held back in batches of about 30, short ones so that entries run out and long ones so that slots run out.
      -
      - phase settings
-   * - (free)
-     - Kept for a twelfth run.
+   * - ``slot_age``
+     - The slot-age sweep described below, in every slice, for each young slot from 0 to 62 (252 events). Completion latency 4 to 8 cycles, ``mem_req_ready`` high.
      -
-     -
+     - ``FIGURE slot_pairs_contested``
 
 Model cases
 ~~~~~~~~~~~
@@ -152,7 +152,20 @@ BIST run length
 
 The interface gives a run of fewer than 1,400 core cycles, but done is seen only through ``BIST_STATUS``. Its crossing into ``tck`` and the capture add up to three ``tck`` periods (54 core cycles), and the interface does not state the crossing. The shortest DR loop that shifts out done takes five ``tck`` cycles (90 core cycles), so polling alone brackets done no closer than that. The bench takes the run to start at the edge before the first held cycle and polls every five ``tck`` cycles from 1,000 cycles on, with the loop aligned so that one capture falls on the first ``tck`` edge at or after 1,400 core cycles plus three ``tck`` periods. Done must be captured there. A run that ends before 1,400 cycles always passes, and a pass proves a run shorter than 1,400 cycles plus two ``tck`` periods (1,436 cycles), since done can be captured as early as two ``tck`` edges after it rises. An exact figure needs the run's internal done, which the bench does not probe.
 
-The runs for sign-off are ``+test=workload``, ``+test=latency``, ``+test=order_busy``, ``+test=last_free``, ``+test=reserve``, ``+test=stale``, ``+test=reset_core``, ``+test=reset_apb_tap``, ``+test=bist``, ``+test=cpl_drop`` and ``+test=random +seed=1``. The parts of ``reset_apb_tap`` can also be run alone as ``reset_apb`` and ``reset_tap``.
+The runs for sign-off are ``+test=workload``, ``+test=latency``, ``+test=order_busy``, ``+test=last_free``, ``+test=reserve``, ``+test=stale``, ``+test=reset_core``, ``+test=reset_apb_tap``, ``+test=bist``, ``+test=cpl_drop``, ``+test=random +seed=1`` and ``+test=slot_age``. The parts of ``reset_apb_tap`` can also be run alone as ``reset_apb`` and ``reset_tap``.
+
+Slot age order
+~~~~~~~~~~~~~~
+
+The interface asks that parked requests of different lines that become ready together replay oldest first. Each slice keeps that order in a 64 by 64 age matrix, so every pair of slots must be checked in both orders, and a pick sees two candidates only in narrow cases. The usual case is a slot written ready (decided early in the cycle in which its predecessor replays) beside a slot woken in the same cycle.
+
+``slot_age`` builds that case once per event and then keeps it going. All 64 slots of the slice are parked back to back on link 0, in slot order, as four chains of early tokens (15 or 16 each), token 1 of line P in the young slot and a spacer in the spare slot. The spacer is then replayed, to leave one slot free for P's token 2. Next come P's token 0 and token 0 of three chains back to back, one idle cycle, P's token 2 and token 0 of the fourth chain. P's token 2 is decided as P's token 1 replays and is written ready into the young slot, younger than every other slot. From then on the chains wake one slot per cycle, so each pick sets P's token 2 beside an older chain slot, which must win. P's token 2 leaves only when the first chain ends. The spare slot is slot 63 for an even young slot and the next slot for an odd one, so that slot 63 also holds chain tokens.
+
+The stimulus assumes that the store writes the lowest free slot, as the RTL does. Otherwise the check still holds but meets other pairs.
+
+The pins show the order of the issue register, not the picks. With one slice busy and ``mem_req_ready`` high, ``mem_req`` follows that order. By the specification's wake loop, a slot is a candidate from the cycle after its predecessor issues, and it enters the issue register three edges after its pick, so at most two other issues of the slice fall between a pick and its issue. The bench therefore requires, for every pair of parked requests of an event, that an older slot X leaves before a younger slot A whenever three or more issues of the slice fall between the issue of X's predecessor and the issue of A. Age is the order of parking. The figure counts chain slots that left at least five cycles after P's token 1 and before P's token 2, that is, picks made while P's token 2 was ready. Every event must have at least one.
+
+The sweep also holds a ready slot through many picks, so it shows a slot that loses its ready flag when another slot is picked.
 
 Running the bench
 -----------------
@@ -199,7 +212,7 @@ Negative test
 Results
 -------
 
-Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRACKED_LINES`` = 38. The build takes about four minutes on two threads, and all runs together take about 6 seconds. Every run also passes the model check.
+Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRACKED_LINES`` = 38. The build takes four to six minutes on two threads, and all runs together take about 11 seconds with ``+trace`` (``slot_age`` 4.4 seconds of it without). Every run also passes the model check.
 
 .. list-table::
    :header-rows: 1
@@ -211,27 +224,27 @@ Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRAC
      - Notes
    * - ``workload``
      - pass
-     - 0.8
+     - 1.1
      - 997 memory requests per 1,000 cycles, no retry
    * - ``latency``
      - pass
-     - 0.2
-     - 10 cycles; token t+1 one cycle behind token t leaves one cycle after it, at 10 cycles, for t of 0 and 3 on either link; parked successor exactly 4 cycles behind in every slice
+     - 0.3
+     - 10 cycles; token t+1 one cycle behind token t leaves one cycle after it, at 10 cycles, for t of 0 and 3 on either link; parked successor exactly 4 cycles behind in every slice; each link takes 79 requests with ``mem_req_ready`` low, back to back and spaced
    * - ``order_busy``
      - pass
      - 0.7
      - oldest-first check applied at 16 of 48 points (also with ``+seed=2``); in slice 0, P's token 2 left 4 4 4 4 4 6 2 3 4 6 6 7 cycles after its token 1 over offsets 0 to 11
    * - ``last_free``
      - pass
-     - 0.3
+     - 0.4
      -
    * - ``reserve``
      - pass
-     - 0.3
-     - token 0 with 34 of 38 entries taken in 10 cycles; overrun token 0 retried once and issued after one sequence closed
+     - 0.5
+     - token 0 with 34 of 38 entries taken in 10 cycles; overrun token 0 retried once and issued after one sequence closed; all 38 entries of every slice taken and reused with no retry
    * - ``stale``
      - pass
-     - 0.3
+     - 0.2
      - window of 127: 64 parked, 63 RETRY, token 128 ahead ERROR
    * - ``reset_core``
      - pass
@@ -239,20 +252,24 @@ Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRAC
      - both requests taken at the fourth edge after release; 3 and 6 cycles with transfers at the first three edges of the two resets
    * - ``reset_apb_tap``
      - pass
-     - 0.5
+     - 0.6
      - access started right after ``presetn`` answered without error
    * - ``bist``
      - pass
-     - 0.6
-     - hold from 13 cycles after Update-DR; done not yet captured at 1,275 cycles after the run started, captured at 1,365, deadline capture at 1,455
+     - 0.7
+     - no run from an update with 0 or from Pause-DR; hold from 13 cycles after Update-DR; done not yet captured at 1,274 cycles after the run started, captured at 1,364, deadline capture at 1,454
    * - ``cpl_drop``
      - pass
      - 0.2
      - 32 of 40 lines moved by ``HASH`` = 9
    * - ``random +seed=1``
      - pass
-     - 1.5
+     - 1.4
      - 8,536 requests, 931 RETRY (all for slots), all explained by the model
+   * - ``slot_age``
+     - pass
+     - 4.6
+     - 252 events, 14,616 picks of a chain slot beside the young slot (58 per event on average)
 
 The coverage figure below was measured before the model cases were added. All runs together covered 97.9% of the RTL's line and branch points as Verilator counts them (``--coverage-line``). The BIST controller (93%, its failure paths), the APB registers (94%) and the TAP (97%) were the least covered.
 
@@ -292,6 +309,52 @@ The APB side now keeps its view of the core state through ``presetn``. The bench
      - fail, first access after ``presetn`` refused
      - pass
 
+Mutation check
+~~~~~~~~~~~~~~
+
+The sign-off mutation check drew 30 mutants over all modules (26 must be caught) and 20 in control logic (14 must be caught). The first run of the bench above, without the four new checks, caught 25 of 30 and 17 of 20. The survivors and the checks that now catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 24 24
+
+   * - Mutant
+     - Change
+     - Before
+     - After
+   * - 1, 27
+     - ``u_slice2.u_store.ready``: a ready slot that loses a pick is no longer kept ready
+     - survived
+     - caught by ``slot_age`` (P's token 2 never leaves)
+   * - 22
+     - ``u_slice3`` age bit of slots 27 and 49 stuck at "27 older"
+     - survived
+     - caught by ``slot_age`` (younger slot 27 left first)
+   * - 24
+     - ``u_slice2`` age bit of slots 55 and 57 not cleared when slot 55 is written
+     - survived
+     - caught by ``slot_age`` (younger slot 55 left first)
+   * - 25
+     - ``u_slice2`` tag entry 37 loads its key in every cycle
+     - survived
+     - caught by ``reserve`` (``entry_reuse``, token 2 answered RETRY)
+   * - 93
+     - ``u_ingress1`` data high collar reads in every BIST cycle
+     - survived
+     - survives, equivalent at the ports (below)
+   * - 94
+     - ``u_tap``: BIST can start outside Update-DR
+     - survived
+     - caught by ``bist`` (``BIST_STATUS`` 0004 after an update with 0)
+   * - 102
+     - ``u_ingress1`` no longer reads ahead while its decode register is held
+     - survived
+     - caught by ``latency`` (link 1 takes one request fewer when spaced)
+
+Each survivor was run again on a build of the new bench with the sign-off mutant netlist, and each of the seven is caught in the named run. The same build passes those runs with no mutant, and mutants 0, 9 and 99 are still caught. The counts are therefore 30 of 30 and 19 of 20. The whole check has not been run again on the new bench.
+
+Mutant 93 cannot be seen at the ports. The collar's read enable in BIST only drives the macro read and the collar's compare. With it stuck at 1 the collar also reads in the write cycles of the march, from the address being written, and its fail flag can then rise in the cycle that lines up with that write. The controller records a failure only when its own compare pipeline marks the cycle as a read, and its registered fail vector is not sticky, so these flags are never recorded. In the read cycles the collar reads and loads its expected bit exactly as before. Reads do not change the macro contents, and after the run only ``rst_n`` releases the hold and empties the FIFO, whose every later word is read before it is used. ``BIST_STATUS`` and every port therefore keep their values.
+
 Limits
 ------
 
@@ -300,6 +363,8 @@ Limits
 - The interface says that a transfer at the two edges before the third edge of a reset is discarded. The RTL also takes transfers at the third edge, since its outputs fall after it, and the bench discards those too.
 - The BIST run length is bounded only to 1,436 cycles through the TAP (see BIST run length).
 - The pins cannot tell whether a pair in the oldest-first sweep was ordered by age at the pick or by the replay going ahead of an in-order request. The check holds under both rules and fails for a pick by index or wake order.
+- ``slot_age`` never makes slot 63 the young slot, and in each event it does not set the young slot against the spare slot, the first chain slots woken before P's token 2 is ready, or the chain slots that leave after the first chain ends.
+- The ingress capacity is checked for equality between links and spacings and against the 64 requests of the buffer. The interface does not state the full count (79 here).
 - The sustained figure depends on the spread of lines over the slices. With uniformly random lines instead of lines visiting the slices in turn (``+spread=0``), the link FIFOs block behind a busy slice more often and the figure falls to 989 to 993 over seeds 1 to 3 (994 to 996 with the spread).
 - Counter saturation at 0xFFFFFFFF is not reached.
 - The run at 24 and 40 entries needs a build with another ``TRACKED_LINES``. The bench reads E from ``CAPACITY`` and sizes its credits and the reserve test from it.

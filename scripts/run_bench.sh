@@ -18,8 +18,9 @@ runs=(
   "+test=bist"
   "+test=cpl_drop"
   "+test=random +seed=1"
+  "+test=slot_age"
 )
-traced="workload latency order_busy last_free reserve stale reset_core reset_apb_tap bist cpl_drop random"
+traced="workload latency order_busy last_free reserve stale reset_core reset_apb_tap bist cpl_drop random slot_age"
 period_ns=1.111
 
 if [ "${1:-}" != "--no-build" ]; then

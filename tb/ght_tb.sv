@@ -226,6 +226,7 @@ module ght_tb;
   int max_inorder_latency = 0;
 
   // LINK REQUESTERS
+  localparam int LINK_GAP = -1;   // queue entry that leaves the link idle for one cycle
   int link_queue[2][$];
   int link_current[2];
   bit link_busy[2];
@@ -285,7 +286,7 @@ module ght_tb;
 
   // READY CONTROL
   int rsp_ready_pct = 100;
-  int mem_ready_mode = 0;      // 0 always, 1 one cycle in four, 2 random
+  int mem_ready_mode = 0;      // 0 always, 1 one cycle in four, 2 random, 3 never
   int mem_ready_pct = 100;
 
   // RESET AND HOLD CONTROL
@@ -715,7 +716,7 @@ module ght_tb;
         link_busy[link] = 1'b0;
       end else if (!link_busy[link] && link_queue[link].size() > 0 && chance(req_valid_pct)) begin
         link_current[link] = link_queue[link].pop_front();
-        link_busy[link] = 1'b1;
+        link_busy[link] = link_current[link] != LINK_GAP;
       end
       if (link_busy[link]) begin
         header.reserved = 1'(rand32());
@@ -751,6 +752,7 @@ module ght_tb;
     case (mem_ready_mode)
       0: mem_req_ready = 1'b1;
       1: mem_req_ready = cycle % 4 == 0;
+      3: mem_req_ready = 1'b0;
       default: mem_req_ready = chance(mem_ready_pct);
     endcase
   endfunction
@@ -1362,6 +1364,53 @@ module ght_tb;
 
     $display("FIGURE in_order_latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT) fail($sformatf("in-order latency %0d exceeds %0d", worst, LATENCY_LIMIT));
+    test_ingress_capacity();
+  endtask
+
+  // INGRESS CAPACITY
+  // With mem_req_ready low a link takes requests until its buffer is full. The count must be the
+  // same for both links and whether the requests come back to back or one at a time.
+  task automatic ingress_capacity(int link, bit spaced, output int taken);
+    int id;
+    int waited;
+    int start;
+    mem_ready_mode = 3;
+    start = accepted_count;
+    if (spaced) begin
+      forever begin
+        id = send(link, 4'd14, line_in_slice(1, hash_shadow), 0, 1'b1, STATUS_OKAY);
+        waited = 0;
+        while (reqs[id].state == ST_QUEUED && waited < 40) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (reqs[id].state == ST_QUEUED) break;
+        wait_cycles(8);
+      end
+    end else begin
+      for (int i = 0; i < 120; i++) void'(send(link, 4'd14, line_in_slice(1, hash_shadow), 0, 1'b1, STATUS_OKAY));
+      waited = 0;
+      while (waited < 40) begin
+        id = accepted_count;
+        wait_cycles(1);
+        waited = accepted_count == id ? waited + 1 : 0;
+      end
+    end
+    taken = accepted_count - start;
+    mem_ready_mode = 0;
+    wait_idle(3000, "ingress capacity");
+  endtask
+
+  task automatic test_ingress_capacity();
+    int taken[2][2];
+    for (int link = 0; link < 2; link++)
+      for (int spaced = 0; spaced < 2; spaced++) ingress_capacity(link, spaced, taken[link][spaced]);
+    $display("ingress capacity with mem_req_ready low: link 0 %0d and %0d, link 1 %0d and %0d (back to back, spaced)",
+             taken[0][0], taken[0][1], taken[1][0], taken[1][1]);
+    if (taken[0][0] != taken[0][1] || taken[1][0] != taken[1][1] || taken[0][0] != taken[1][0])
+      fail("requests taken before ready falls differ between the links or the spacing");
+    if (taken[0][0] < 64) fail($sformatf("a link took %0d requests, its buffer holds 64", taken[0][0]));
+    $display("FIGURE ingress_capacity %0d", taken[0][0]);
   endtask
 
   // ORDER UNDER A BUSY ISSUE REGISTER
@@ -1466,6 +1515,135 @@ module ght_tb;
     if (checked == 0) fail("no offset put P's token 2 at the pick with Q's");
     check_empty("oldest first");
     mem_ready_mode = 1;
+  endtask
+
+  // SLOT AGE
+  // All 64 slots of a slice are parked in slot order: four chains of early tokens, line P's token 1
+  // in slot young and a spacer in slot spare, which is then replayed. P's token 2 arrives so that it
+  // is decided as P's token 1 replays, so it is written ready into slot young as the youngest slot.
+  // The chains then wake one slot per cycle, and each pick sees P's token 2 beside an older chain
+  // slot, which must win. One event thus sets slot young against every chain slot.
+  localparam int CHAINS = 4;
+  int age_gap = 1;
+
+  task automatic slot_age_event(int slice, int young, int spare, inout int contested, inout int events);
+    logic [LINE_W-1:0] chain_line[CHAINS];
+    logic [LINE_W-1:0] line_p;
+    logic [LINE_W-1:0] line_s;
+    int length[CHAINS];
+    int token[CHAINS];
+    int parked[$];
+    int predecessor[int];
+    int ids[$];
+    int rank[int];
+    int sorted[$];
+    int p0;
+    int p1;
+    int p2;
+    int s1;
+    int chain;
+    int id;
+    int count;
+    int base;
+
+    base = next_id;
+    for (int c = 0; c < CHAINS; c++) begin
+      chain_line[c] = line_in_slice(slice, hash_shadow);
+      length[c] = 62 / CHAINS + (c < 62 % CHAINS ? 1 : 0);
+      token[c] = 0;
+    end
+    line_p = line_in_slice(slice, hash_shadow);
+    line_s = line_in_slice(slice, hash_shadow);
+
+    // park in slot order
+    chain = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot == young) begin
+        p1 = send(0, 4'd13, line_p, 1, 1'b0, STATUS_OKAY);
+        parked.push_back(p1);
+      end else if (slot == spare) begin
+        s1 = send(0, 4'd13, line_s, 1, 1'b1, STATUS_OKAY);
+      end else begin
+        token[chain]++;
+        id = send(0, 4'd13, chain_line[chain], token[chain], token[chain] == length[chain], STATUS_OKAY);
+        parked.push_back(id);
+        chain = (chain + 1) % CHAINS;
+      end
+    end
+    wait_cycles(SLOTS + 20);
+    void'(send(0, 4'd13, line_s, 0, 1'b0, STATUS_OKAY));
+    wait_issued(s1, 200);
+    wait_cycles(8);
+
+    // P's token 0 and three chains start, then P's token 2 and the last chain
+    p0 = send(0, 4'd13, line_p, 0, 1'b0, STATUS_OKAY);
+    for (int c = 0; c < CHAINS - 1; c++) void'(send(0, 4'd13, chain_line[c], 0, 1'b0, STATUS_OKAY));
+    repeat (age_gap) link_queue[0].push_back(LINK_GAP);
+    p2 = send(0, 4'd13, line_p, 2, 1'b1, STATUS_OKAY);
+    void'(send(0, 4'd13, chain_line[CHAINS - 1], 0, 1'b0, STATUS_OKAY));
+    parked.push_back(p2);
+    wait_idle(3000, "slot age");
+
+    // Issue order of the slice. Only this slice is busy and mem_req_ready is high, so the order at
+    // mem_req is the order of the issue register.
+    for (int i = base; i < next_id; i++) if (reqs[i].issue_cycle >= 0) ids.push_back(i);
+    sorted = ids;
+    sorted.sort() with (reqs[item].issue_cycle);
+    foreach (sorted[i]) rank[sorted[i]] = i;
+
+    // predecessor of every parked request
+    foreach (parked[i]) begin
+      id = parked[i];
+      foreach (ids[j])
+        if (reqs[ids[j]].line == reqs[id].line && int'(reqs[ids[j]].token) == int'(reqs[id].token) - 1)
+          predecessor[id] = ids[j];
+    end
+
+    // An older slot whose predecessor left three or more issues before a younger slot left was a
+    // candidate at that slot's pick, so it must have left first.
+    foreach (parked[x]) begin
+      for (int a = x + 1; a < parked.size(); a++) begin
+        if (rank[parked[a]] < rank[parked[x]] && rank[parked[a]] - rank[predecessor[parked[x]]] - 1 >= 3)
+          fail($sformatf("slice %0d slot %0d: younger %s left before older %s", slice, young,
+                         req_text(parked[a]), req_text(parked[x])));
+      end
+    end
+
+    // chain slots picked while P's token 2 waited ready
+    count = 0;
+    foreach (parked[x])
+      if (reqs[parked[x]].line != line_p && reqs[parked[x]].issue_cycle >= reqs[p1].issue_cycle + 5 &&
+          reqs[parked[x]].issue_cycle < reqs[p2].issue_cycle)
+        count++;
+    if (count == 0)
+      fail($sformatf("slice %0d slot %0d: P's token 2 met no chain slot at a pick (P1 at %0d, P2 at %0d)", slice,
+                     young, reqs[p1].issue_cycle, reqs[p2].issue_cycle));
+    contested += count;
+    events++;
+  endtask
+
+  task automatic test_slot_age();
+    int contested;
+    int events;
+    int first_young;
+    int last_young;
+    cpl_latency_min = 4;
+    cpl_latency_max = 8;
+    cpl_status_pct = 0;
+    mem_ready_mode = 0;
+    contested = 0;
+    events = 0;
+    first_young = 0;
+    last_young = SLOTS - 2;
+    if ($value$plusargs("age_gap=%d", age_gap)) ;
+    if ($value$plusargs("age_young=%d", first_young)) last_young = first_young;
+    for (int k = 0; k < SLICES; k++) begin
+      for (int young = first_young; young <= last_young; young++)
+        slot_age_event(k, young, (young % 2 == 0 || young == SLOTS - 2) ? SLOTS - 1 : young + 1, contested, events);
+      check_empty("slot age");
+    end
+    $display("slot age: %0d events, %0d picks of a chain slot beside the young slot", events, contested);
+    $display("FIGURE slot_pairs_contested %0d", contested);
   endtask
 
   // ENTRY RELEASE ON LAST
@@ -1667,6 +1845,39 @@ module ght_tb;
     check_empty("slots released");
     apb_write(ADDR_RETRY_SLOT, '0);
     apb_expect(ADDR_RETRY_SLOT, 32'd0, '1, "RETRY_SLOT_COUNT after clear");
+    entry_reuse();
+  endtask
+
+  // ENTRY REUSE
+  // Every entry of every slice holds two lines in turn. Once all entries are taken, each line parks
+  // its token 2, a line without an entry passes through the slice, and token 1 then wakes token 2.
+  task automatic entry_reuse();
+    logic [LINE_W-1:0] lines[SLICES][$];
+    int full [SLICES];
+    int none [SLICES];
+    int link;
+    full = '{default: entries_cap};
+    none = '{default: 0};
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        lines[k].delete();
+        for (int i = 0; i < entries_cap; i++) lines[k].push_back(line_in_slice(k, hash_shadow));
+      end
+      for (int i = 0; i < entries_cap; i++)
+        for (int k = 0; k < SLICES; k++) void'(send((i + k) % 2, 4'd9, lines[k][i], 0, 1'b0, STATUS_OKAY));
+      wait_idle(3000, "entry reuse: lines opened");
+      check_slice_status("entry reuse: every entry taken", full, none);
+      for (int i = entries_cap - 1; i >= 0; i--) begin
+        for (int k = 0; k < SLICES; k++) begin
+          link = (i + k + round) % 2;
+          void'(send(link, 4'd9, lines[k][i], 2, 1'b1, STATUS_OKAY));
+          void'(send(link, 4'd9, line_in_slice(k, hash_shadow), 0, 1'b1, STATUS_OKAY));
+          void'(send(link, 4'd9, lines[k][i], 1, 1'b0, STATUS_OKAY));
+        end
+      end
+      wait_idle(5000, "entry reuse");
+      check_empty("entry reuse");
+    end
   endtask
 
   // STALE TOKENS
@@ -1941,9 +2152,25 @@ module ght_tb;
   endtask
 
   // BIST
+  // A 1 is shifted into the selected data register, which is then left in Pause-DR by trst_n.
+  task automatic tap_pause_then_reset();
+    bit unused;
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b1, unused);
+    repeat (6) tap_clock(1'b0, 1'b0, unused);
+    @(negedge tck);
+    trst_n = 1'b0;
+    @(negedge tck);
+    trst_n = 1'b1;
+    tap_clock(1'b0, 1'b0, unused);
+  endtask
+
   task automatic test_bist();
     logic [63:0] value;
     logic [31:0] data;
+    int start_count;
     real run_start;
     real deadline;
     real busy_at;
@@ -1964,6 +2191,20 @@ module ght_tb;
     traffic_mix(100, 100, 100);
     gen_on = 1'b1;
     wait_cycles(300);
+
+    // no run without an Update-DR of a 1
+    tap_ir(IR_BIST_START);
+    tap_dr(2, 64'h1, value);
+    tap_ir(IR_BIST_START);
+    tap_pause_then_reset();
+    start_count = mem_count;
+    wait_cycles(200);
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(16, 64'h0, value);
+    if (value[15:0] != 16'h0)
+      fail($sformatf("BIST_STATUS %04h after BIST_START was updated with 0 or left in Pause-DR", value[15:0]));
+    if (mem_count == start_count) fail("traffic stopped after BIST_START was updated with 0 or left in Pause-DR");
+
     tap_ir(IR_BIST_START);
     tap_dr(1, 64'h1, value, 1'b1);
     if (value[0] != 1'b0) fail("BIST_START captures 1");
@@ -2226,6 +2467,7 @@ module ght_tb;
       "bist": test_bist();
       "cpl_drop": test_cpl_drop();
       "random": test_random(8, cycles > 0 ? cycles : 1200);
+      "slot_age": test_slot_age();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
