@@ -120,3 +120,9 @@ set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
+
+# Five top chains start in the APB domain, so their scan inputs reach pclk flops. The tester shifts
+# every chain on one shift clock, so these inputs are bounded by the core period of the mode (the shift
+# period in shift) rather than by the 1111 ps of the functional clk to pclk crossing. Outside shift the
+# scan enable is low and no path from scan_in reaches a flop.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_in*] -to [get_clocks pclk]
