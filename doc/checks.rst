@@ -178,3 +178,177 @@ Limits
 - The placed netlist is the placement result, before clock tree and routing. The check takes a routed DEF in the same way (``--def TOP.def SLICE.def``).
 - The reset check judges control outputs only. Payload outputs and ``prdata`` may be X in reset.
 - The sweep runs the workload only, not the other bench runs.
+
+Scan chains
+-----------
+
+Both levels are stitched after global placement. The slice has 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, and the top runs each of them through its own ports, so slice ``k`` owns top chains ``8k`` to ``8k + 7``. The top's own 10 chains use bits 32 to 41. Every scan flop is an ``SDFH`` cell with ``QN`` only, and a ``DLLx1`` lockup latch, clocked like the flop ahead of it, sits wherever a chain passes from ``pclk`` to ``clk``. The TAP registers stay off the chains, so that ``TEST_MODE`` holds through shift and capture.
+
+``scripts/chain_report.py`` reads the final netlists of both levels (``--top`` and ``--slice`` take others, such as a netlist written from a DEF) and follows each ``scan_in`` bit through buffers, inverters, scan flops, lockup latches and slice instances to its ``scan_out`` bit. It writes ``build/reports/scan_chains.rst`` with a line for every chain and the place of every lockup latch, ``scan_chain_order.tsv`` with the full order of every chain, and ``scan_chain_summary.tsv`` with the length and inversion that the scan shift bench expects. The slice chains are counted once for each of the four instances. It fails when:
+
+- a chain ends anywhere but its own ``scan_out`` bit, forks, loops or stops,
+- a top chain below bit 32 runs through anything but its own slice chain,
+- a flop or lockup latch is on no chain, apart from the registers clocked by ``tck``,
+- a chain passes between clocks without a lockup latch, or a lockup latch is clocked unlike the flop ahead of it,
+- a chain length differs from the stitch record ``scan_chains.tsv``,
+- the longest chain is more than ``--limit`` (1.05) times the shortest.
+
+A chain inverts when its flops and inverters together invert an odd number of times. With ``SDFH`` alone, a chain of odd length inverts.
+
+Results on the final netlists of the current layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - chains
+     - 42 (32 through the slices, 10 at the top)
+   * - scan flops
+     - 37,267 (7,119 in each slice, 8,791 at the top)
+   * - shortest, longest
+     - 879 (top), 890 (slice), ratio 1.0125
+   * - inverting chains
+     - 13 (chain 0 of each slice, and top chains 32 to 40)
+   * - lockup latches
+     - 5, one each in top chains 33 to 37, all from ``pclk`` to ``clk``
+   * - registers off the chains
+     - 51, all in the TAP and clocked by ``tck``
+   * - run time
+     - 9 s
+
+Negative runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Printed
+   * - ``build/checks2/bad/ght_top_swapped.v``, the top netlist with bits 2 and 3 of ``u_slice1.scan_in`` exchanged
+     - ``ERROR ght_top chain 10: ends at scan_out[11]``, ``ERROR ght_top chain 10: runs through [('u_slice1', 3)] and 0 top registers, expected u_slice1 chain 2 alone``, ``FAIL chain_report: 4 problems``, exit 1
+   * - ``build/checks2/bad/ght_top_no_lockup.v``, the top netlist without ``scan_lockup_34_0``, its ``SI`` load joined to its ``D`` net
+     - ``ERROR ght_top chain 34: pclk to clk without a lockup latch at u_apb_regs.g_counter[0].count[6]$_SDFF_PP0_``, ``FAIL chain_report: 1 problem``, exit 1
+   * - ``--limit 1.01`` on the final netlists
+     - ``ERROR longest chain 890 is 1.0125 times the shortest 879, limit 1.01``, exit 1
+
+Scan shift
+----------
+
+``tb/ght_scan_tb.sv`` drives only the top ports. It resets the TAP, loads ``TEST_MODE``, shifts in a 1 and reads it back with a second scan, so that the resets follow their ports. It then stops ``tck``, raises ``scan_en`` and runs ``clk`` and ``pclk`` together at 10 ns for the longest chain plus 200 cycles. Inputs change and ``scan_out`` is sampled at the falling edge. Each chain gets a pattern of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern bits
+     - Content
+   * - 0 to 31
+     - alternating, starting at ``chain mod 2``
+   * - 32 to 115
+     - zero except bit ``32 + 2 x chain`` (a walking one)
+   * - 116 on
+     - a bit mix of the cycle and chain numbers
+
+After ``n`` rising edges, ``scan_out`` of a chain of length ``L`` must show pattern bit ``n - L``, inverted where the chain report says the chain inverts. Every cycle from ``L`` on is compared, which is at least 200 bits for every chain. A chain that is one flop longer or shorter, or swapped with another, fails at the alternating bits or at the walking one.
+
+``scripts/scan_shift.sh`` runs the chain report on the same netlists to get the lengths and inversions (``--chains FILE`` gives them instead), maps LVT and SLVT cells to the kit's RVT models in a copy, and runs the bench with the kit's cell models in place and our macro models from ``rtl/macros``. It takes the final netlists of both levels, or with ``--placed`` (and by itself when a final netlist is missing) netlists written from the placed DEF files. ``--netlist TOP SLICE`` takes any pair. The four-state simulator is the default, and ``--two-state`` uses Verilator with the platform's ``dff.v`` ahead of the SEQ models, as the BIST check does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlists
+     - Result
+     - Run time
+   * - final, four-state
+     - pass, 1,090 shift cycles, no mismatch on any of the 42 chains
+     - 13 s
+   * - placed, four-state
+     - pass, as final
+     - 1 min, most of it writing the netlists
+   * - final, two-state
+     - not finished, the build was still compiling after 12 min and was stopped
+     -
+
+Negative run
+~~~~~~~~~~~~
+
+``scripts/scan_shift.sh --netlist build/checks2/bad/ght_top_swapped.v build/ght_slice/final.v --chains build/reports/scan_chain_summary.tsv`` runs the top netlist with two slice chains exchanged against the figures of the good netlist. Both chains are 890 flops long and neither inverts, so only the patterns tell them apart:
+
+.. code-block:: text
+
+   ERROR chain 10 shift cycle 890: scan_out 1, expected 0 (bit 0 of the pattern)
+   FIGURE mismatches 156
+   BENCH FAIL
+   chains with mismatches: 10 11
+   FAIL scan_shift: ght_top_swapped.v with final.v (four_state)
+
+The same bench with every length one more than the chain report (``--chains build/checks2/bad/lengths_plus_one.tsv``) failed on all 42 chains with 2,778 mismatches.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` times the top with its four slices flat, one session for each mode and corner, at most four at a time and each on one thread. ``scripts/flat_timing.tcl`` reads the kit's Liberty of one corner (RVT, LVT and SLVT, SS or FF) and the register files' typical view, the final netlists of both levels, links ``ght_top``, reads the top's SPEF and the slice's SPEF once for each instance with ``-path u_sliceK``, then the mode SDC and the common SDC of the top, and propagates the clocks. The timer command comes from ``tools/sta.env``. The top's SDC derates only the ingress register files, so the script also derates the slices' ``fakeregfile_128x64`` by 10% each way, as the slice's SDC does.
+
+Setup is judged at SS and hold at FF, in every mode. Negative slack anywhere fails the check, except on the ``tdo`` output, whose miss is the listed conflict in Timing constraints (The tdo conflict), and whose figure is reported on its own. The report ``build/reports/flat_timing.rst`` gives WNS, TNS and the number of failing endpoints per mode, the failing paths by kind (port, within the top, within a slice, across a slice boundary), and the worst paths through the slice pins. ``--netlist``, ``--spef``, ``--sdc-dir`` and ``--modes`` change the inputs, and ``--name`` keeps a run apart from the final one. The routed SPEF stands in where a level has no final one.
+
+A session takes about 30 s in the place-and-route tool. The same session in OpenSTA took 4.5 min, and it gave ``tdo`` a setup slack 7 ps better (-116.4 against -123.4 ps on an earlier top layout).
+
+Results on the same final netlists and parasitics, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS (SS)
+     - Setup TNS (SS)
+     - Hold WNS (FF)
+     - Hold TNS (FF)
+     - ``tdo`` setup (SS)
+   * - ``func``
+     - 51.9
+     - 0
+     - -6.0 (229 endpoints)
+     - -402.2
+     - -128.3
+   * - ``shift``
+     - -2370.8 (5 endpoints)
+     - -11745.5
+     - -6.0 (229 endpoints)
+     - -402.2
+     - -128.3
+   * - ``capture``
+     - 51.9
+     - 0
+     - -6.0 (229 endpoints)
+     - -402.2
+     - -128.3
+   * - ``mbist``
+     - 51.9
+     - 0
+     - -6.0 (229 endpoints)
+     - -402.2
+     - -128.3
+
+The check fails on two findings. No path within the top, within a slice or across a slice boundary has negative slack. The worst path across a boundary in ``func`` has 267.6 ps of setup slack (``u_slice0/u_completion.drop_event`` to ``u_apb_regs.g_counter[3].count[21]``) and 23.3 ps of hold slack (``scan_in[24]`` into slice 3).
+
+- Hold at the input ports. All 229 hold misses start at a die-link or channel input and end at a port register of the top (``u_ingress0``, ``u_ingress1``, ``u_cpl_steer``, ``u_rsp_arb*``). The port budgets count from the register nearest the mean clock arrival. The top alone takes that mean over its own registers, but flat it is taken over the slices' registers too, which are three quarters of the total. The reference moves to a slice register (``u_slice0/u_input.spare_data[83]``) whose clock arrives earlier, at 174.2 ps at FF, and the input paths lose their margin. The top's own final report has 6.3 ps of hold slack at FF. Whether the budget should count from the mean over the whole die is a question for the constraints, and until it is settled the flat run reports the misses.
+- Scan inputs into ``pclk`` registers in ``shift``. Chains 33 to 37 begin with ``pclk`` registers. The clock crossing bound of 1111 ps from ``clk`` to ``pclk`` also covers the ``scan_in`` ports, which are timed against ``clk`` with the 3000 ps scan budget of ``shift``, so the bound cannot be met (worst ``scan_in[33]`` to ``u_apb_regs.settle_count[1]``, -2370.8 ps). In silicon both clocks come from the tester in phase at 10 ns. The shift mode file needs an exception for the scan inputs, or the crossing bounds need to start at registers only.
+
+Negative run
+~~~~~~~~~~~~
+
+``scripts/flat_timing.sh --sdc-dir build/checks2/bad/sdc --modes func --name bad_period`` reads a scratch copy of the constraints whose ``func`` file sets the core clock to 1000 ps. Setup then fails inside the slices as well:
+
+.. code-block:: text
+
+   func     setup wns    -59.1 tns   -1012.0 violators   56   hold wns     -6.0 tns    -402.2 violators  229
+   ERROR func slow setup: 56 paths (slice), TNS -1012.0, worst -59.1 from u_slice0/u_pending.free_index[5]$_DFFE_PP_ to u_slice0/u_pending.free_index[0]$_DFFE_PP_
+   FAIL flat_timing: 2 problems
+
+Limits of the scan and timing checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The chain report follows the netlist only. The placement of lockup latches is read from the DEF of the same stage, when it is given.
+- The shift bench has no timing (no SDF). Shift timing is covered by the flat timing in ``shift``.
+- The bench shifts only. It does not capture, so the capture paths and the test-mode reset bypasses are not simulated.
+- Flat timing reads the slice's SPEF under each instance path. Coupling between a slice and the top's wires over it is not extracted.
