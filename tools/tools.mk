@@ -22,7 +22,7 @@ endef
 # PLACE AND ROUTE
 # The flow scripts run in the place-and-route tool; layout pictures come from OpenROAD,
 # because the place-and-route tool draws none.
-FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_SETTINGS_TCL=$(TOOLS_DIR)/pnr_settings.tcl
 
 tool-versions:
 	@$(SYNTH_EXE) --version
