@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 export PYTHONDONTWRITEBYTECODE := 1
 .SHELLFLAGS := -eo pipefail -c
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := final
 
 # SOURCES
 PACKAGE := rtl/common/ght_pkg.sv
@@ -47,10 +47,13 @@ hash_files = $(shell cat $(1) /dev/null 2>/dev/null | sha256sum | cut -c1-16)
 hash_text = $(shell echo '$(1)' | sha256sum | cut -c1-16)
 FLOORPLAN_SCRIPTS := $(sort $(wildcard floorplan/*.py)) $(addprefix flow/common/,timing.tcl pins.tcl scan_swap.tcl macros.tcl)
 PLACE_SCRIPTS := $(addprefix flow/common/,scan_stitch.tcl place_repair.tcl)
+CTS_SCRIPTS := $(addprefix flow/common/,cts_prepare.tcl cts_repair.tcl port_skew.tcl)
+FINAL_SCRIPTS := flow/common/final_report.tcl
+VIEWS_SCRIPTS := flow/common/views.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
-  LEVEL_BUILD=$(abspath $(BUILD)/$(1)) NUM_CORES=$(THREADS) $(SCAN_ARGS_$(1)) $(FLOW_TOOL_VARS)
+  LEVEL_BUILD=$(abspath $(BUILD)/$(1)) NUM_CORES=$(THREADS) $(SCAN_ARGS_$(1)) $(LEVEL_ARGS_$(1)) $(FLOW_TOOL_VARS)
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 define level_rules
@@ -59,12 +62,18 @@ $(1)_SYNTH_KEY := $$(call hash_text,$$(call hash_files,$$(RTL_$(1)) $$(SDC_$(1))
 $(1)_FLOORPLAN_KEY := $$(call hash_text,$$($(1)_SYNTH_KEY) $$($(1)_EXTRA_KEY) \
   $$(call hash_files,flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(FLOORPLAN_SCRIPTS) floorplan/pins/$(1).pins))
 $(1)_PLACE_KEY := $$(call hash_text,$$($(1)_FLOORPLAN_KEY) $$(call hash_files,$$(PLACE_SCRIPTS)))
+$(1)_CTS_KEY := $$(call hash_text,$$($(1)_PLACE_KEY) $$(call hash_files,$$(CTS_SCRIPTS)))
+$(1)_ROUTE_KEY := $$($(1)_CTS_KEY)
+$(1)_FINAL_KEY := $$(call hash_text,$$($(1)_ROUTE_KEY) $$(call hash_files,$$(FINAL_SCRIPTS)))
 $(1)_STAMP := $(BUILD)/$(1)/stamp
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) pins-$(1) check-$(1) picture-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) pins-$(1) check-$(1) picture-$(1) clean-$(1)
 synth-$(1): $$($(1)_STAMP)/synth-$$($(1)_SYNTH_KEY)
 floorplan-$(1): $$($(1)_STAMP)/floorplan-$$($(1)_FLOORPLAN_KEY)
 place-$(1): $$($(1)_STAMP)/place-$$($(1)_PLACE_KEY)
+cts-$(1): $$($(1)_STAMP)/cts-$$($(1)_CTS_KEY)
+route-$(1): $$($(1)_STAMP)/route-$$($(1)_ROUTE_KEY)
+final-$(1): $$($(1)_STAMP)/final-$$($(1)_FINAL_KEY)
 
 # SYNTHESIS
 $$($(1)_STAMP)/synth-$$($(1)_SYNTH_KEY):
@@ -90,20 +99,53 @@ $$($(1)_STAMP)/floorplan-$$($(1)_FLOORPLAN_KEY): $$($(1)_STAMP)/synth-$$($(1)_SY
 	cp $(BUILD)/$(1)/synth.v $$(call ORFS_RESULTS,$(1))/1_2_yosys.v
 	cp $(BUILD)/$(1)/synth.sdc $$(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
 	$$(call ORFS,$(1)) do-1_synth do-floorplan
-	$$(call stage_views,$(1),floorplan,2_floorplan,0)
+	$$(call stage_views,$(1),floorplan,2_floorplan,none,0)
 	touch $$@
 
 # PLACEMENT
 $$($(1)_STAMP)/place-$$($(1)_PLACE_KEY): $$($(1)_STAMP)/floorplan-$$($(1)_FLOORPLAN_KEY)
 	rm -f $$($(1)_STAMP)/place-*
 	$$(call ORFS,$(1)) do-place
-	$$(call stage_views,$(1),place,3_place,1)
-	$$(call picture,$(1))
+	$$(call stage_views,$(1),place,3_place,placement,0)
 	python3 scripts/check_floorplan.py $(1) --build $(BUILD)/$(1) --config flow/$(1)/config.mk $$(SCAN_ARGS_$(1))
 	touch $$@
 
+# CLOCK TREE
+$$($(1)_STAMP)/cts-$$($(1)_CTS_KEY): $$($(1)_STAMP)/place-$$($(1)_PLACE_KEY)
+	rm -f $$($(1)_STAMP)/cts-* $$($(1)_STAMP)/route-* $$($(1)_STAMP)/final-*
+	$$(call ORFS,$(1)) do-cts
+	$$(call stage_views,$(1),cts,4_cts,placement,1)
+	touch $$@
+
+# ROUTING
+# Global routing stops where tracks run out. The congestion table of its first route, the edges left
+# over the reduced capacity after the repairs, if any, and the router's last violation count go to
+# route_congestion.rpt.
+$$($(1)_STAMP)/route-$$($(1)_ROUTE_KEY): $$($(1)_STAMP)/cts-$$($(1)_CTS_KEY)
+	rm -f $$($(1)_STAMP)/route-* $$($(1)_STAMP)/final-*
+	$$(call ORFS,$(1)) do-route
+	grep -A12 'GRT-0096' $$(call ORFS_LOGS,$(1))/5_1_grt.log | tail -13 > $(BUILD)/$(1)/route_congestion.rpt
+	{ grep -E 'GRT-9010' $$(call ORFS_LOGS,$(1))/5_1_grt.log || true; } | tail -1 >> $(BUILD)/$(1)/route_congestion.rpt
+	grep -E 'Number of violations' $$(call ORFS_LOGS,$(1))/5_2_route.log | tail -1 >> $(BUILD)/$(1)/route_congestion.rpt
+	cp $$(call ORFS_REPORTS,$(1))/5_route_drc.rpt $(BUILD)/$(1)/route_drc.rpt
+	$$(call stage_views,$(1),route,5_route,extracted,1)
+	cat $(BUILD)/$(1)/route_congestion.rpt
+	touch $$@
+
+# FILL, GDS AND FINAL VIEWS
+$$($(1)_STAMP)/final-$$($(1)_FINAL_KEY): $$($(1)_STAMP)/route-$$($(1)_ROUTE_KEY) $$($(1)_FINAL_DEPS)
+	rm -f $$($(1)_STAMP)/final-*
+	$$(call ORFS,$(1)) do-finish do-gds
+	cp $$(call ORFS_RESULTS,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $$(call ORFS_RESULTS,$(1))/6_final.def $(BUILD)/$(1)/final.def
+	cp $$(call ORFS_RESULTS,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $$(call ORFS_RESULTS,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
+	$$(call stage_views,$(1),final,6_final,spef,1)
+	$$(call picture,$(1),final,route)
+	touch $$@
+
 picture-$(1):
-	$$(call picture,$(1))
+	$$(call picture,$(1),final,route)
 
 # Holds the placed level to the floorplan and scan targets again, without placing it.
 check-$(1):
@@ -113,25 +155,31 @@ clean-$(1):
 	rm -rf $(BUILD)/$(1)
 endef
 
+ORFS_REPORTS = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
+ORFS_LOGS = $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base
+
 # Database, DEF and timing report of one stage.
-# $(1) level, $(2) stage, $(3) ORFS result stem, $(4) 1 once cells are placed
+# $(1) level, $(2) stage, $(3) ORFS result stem, $(4) parasitics (none, placement, extracted from the
+# routed layout, or spef from the final report), $(5) 1 once the clock tree is built
 define stage_views
 	cp $(call ORFS_RESULTS,$(1))/$(3).odb $(BUILD)/$(1)/$(2).odb
 	cp $(call ORFS_RESULTS,$(1))/$(3).sdc $(BUILD)/$(1)/$(2).sdc
 	$(call ORFS,$(1)) run RUN_SCRIPT=$(abspath flow/common/report_stage.tcl) RUN_LOG_NAME_STEM=$(2)_report \
-	  STAGE_ODB=$(3).odb STAGE_SDC=$(3).sdc STAGE_NAME=$(2) STAGE_PLACED=$(4) \
-	  STAGE_DEF=$(abspath $(BUILD)/$(1)/$(2).def) STAGE_REPORT=$(abspath $(BUILD)/$(1)/$(2)_timing.rpt) > /dev/null
-	grep -E '^(wns|cells)' $(BUILD)/$(1)/$(2)_timing.rpt
+	  STAGE_ODB=$(3).odb STAGE_SDC=$(3).sdc STAGE_NAME=$(2) STAGE_PARASITICS=$(4) STAGE_TREE=$(5) \
+	  STAGE_SPEF=$(abspath $(BUILD)/$(1)/$(2).spef) STAGE_REPORT=$(abspath $(BUILD)/$(1)/$(2)_timing.rpt) \
+	  STAGE_DEF=$(if $(filter final,$(2)),,$(abspath $(BUILD)/$(1)/$(2).def)) > /dev/null
+	grep -E '^(wns|corner|port_skew|cells)' $(BUILD)/$(1)/$(2)_timing.rpt
 endef
 
-# Layout picture of the placed level. Below about 4.5 pixels per um the standard cells are not drawn,
-# so the top shows its floorplan and the slice its cells.
+# Layout picture of a level. Below about 4.5 pixels per um the standard cells are not drawn, so the
+# top shows its floorplan and wires, and the slice its cells.
+# $(1) level, $(2) stage whose DEF is drawn, $(3) name of the picture
 IMAGE_WIDTH_ght_slice := 330
 IMAGE_WIDTH_ght_top := 640
 define picture
 	$(call ORFS,$(1)) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(abspath flow/common/picture.tcl) \
-	  RUN_LOG_NAME_STEM=picture STAGE_DEF=$(abspath $(BUILD)/$(1)/place.def) \
-	  STAGE_IMAGE=$(abspath doc/images/$(1)_place.png) STAGE_IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) QT_QPA_PLATFORM=offscreen
+	  RUN_LOG_NAME_STEM=picture STAGE_DEF=$(abspath $(BUILD)/$(1)/$(2).def) \
+	  STAGE_IMAGE=$(abspath doc/images/$(1)_$(3).png) STAGE_IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) QT_QPA_PLATFORM=offscreen
 endef
 
 # OUTLINES
@@ -145,23 +193,159 @@ define outline_ght_top
 	  --json $(BUILD)/ght_top/outline.json --make $(BUILD)/ght_top/outline.mk
 endef
 
-# The top places each slice as a block, so it waits for the slice's placed abstract.
+# SLICE VIEWS
+# The top places and routes against the routed slice's abstract and timing views. SLICE_VIEWS=place
+# starts it early on the placed slice's views instead; those never stand in for the final ones.
+SLICE_VIEWS ?= final
+SLICE_VIEWS_DIR_final := $(BUILD)/ght_slice/abstract
+SLICE_VIEWS_DIR_place := $(BUILD)/ght_slice/abstract_place
+SLICE_VIEWS_KEY_final = $(call hash_text,$(ght_slice_FINAL_KEY) $(call hash_files,$(VIEWS_SCRIPTS)))
+SLICE_VIEWS_KEY_place = $(call hash_text,$(ght_slice_PLACE_KEY) $(call hash_files,$(VIEWS_SCRIPTS)))
+SLICE_VIEWS_STAMP_final = $(BUILD)/ght_slice/stamp/views-$(SLICE_VIEWS_KEY_final)
+SLICE_VIEWS_STAMP_place = $(BUILD)/ght_slice/stamp/abstract-$(SLICE_VIEWS_KEY_place)
+
 SYNTH_BLACKBOXES_ght_top := ght_slice
-ght_top_EXTRA_KEY = $(ght_slice_PLACE_KEY)
-ght_top_FLOORPLAN_DEPS = $(BUILD)/ght_slice/stamp/abstract-$(ght_slice_PLACE_KEY)
+ght_top_EXTRA_KEY = $(SLICE_VIEWS_KEY_$(SLICE_VIEWS)) $(SLICE_VIEWS)
+ght_top_FLOORPLAN_DEPS = $(SLICE_VIEWS_STAMP_$(SLICE_VIEWS))
+ght_top_FINAL_DEPS = $(BUILD)/ght_slice/stamp/final-$(ght_slice_FINAL_KEY)
+LEVEL_ARGS_ght_top = SLICE_VIEWS=$(abspath $(SLICE_VIEWS_DIR_$(SLICE_VIEWS))) SLICE_GDS=$(abspath $(BUILD)/ght_slice/final.gds)
 
 $(foreach level,ght_slice ght_top,$(eval $(call level_rules,$(level))))
 
-# SLICE ABSTRACT
-.PHONY: abstract-ght_slice
-abstract-ght_slice: $(BUILD)/ght_slice/stamp/abstract-$(ght_slice_PLACE_KEY)
-$(BUILD)/ght_slice/stamp/abstract-$(ght_slice_PLACE_KEY): $(BUILD)/ght_slice/stamp/place-$(ght_slice_PLACE_KEY)
-	$(call ORFS,ght_slice) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=abstract \
-	  ABSTRACT_DIR=$(abspath $(BUILD)/ght_slice/abstract)
+# Timing views of one corner and, at the slow corner, the abstract. Each corner has a session of its own,
+# because with several corners loaded every view takes the slow corner's clock-to-output. The SDC
+# leaves out the driving cells, which the model would count into every arc.
+# $(1) ORFS result stem, $(2) parasitics file or empty for placement, $(3) 1 once the clock tree is
+# built, $(4) folder, $(5) view corner, $(6) platform corner
+define slice_view
+	$(call ORFS,ght_slice) run RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=views_$(5) \
+	  CORNERS= CORNER=$(6) VIEWS_CORNER=$(5) VIEWS_LEF=$(if $(filter slow,$(5)),1,0) VIEWS_ODB=$(1).odb \
+	  VIEWS_SDC=views.sdc VIEWS_SPEF=$(2) VIEWS_TREE=$(3) VIEWS_DIR=$(abspath $(4)) > /dev/null
+endef
+
+define slice_views
+	rm -rf $(4)
+	grep -v '^set_driving_cell' $(BUILD)/ght_slice/synth.sdc > $(call ORFS_RESULTS,ght_slice)/views.sdc
+	$(call slice_view,$(1),$(2),$(3),$(4),slow,WC)
+	$(call slice_view,$(1),$(2),$(3),$(4),typical,TC)
+	$(call slice_view,$(1),$(2),$(3),$(4),fast,BC)
+	ls $(4)
+endef
+
+# SLICE VIEWS FOR THE TOP
+.PHONY: abstract-ght_slice views-ght_slice
+abstract-ght_slice: $(SLICE_VIEWS_STAMP_place)
+$(SLICE_VIEWS_STAMP_place): $(BUILD)/ght_slice/stamp/place-$(ght_slice_PLACE_KEY)
+	rm -f $(BUILD)/ght_slice/stamp/abstract-*
+	$(call slice_views,3_place,,0,$(SLICE_VIEWS_DIR_place))
+	touch $@
+
+views-ght_slice: $(SLICE_VIEWS_STAMP_final)
+$(SLICE_VIEWS_STAMP_final): $(BUILD)/ght_slice/stamp/final-$(ght_slice_FINAL_KEY)
+	rm -f $(BUILD)/ght_slice/stamp/views-*
+	$(call slice_views,6_final,$(abspath $(BUILD)/ght_slice/final.spef),1,$(SLICE_VIEWS_DIR_final))
 	touch $@
 
 # LEVELS
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route final
 synth: synth-ght_slice synth-ght_top
 floorplan: floorplan-ght_slice floorplan-ght_top
 place: place-ght_slice place-ght_top
+cts: cts-ght_slice cts-ght_top
+route: route-ght_slice route-ght_top
+final: final-ght_slice views-ght_slice final-ght_top
+
+# CI
+# Every part runs in a make of its own below BUILD/ci, side by side with the others, and records its
+# verdict and time. make -k lets the other parts finish after a failure, so that each is reported.
+# The flow's own steps are independent targets of its makefile, so they are always made with -j 1.
+include tools/equiv.mk
+
+CI_FUNCTION_CHECKS = lock,design,bench
+CI_JOBS ?= 5
+CI_THREADS ?= 3
+CI_PARTS := bench-ght_top bench-ght_slice early-ght_top early-ght_slice equiv-ght_slice checks-ght_slice \
+  floorplan-ght_slice
+CI_RESULTS = $(BUILD)/results
+CI_ORFS_RESULTS = $(call ORFS_RESULTS,ght_slice)
+
+.PHONY: ci $(addprefix ci-,$(CI_PARTS)) ci-gplace-ght_slice
+ci:
+	rm -rf $(BUILD)/ci/results && mkdir -p $(BUILD)/ci/results
+	@echo "ci: $(CI_JOBS) jobs of $(CI_THREADS) threads, function checks $(CI_FUNCTION_CHECKS)"
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target BUILD=$(BUILD)/ci THREADS=$(CI_THREADS) \
+	  $(addprefix ci-,$(CI_PARTS)) || true
+	@echo; passed=0; failed=0; \
+	  for part in gplace-ght_slice $(CI_PARTS); do \
+	    if grep -q ' PASS ' $(BUILD)/ci/results/$$part 2>/dev/null; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	    cat $(BUILD)/ci/results/$$part 2>/dev/null || printf '%-22s not run\n' $$part; \
+	  done; \
+	  echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Runs a part with its output in BUILD/logs, and records PASS or FAIL with the wall time.
+# $(1) part, $(2) commands
+define ci_part
+	@mkdir -p $(BUILD)/logs $(CI_RESULTS); start=$$(date +%s); status=PASS; \
+	  { $(2); } > $(BUILD)/logs/$(1).log 2>&1 || status=FAIL; \
+	  printf '%-22s %s %4d s  %s\n' $(1) $$status $$(( $$(date +%s) - start )) $(BUILD)/logs/$(1).log \
+	    | tee $(CI_RESULTS)/$(1); \
+	  if [ $$status = FAIL ]; then tail -n 25 $(BUILD)/logs/$(1).log; exit 1; fi
+endef
+
+# FUNCTION
+ci-bench-ght_top:
+	$(call ci_part,bench-ght_top,signoff run signoff/ght_top.toml --only $(CI_FUNCTION_CHECKS) \
+	  --out $(BUILD)/signoff_top_bench -j $(THREADS))
+
+ci-bench-ght_slice:
+	$(call ci_part,bench-ght_slice,signoff run signoff/ght_slice.toml --only $(CI_FUNCTION_CHECKS) \
+	  --out $(BUILD)/signoff_slice_bench -j $(THREADS))
+
+# TOP
+# The top's early run times the paths into and out of the slices against views of the globally
+# placed slice.
+ci-early-ght_top: ci-gplace-ght_slice
+	$(call ci_part,early-ght_top,$(MAKE) --no-print-directory -j 1 synth-ght_top views-gplace-ght_slice \
+	  && signoff run signoff/ght_top.toml --early $(BUILD)/ght_top/synth.v --out $(BUILD)/signoff_top_early \
+	    -D slice_views=$(BUILD)/ght_slice/views_gplace/ght_slice -j $(THREADS))
+
+.PHONY: views-gplace-ght_slice
+views-gplace-ght_slice:
+	$(call slice_views,3_3_place_gp,,0,$(BUILD)/ght_slice/views_gplace)
+
+# SLICE THROUGH GLOBAL PLACEMENT
+# Global placement ends with the scan stitch hook. Its database is written out as DEF for the early
+# sign-off run and as Verilog for the equivalence proof.
+ci-gplace-ght_slice:
+	$(call ci_part,gplace-ght_slice,$(MAKE) --no-print-directory -j 1 floorplan-ght_slice \
+	  && $(call ORFS,ght_slice) -j 1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  && $(call ORFS,ght_slice) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=gplace_def \
+	    ODB_FILE=$(abspath $(CI_ORFS_RESULTS))/3_3_place_gp.odb DEF_FILE=$(abspath $(BUILD)/ght_slice/gplace.def) \
+	  && $(call ORFS,ght_slice) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=gplace_verilog \
+	    ODB_FILE=$(abspath $(CI_ORFS_RESULTS))/3_3_place_gp.odb VERILOG_FILE=$(abspath $(BUILD)/ght_slice/gplace.v))
+
+ci-checks-ght_slice: ci-gplace-ght_slice
+	$(call ci_part,checks-ght_slice,$(call ORFS,ght_slice) run RUN_SCRIPT=$(abspath flow/common/ci_checks.tcl) \
+	  RUN_LOG_NAME_STEM=ci_checks STAGE_ODB=3_3_place_gp.odb STAGE_SDC=2_floorplan.sdc \
+	  CHECK_SDC=$(abspath $(SDC_ght_slice)))
+
+ci-equiv-ght_slice: ci-gplace-ght_slice
+	$(call ci_part,equiv-ght_slice,$(MAKE) --no-print-directory -j 1 equiv-ght_slice)
+
+.PHONY: equiv-ght_slice
+equiv-ght_slice:
+	$(call equiv_run,ght_slice,$(abspath $(BUILD)/ght_slice/gplace.v),clk,$(or $(realpath $(BUILD)/ght_slice),$(error $(BUILD)/ght_slice does not exist))/equiv)
+
+ci-early-ght_slice: ci-gplace-ght_slice
+	$(call ci_part,early-ght_slice,signoff run signoff/ght_slice.toml --early $(BUILD)/ght_slice/gplace.def \
+	  --out $(BUILD)/signoff_slice_early -j $(THREADS))
+
+# The keep-out rule of the floorplan check holds for legal rows only, so the check reads the slice
+# after detailed placement, which the flow's next two steps give.
+ci-floorplan-ght_slice: ci-gplace-ght_slice
+	$(call ci_part,floorplan-ght_slice,$(call ORFS,ght_slice) -j 1 do-3_4_place_resized do-3_5_place_dp \
+	  && $(call ORFS,ght_slice) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=dplace_def \
+	    ODB_FILE=$(abspath $(CI_ORFS_RESULTS))/3_5_place_dp.odb DEF_FILE=$(abspath $(BUILD)/ght_slice/dplace.def) \
+	  && python3 scripts/check_floorplan.py ght_slice --build $(BUILD)/ght_slice --config flow/ght_slice/config.mk \
+	    --def-file $(BUILD)/ght_slice/dplace.def $(SCAN_ARGS_ght_slice))

@@ -7,7 +7,7 @@ stand in a row along the north side of the top. Between them and the south edge 
 band that carries over a thousand wide bits each way between the south pins and the slices. A
 narrow strip along the north edge holds the TAP, APB and BIST logic under their pins.
 
-.. image:: images/ght_top_place.png
+.. image:: images/ght_top_route.png
    :width: 600
 
 All sizes below come from ``floorplan/outline.py``, ``floorplan/pin_list.py`` and
@@ -27,7 +27,7 @@ the standard-cell area over the core area less the macro area.
   margins make the top's width, and the top is 1.6 times as wide as it is tall, with a 70 um spine
   and a 10 um north strip. So h = (4w + 48) / 1.6 - 80 = 2.5w - 50.
 - w is the positive root of 2.5w\ :sup:`2` - 50w = core area, rounded up to 0.432 um (whole sites
-  and whole M5 pitches). h is the core area over w, rounded up to 1.08 um (whole row pairs, so
+  and whole M3 and M5 pitches). h is the core area over w, rounded up to 1.08 um (whole row pairs, so
   that the rails of slice and top line up).
 
 .. list-table::
@@ -36,21 +36,21 @@ the standard-cell area over the core area less the macro area.
    * - Figure
      - Value
    * - cells of the synthesized slice (without macros)
-     - 23,860
+     - 25,029
    * - flops, all scanned
-     - 6,757
+     - 7,119
    * - scan cell area
-     - 4,240 um\ :sup:`2`
+     - 4,465 um\ :sup:`2`
    * - macro area (three 64x64, one 128x64)
      - 983 um\ :sup:`2`
    * - core area at 54%
-     - 8,835 um\ :sup:`2`
+     - 9,251 um\ :sup:`2`
    * - w from the quadratic, then rounded
-     - 70.28 um, 70.416 um
+     - 71.65 um, 71.712 um
    * - h from the core area, then rounded
-     - 125.47 um, 126.36 um
+     - 129.00 um, 129.6 um
    * - starting utilization after rounding
-     - 53.6%
+     - 53.7%
 
 The core fills the die, so that the slice's pins lie on its edge and its rows meet the top's rows
 at the same pitch. The slice's own rounding comes out of the spine, which the outline script
@@ -64,44 +64,49 @@ Top outline
 
    * - Figure
      - Value
-   * - width: 4 x 70.416 + 3 x 8 + 2 x 12, rounded up to 0.432 um
-     - 330.048 um
+   * - width: 4 x 71.712 + 3 x 8 + 2 x 12, rounded up to 0.432 um
+     - 335.232 um
    * - height: width / 1.6, rounded to 1.08 um
-     - 206.28 um
+     - 209.52 um
    * - core: die less 1.08 um on each side
-     - 327.888 x 204.12 um
+     - 333.072 x 207.36 um
    * - slice origin y (whole row pairs above the core's edge, at least 10 um under the north edge)
      - 69.66 um
-   * - slice origins x
-     - 11.988, 90.396, 168.858, 247.266 um
-   * - channels between slices (whole sites)
-     - 7.992 um
+   * - slice pitch: slice width + 8 um, rounded up to 0.432 um
+     - 79.92 um
+   * - slice origins x (the row of slices centred, on the 0.432 um grid)
+     - 12.096, 92.016, 171.936, 251.856 um
+   * - channels between slices
+     - 8.208 um
    * - spine (south edge to the slices)
      - 69.66 um
    * - north strip (slices to the north edge)
      - 10.26 um
 
 Channels are plain: they carry standard cells and wires but no macro, and stay under the 12 um limit.
+The slice origins are whole multiples of 0.432 um, which is a whole number of sites and of M3 and M5
+pitches. The slice's pins then lie on the top's M3 and M5 tracks. With origins on whole sites only,
+the router found no access point on 712 slice pins (run 08).
 
 Spine and regions
 -----------------
 
-Synthesis names every cell by the module that it serves, so a region can hold a whole module. The
-slice ports and the north-strip modules are held to regions. Legalization keeps other cells out of a
-region, so the link and controller logic is left free: its pins and its macros hold it over its own
-third of the south edge, and a region there would shut out the top's port registers. Regions never
-overlap.
+Synthesis names every cell by the module that it serves, so a region could hold a whole module, but
+the top holds none. Legalization keeps other cells out of a region, and the clock and repair buffers
+join none, so around a region they crowd into the nearest free rows. With the slice ports held to
+regions under their slices, the repeaters of the link buses, which go from each link to all four
+ports, and of the completion bus were stacked in the 8 um channels, and a global route of the placed
+top overflowed on 788 gcell edges at the region edges beside them (run 07). With the TAP, APB and
+BIST logic held to the north strip, the leaf clock buffers of its flops stood in the channels below
+it, and those flops were clocked 80 ps late (run 08). Each module is now held by its own pins: the
+ports under their slices, the link and controller logic over its third of the south edge, and the
+TAP, APB and BIST logic under the north pins.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Module
-     - Region
-   * - ``u_port0`` to ``u_port3`` (``ght_slice_port``)
-     - under their slice, as wide as the slice, from 4 um above the ingress macros (46.04 um) to
-       the slice (69.66 um)
-   * - ``u_tap``, ``u_apb_regs``, ``u_bist_ctrl``
-     - north strip, 196.02 to 206.28 um
+The spine's standard cells fill about 17% of the area free of slices and macros. At the placement
+density of 60% the placer drew the four ports and the arbiters into one block under slices 1 and 2,
+which overflowed, so the top is placed at a density of 35%. Hold repair then adds about 10,000
+buffers, mostly beside the port registers, so global placement keeps two free sites on each side of
+every cell for them. The top's residual overflow is given under Routing layers.
 
 Pins
 ----
@@ -150,7 +155,10 @@ Macros
 The register files have all their pins on the west edge of the master, on M4. In the slice, two
 64x64 macros stack on the west edge (mirrored, ``MY``) and one 64x64 with the 128x64 on the east
 edge (``R0``), so that all pins face inward. The stacks start 12 um above the south edge, above the
-port registers, and rise northwards with 4 um between macros (two 2 um halos), each macro on a whole row pair.
+port registers, and rise northwards with 4 um between macros (two 2 um halos). Each macro stands on
+a multiple of 2.16 um, which is a whole number of row pairs and of M4 pitches (0.048 um), so that its
+M4 pins lie on the M4 tracks. Placed on row pairs alone, 834 macro pins had no access point and
+global routing stopped (run 05).
 
 .. list-table::
    :header-rows: 1
@@ -160,18 +168,23 @@ port registers, and rise northwards with 4 um between macros (two 2 um halos), e
      - Height with gap
    * - west
      - reorder data 127:64, reorder data 63:0
-     - 28 + 4 + 28 = 60 um, up to 72.8 um
+     - at 12.96 and 45.36 um, up to 73.36 um
    * - east
      - reorder header, pending table
-     - 28 + 4 + 33.6 = 65.6 um, up to 78.4 um
+     - at 12.96 and 45.36 um, up to 78.96 um
 
-Rows are cut 2 um around each macro, which keeps cells out of the halos. The macros sit on the die
+In the slice, rows are cut 2 um around each macro, which keeps cells out of the halos. The macros sit on the die
 edge, so no short row is left beside a macro, and every row keeps its tap cells (25 um apart).
 
 At the top, each link's three ingress macros (header, data 63:0, data 127:64) stand in a row
-14.04 um above the south edge, evenly spread over that link's third of the edge, in ``R0``. The band
-under them holds the top's port registers, and the 28 um between neighbouring macros keeps every
-row there long enough for its taps.
+15.12 um above the south edge, in ``R0``, at the outer end of that link's third of the edge: the
+outer macro 14.4 um from the die edge and 20 um between neighbours. The band under them holds the
+top's port registers. The macros block M2 and M4, so the link buses that cross the spine towards
+the far ports pass over them on M6 alone. Spread evenly over each third, the inner macros stood in
+the buses' way and left single tracks of overflow at their edges (run 08). Rows stop 4 um short of
+the macros' west edges, where the pins are, because each register file input needs about 50 ps of
+hold buffering, and the buffers and port registers otherwise fill the gcells at the pins. The 20 um
+between macros keeps a row of 12 um with its tap.
 
 Power grid
 ----------
@@ -187,28 +200,85 @@ Power grid
      - the same
    * - M5
      - 0.12 um straps, 5.4 um pitch
-     - the same, outside the slices
+     - the same, outside the slices, and 0.12 um straps 1.08 um apart over each register file
    * - M6
      - 0.288 um straps, 5.4 um pitch
      - the same, outside the slices
    * - M7
      - 0.544 um straps, 10.8 um pitch, the slice's supply pins
-     - none
+     - the same, outside the slices
    * - M8
      - none
-     - 1.6 um straps, VDD and VSS 25 um apart, 50 um pitch each
+     - 1.6 um straps, VDD and VSS 12.5 um apart, 25 um pitch each, to the die's edges
    * - M9
      - none
      - 1.6 um straps, VDD and VSS 25 um apart, 50 um pitch each
 
-The register files' M4 rails connect to the M5 straps above them. The top's M8 straps cross each
-slice's M7 straps and connect to them, and its M6 straps reach M8 through stacked vias. Vias from M6
-to M7 and M8 use a 0.078 um cut pitch, and vias from M8 to M9 a 0.114 um cut pitch, because the
-default arrays break the via spacing rules.
+The register files' M4 rails connect to the M5 straps above them. At the top each register file has
+M5 straps of its own, joined to M4 and M6: the core's straps alone crossed each macro once or twice
+a net, and the ingress register files dropped 67 mV on VSS in the final report (run 08). For the
+same reason the top's M8 straps are twice as dense as the bumps, so that the spine has two straps
+of each net, and run to the die's edges. The top's M8 straps cross each slice's M7 straps and
+connect to them. M6 and M8 both run east to west and cross nowhere, so the
+top's own cells reach M8 through M7 straps like the slices' own: the first top grid joined M6 to M8
+only where two straps happened to overlap, at 12 vias in all. Vias from M6 to M7 and from M7 to M8
+use a 0.078 um cut pitch, and vias from M8 to M9 a 0.114 um cut pitch, because the default arrays
+break the via spacing rules.
 
-VDD bumps stand on a 50 um grid starting at (25, 25) um, and VSS bumps on the same grid offset by
-25 um in x and y. Each bump sits over a crossing of its own net's M8 and M9 straps, which are wide
-so that the drop across a bump's pad stays small.
+VDD bumps stand on a 50 um grid starting at (23.92, 23.92) um, and VSS bumps on the same grid
+offset by 25 um in x and y. Each bump sits over an M9 strap of its own net, which is wide so that
+the drop across a bump's pad stays small, and over an M8 strap. The M8 and M9 straps start with VDD,
+so that the VDD M9 straps are centred at 24.2 + 50 i um and cover the VDD bumps (without this the
+grid began with VSS and every bump stood over a strap of the other net).
+
+Clock tree
+----------
+
+Both levels build one tree for ``clk`` from BUFx12, BUFx8 and BUFx4 cells in LVT, with BUFx12 at
+the root and a skew limit of 40 ps. Clock wires are estimated as M5 wires (19 ohm/um) rather than
+with the platform's 51 ohm/um. The tree is routed on M4 and above.
+
+The register files' clock pins are taken off the clock before the tree is built, because the tree
+builder would put the macros on a tree of their own, clocked well ahead of the flops. Afterwards each
+register file gets a clock buffer of its own, of the same cell as the leaf buffer of the nearest flop
+that shared its clock net and driven from the same net, so that it is clocked with the flops around
+it. Hung directly on a leaf net, the two 25 fF clock pins of a register file slowed that leaf by
+about 50 ps (run 05).
+
+Port delays count from the mean clock arrival of the registers (``at_mean_arrival`` in the SDC), so
+the SDC is read again once the tree is built, and only then is timing repaired. Sign-off holds the
+registers on port paths to 5% of the period or 30 ps of that mean at every corner. Each stage report
+from the clock tree on gives the worst of them at the slow and fast corners (``port_skew``). Scan
+ports and the top's asynchronous resets are left out of that figure, since they have no port budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Register latency, slow
+     - Mean, slow
+     - Port registers from the mean, slow / fast
+   * - slice
+     - 211 to 302 ps
+     - 218 ps
+     - 11.3 / 10.2 ps
+   * - top
+     - 372 to 461 ps
+     - 387 ps
+     - 5.0 / 9.8 ps
+
+Timing repair
+-------------
+
+Repair sees the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V) together. The
+register files have a typical view only, which serves both. Setup is repaired to a margin of 10 ps
+at every stage. Hold is repaired to 5 ps at the top and to 10 ps inside the slice, because hold
+inside a block reads 4 to 6 ps worse in flat timing than alone.
+
+``scan_en`` is left free in the flow SDC, so that its hold is repaired, but its setup at the
+functional period is left out after the clock tree: sign-off holds it constant in every mode, and
+the shift period is 10 ns. Timed at 70% of the period outside, it pulled 1,057 clock gate enables
+of the slice to -35 ps and filled its tree with SLVT inverters (run 06).
 
 Routing layers
 --------------
@@ -216,6 +286,53 @@ Routing layers
 Slices route signals on M2 to M6 and bring their supply up to M7. The top routes signals on M2 to
 M7. M8 and M9 carry power only. The slice's abstract blocks M1 to M6 over the whole slice and keeps
 its M7 supply straps as pins, so no top signal crosses a slice.
+
+Global routing keeps the platform's 25% reduction of every layer's capacity. It must end without
+overflow before detailed routing starts, and the router must end without a violation. Each level's
+build folder keeps the congestion table, the edges left over the reduced capacity and the router's
+violation count (``route_congestion.rpt``). The slice routes without overflow. The top leaves twelve
+edges one track over the reduced capacity, on M6 over the link 1 register files, with free tracks
+on each, and routes without a violation (run 08).
+
+After routing, the rows are filled with the platform's filler and decap cells. The top's final
+report gives M8 and M9 the extraction rules' resistance, which the platform leaves out.
+
+Slice views
+-----------
+
+The top is placed and routed against the routed slice's views in ``build/ght_slice/abstract``:
+``ght_slice.lef`` and one Liberty view for each corner, ``ght_slice_slow.lib``,
+``ght_slice_typical.lib`` and ``ght_slice_fast.lib``. Each view is written in a session with only
+that corner's libraries loaded and the final parasitics read, from the slice SDC without its
+``set_driving_cell`` line. With several corners loaded, every view takes the slow corner's
+clock-to-output, and a driving cell on the clock port is counted into every arc (25 ps), both of
+which hide hold misses at the top. ``make abstract-ght_slice`` writes the same views from the placed
+slice into ``build/ght_slice/abstract_place``, and ``make SLICE_VIEWS=place`` starts the top on
+them before the slice is routed. Those never stand in for the final views.
+
+Build
+-----
+
+``make`` (or ``make final``) builds every level from the committed files: the slice through
+synthesis, floorplan, placement, clock tree, routing and finishing, then its views, then the top
+through the same stages. Each stage keeps its database, DEF, SDC and timing report in the level's
+build folder (``floorplan``, ``place``, ``cts``, ``route``, ``final``), and the finishing stage
+also writes ``final.gds``, ``final.v`` and ``final.spef``. A stage is rebuilt when the content of
+its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``cts-ght_slice``, ``cts-ght_top``
+     - clock tree, timing repair at both corners
+   * - ``route-ght_slice``, ``route-ght_top``
+     - global route with repair, detailed route, filler cells
+   * - ``final-ght_slice``, ``final-ght_top``
+     - final netlist, DEF, extracted parasitics, GDS with the cells' and macros' layouts, picture
+   * - ``views-ght_slice``
+     - abstract and the three timing views of the routed slice
 
 Scan
 ----

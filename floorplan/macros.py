@@ -9,7 +9,9 @@ import design_data
 PORT_BAND = 12.0          # slice port registers between the south pins and the macro stacks
 MACRO_GAP = 4.0           # two 2 um halos between stacked macros
 SPINE_PIN_BAND = 14.0     # top port registers between the south pins and the ingress macros
-ROW_PAIR = 0.54
+INGRESS_EDGE = 14.4       # outer ingress macros from the west and east edges
+INGRESS_GAP = 20.0        # between ingress macros: pin halos, hold buffers and rows with their taps
+MACRO_GRID = 2.16         # whole row pairs and whole M4 pitches (0.048 um), so that the M4 pins lie on tracks
 
 
 def slice_macros(outline, sizes):
@@ -29,8 +31,8 @@ def slice_macros(outline, sizes):
             macro_width, macro_height = sizes[outline["macros"][name]]
             x = 0.0 if side == "west" else width - macro_width
             orient = "MY" if side == "west" else "R0"
-            rows.append(f"macro {name} {x:.3f} {design_data.snap_up(y, ROW_PAIR):.3f} {orient}")
-            y = design_data.snap_up(y, ROW_PAIR) + macro_height + MACRO_GAP
+            rows.append(f"macro {name} {x:.3f} {design_data.snap_up(y, MACRO_GRID):.3f} {orient}")
+            y = design_data.snap_up(y, MACRO_GRID) + macro_height + MACRO_GAP
         if y - MACRO_GAP > outline["die"][3]:
             raise SystemExit(f"{side} macro stack does not fit the slice height")
     return rows
@@ -42,43 +44,39 @@ def top_macros(outline, netlist, sizes):
     for name, (x, y) in outline["slices"].items():
         rows.append(f"block {name} {x:.3f} {y:.3f} R0")
 
-    # Each link's three ingress macros stand in a row above that link's third of the south edge.
+    # Each link's three ingress macros stand in a row at the outer end of that link's third of the
+    # south edge, 20 um apart. They block M2 and M4, so the link buses that cross the spine towards
+    # the other ports pass over them on M6 alone; spread over the whole third, they left single
+    # tracks of overflow at the edges of the inner macros.
     macros = sorted((name, master) for master, name in design_data.instances(netlist, "ght_top")
                     if master.startswith("fakeregfile"))
     links = {0: [], 1: []}
     for name, master in macros:
         link = 1 if "ingress1" in name or "link1" in name else 0
         links[link].append((name, master))
+    y = design_data.snap_up(SPINE_PIN_BAND, MACRO_GRID)
     for link, members in links.items():
-        lower = 0.0 if link == 0 else 2 * width / 3
-        step = (width / 3) / max(len(members), 1)
+        count = len(members)
         for index, (name, master) in enumerate(members):
             macro_width, _ = sizes[master]
-            x = design_data.snap(lower + (index + 0.5) * step - macro_width / 2, 0.054)
-            y = design_data.snap_up(SPINE_PIN_BAND, ROW_PAIR)
-            rows.append(f"macro {name} {x:.3f} {y:.3f} R0")
+            step = macro_width + INGRESS_GAP
+            if link == 0:
+                x = INGRESS_EDGE + index * step
+            else:
+                x = width - INGRESS_EDGE - macro_width - (count - 1 - index) * step
+            rows.append(f"macro {name} {design_data.snap(x, 0.054):.3f} {y:.3f} R0")
     return rows
 
 
 def top_regions(outline):
     """Regions as name, box and instance patterns; boxes never overlap, as legalization requires."""
-    width, height = outline["die"][2], outline["die"][3]
-    spine_top = outline["spine"][3]
-    strip = outline["north_strip"]
-    port_floor = design_data.snap_up(SPINE_PIN_BAND, ROW_PAIR) + 28.0 + MACRO_GAP
-    rows = []
-
-    # Each slice port sits between the ingress macros and its slice, as wide as the slice.
-    for index, (name, (x, y)) in enumerate(sorted(outline["slices"].items())):
-        slice_width = outline["slice_size"][0]
-        rows.append(f"port{index} {x:.3f} {port_floor:.3f} {x + slice_width:.3f} {spine_top:.3f} u_port{index}.*")
-
-    # Link and controller logic is left free below the slice ports: its pins and macros hold it over
-    # its own third of the south edge, and a region there would shut out the top's port registers.
-
-    # TAP, APB and BIST logic lies in the north strip, next to its pins.
-    rows.append(f"north 0 {strip[1]:.3f} {width:.3f} {height:.3f} u_tap.* u_apb_regs.* u_bist_ctrl.*")
-    return rows
+    # No module of the top is held to a region. Legalization keeps other cells out of a region, and
+    # the clock and repair buffers join none, so around a region they crowd the nearest free rows.
+    # Slice port regions stacked the repeaters of the link buses in the channels between slices, and
+    # the north-strip region left the leaf clock buffers of its flops in the channels, 80 ps late.
+    # Each module is held by its own pins: the ports under their slices, the link and controller
+    # logic over its third of the south edge, TAP, APB and BIST under the north pins.
+    return []
 
 
 def main():

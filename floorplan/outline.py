@@ -18,9 +18,8 @@ NORTH_STRIP = 10.0        # TAP, APB and BIST logic under the north pins
 SLICES = 4
 
 # ASAP7 GRID
-SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
-SLICE_WIDTH_GRID = 0.432  # whole sites and whole M5 pitches
+SLICE_WIDTH_GRID = 0.432  # whole sites and whole M3 and M5 pitches
 SLICE_HEIGHT_GRID = 1.08  # whole row pairs, so that rails keep their order
 TOP_CORE_MARGIN = 1.08
 
@@ -97,13 +96,14 @@ def top_outline(args):
         raise SystemExit(f"spine of {height - slice_height - NORTH_STRIP:.1f} um is too short for the slices")
     core = [TOP_CORE_MARGIN, TOP_CORE_MARGIN, width - TOP_CORE_MARGIN, height - TOP_CORE_MARGIN]
 
-    # Slices sit on whole row pairs and whole sites of the top's core, so that their rails line up.
+    # Slices sit on whole row pairs, so that their rails line up, and on the slice width grid, so that
+    # their pins on M3 and M5 lie on the top's tracks. The row of slices is centred.
     slice_y = core[1] + math.floor((height - NORTH_STRIP - slice_height - core[1]) / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
+    step = design_data.snap_up(slice_width + CHANNEL, SLICE_WIDTH_GRID)
+    first = design_data.snap((width - (SLICES - 1) * step - slice_width) / 2, SLICE_WIDTH_GRID)
     slices = {}
     for index in range(SLICES):
-        x = EDGE_MARGIN + index * (slice_width + CHANNEL)
-        x = core[0] + design_data.snap(x - core[0], SITE_WIDTH)
-        slices[f"u_slice{index}"] = [round(x, 4), round(slice_y, 4)]
+        slices[f"u_slice{index}"] = [round(first + index * step, 4), round(slice_y, 4)]
     return {
         "level": "ght_top",
         "die": [0.0, 0.0, width, height],

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and the typical-only macro views derated by 10%, so every figure through a macro is an estimate. Placed figures use estimated wire parasitics. Cells count standard cells without macros, taps or fill.
+Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and the typical-only macro views derated by 10%, so every figure through a macro is an estimate. Placed figures use estimated wire parasitics, routed ones extracted parasitics. Hold is at the fast corner (FF, 0.77 V), from run 05 on with both corners repaired. Cells count standard cells without macros, taps or fill.
 
 .. list-table::
    :header-rows: 1
@@ -82,4 +82,59 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - not run
      - not run
      - 36,491
+     - n/a
+   * - `05 <05_slice_clock_tree.rst>`_
+     - d8ac877
+     - slice
+     - clock tree; global route stopped
+     - -17.7
+     - -1,987
+     - +8.6
+     - not reached
+     - not run
+     - 32,369
+     - n/a
+   * - `06 <06_slice_routed.rst>`_
+     - d8ac877
+     - slice
+     - GDS
+     - +9.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 32,291
+     - n/a
+   * - `07 <07_top_congestion.rst>`_
+     - 654894d
+     - top
+     - detailed placement, global route probes
+     - -185.6 (``scan_en`` into the slices)
+     - -721
+     - n/a
+     - 10 edges
+     - not run
+     - 32,881
+     - n/a
+   * - `08 <08_top_routed.rst>`_
+     - dcaea32
+     - slice
+     - GDS
+     - +34.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 33,282
+     - 6,189
+   * - `08 <08_top_routed.rst>`_
+     - dcaea32
+     - top
+     - GDS
+     - -127.2 (``tdo``)
+     - -127.2
+     - +6.3
+     - 12 edges, one track each
+     - 0
+     - 40,247
      - n/a

@@ -1,15 +1,36 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+set parasitics $::env(STAGE_PARASITICS)
+set ::clock_tree_built $::env(STAGE_TREE)
 load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
-write_def $::env(STAGE_DEF)
+if { $::env(STAGE_DEF) != "" } {
+  write_def $::env(STAGE_DEF)
+}
+
+# PARASITICS
+# Each corner reads the extracted parasitics on its own; read once, the fast corner's hold is off.
+set corners [expr { [env_var_exists_and_non_empty CORNERS] ? $::env(CORNERS) : {} }]
+if { $parasitics == "placement" } {
+  estimate_parasitics -placement
+} elseif { $parasitics == "extracted" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(STAGE_SPEF)
+}
+if { $parasitics == "extracted" || $parasitics == "spef" } {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(STAGE_SPEF)
+  }
+}
 
 # TIMING
-set placed [expr { $::env(STAGE_PLACED) == 1 }]
-if { $placed } {
-  estimate_parasitics -placement
-}
 set report [open $::env(STAGE_REPORT) w]
-puts $report "design [[ord::get_db_block] getName], stage $::env(STAGE_NAME)"
+puts $report "design [[ord::get_db_block] getName], stage $::env(STAGE_NAME), parasitics $parasitics"
 puts $report "wns [sta::worst_slack -max] tns [sta::total_negative_slack -max]"
+foreach corner $corners {
+  puts $report [format "corner %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
 close $report
 report_design_area >> $::env(STAGE_REPORT)
 report_tns >> $::env(STAGE_REPORT)
@@ -26,12 +47,33 @@ report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registe
   >> $::env(STAGE_REPORT)
 report_checks -path_delay max -group_path_count 40 -sort_by_slack -format end >> $::env(STAGE_REPORT)
 
+# HOLD
+if { $::clock_tree_built } {
+  set report [open $::env(STAGE_REPORT) a]
+  puts $report "\nHOLD"
+  close $report
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 >> $::env(STAGE_REPORT)
+  report_checks -path_delay min -group_path_count 40 -sort_by_slack -format end >> $::env(STAGE_REPORT)
+}
+
+# CLOCK TREE
+if { $::clock_tree_built } {
+  source [file join [file dirname [info script]] port_skew.tcl]
+  set report [open $::env(STAGE_REPORT) a]
+  puts $report "\nCLOCK TREE"
+  puts $report [join [port_skew_lines clk] "\n"]
+  close $report
+  report_clock_skew >> $::env(STAGE_REPORT)
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(STAGE_REPORT)
+}
+
 # THRESHOLD MIX
 set counts [dict create L 0 R 0 SL 0]
 set total 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if { [regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt] && ![string match TAPCELL* $master] } {
+  if { [regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master] } {
     dict incr counts $vt
     incr total
   }

@@ -191,6 +191,9 @@ foreach inst [$block getInsts] {
 }
 close $report
 
+# New lockup latches and scan-out buffers join the supply nets
+global_connect
+
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 utl::info FLW 833 "scan stitch: $count flops in $chains chains of $shortest to $longest, $lockups_total lockup latches"

@@ -51,3 +51,27 @@ export SCAN_CHAINS ?= 8
 export SCAN_REPORT = $(LEVEL_BUILD)/scan_chains.tsv
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# CORNERS
+# Repair sees the slow and the fast corner. The register files have one typical view, used for both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FLOW_SDC = $(LEVEL_BUILD)/synth.sdc
+
+# CLOCK TREE
+export CTS_DETACHED_MACROS = fakeregfile_64x64 fakeregfile_128x64
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L -max_skew 40
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PORT_SKEW_EXCLUDE = scan_*
+export SETUP_SLACK_MARGIN = 10
+# The top adds 5 ps on top of its own 5, because hold inside a block reads worse in flat timing.
+export HOLD_SLACK_MARGIN = 10
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_report.tcl

@@ -5,15 +5,18 @@ export FLOW_VARIANT = base
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LEVEL_BUILD ?= $(abspath $(FLOW_DIR)/../build/ght_top)
-SLICE_ABSTRACT ?= $(abspath $(LEVEL_BUILD)/../ght_slice/abstract)
+# The build names the slice's views and GDS.
+SLICE_VIEWS ?= $(abspath $(LEVEL_BUILD)/../ght_slice/abstract)
+SLICE_GDS ?= $(abspath $(LEVEL_BUILD)/../ght_slice/final.gds)
 
 # NETLIST AND CORNER
 export VERILOG_FILES = $(LEVEL_BUILD)/synth.v
 export SDC_FILE = $(LEVEL_BUILD)/synth.sdc
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_ABSTRACT)/ght_slice.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_ABSTRACT)/ght_slice.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_VIEWS)/ght_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/ght_slice_slow.lib
+export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -32,8 +35,11 @@ export SCAN_EXCLUDE = u_tap.*
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ght_top/macros.tcl
 export MACRO_POSITIONS = $(LEVEL_BUILD)/macros.loc
 export MODULE_REGIONS = $(LEVEL_BUILD)/regions.loc
-export MACRO_PLACE_HALO = 2 2
-export MACRO_ROWS_HALO_X = 2
+# The register files' pins are on their west edges, and each input there needs about 50 ps of hold
+# buffering. Rows stop 4 um short of them, so that the buffers and the port registers leave the
+# gcells at the pins to the wires.
+export MACRO_PLACE_HALO = 4 2
+export MACRO_ROWS_HALO_X = 4
 export MACRO_ROWS_HALO_Y = 2
 
 # POWER GRID
@@ -44,7 +50,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.35
+# Hold repair adds about 10,000 buffers after placement, mostly beside the port registers in the
+# middle of the spine. Two free sites on each side of every cell leave them room there.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
@@ -54,3 +63,27 @@ export SCAN_FIRST_CHAIN ?= 32
 export SCAN_REPORT = $(LEVEL_BUILD)/scan_chains.tsv
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# CORNERS
+# Repair sees the slow and the fast corner, each with the slice's view of that corner. The register
+# files have one typical view, used for both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/ght_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/ght_slice_fast.lib
+export FLOW_SDC = $(LEVEL_BUILD)/synth.sdc
+
+# CLOCK TREE
+export CTS_DETACHED_MACROS = fakeregfile_64x64
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L -max_skew 40
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PORT_SKEW_EXCLUDE = scan_* rst_n presetn trst_n
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_report.tcl

@@ -1,0 +1,83 @@
+# MACRO CLOCK PINS
+# Each macro gets a clock buffer of its own beside the leaf buffer of the nearest flop that shared its
+# clock net, of the same cell and on the same input. Hung on the leaf itself, the macro's 25 fF pins
+# slowed that leaf by about 50 ps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_clocks [dict create]
+foreach entry $::detached_clock_pins {
+  lassign $entry inst_name pin_name flops
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  if { [dict exists $macro_clocks $inst_name] } {
+    $iterm connect [dict get $macro_clocks $inst_name]
+    continue
+  }
+  set box [$iterm getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set best_distance -1
+  set leaf NULL
+  foreach flop_name $flops {
+    set flop [$block findInst $flop_name]
+    if { $flop == "NULL" } {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best_distance >= 0 && $distance >= $best_distance } {
+      continue
+    }
+    foreach clock_pin [$flop getITerms] {
+      if { [$clock_pin isClocked] } {
+        set best_distance $distance
+        set leaf [$clock_pin getNet]
+      }
+    }
+  }
+  if { $leaf == "NULL" } {
+    utl::error FLW 863 "no leaf net found for $inst_name/$pin_name"
+  }
+
+  set leaf_buffer NULL
+  foreach candidate [$leaf getITerms] {
+    if { [$candidate isOutputSignal] } {
+      set leaf_buffer [$candidate getInst]
+    }
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_[dict size $macro_clocks]"]
+  set clock_net [odb::dbNet_create $block "clknet_macro_[dict size $macro_clocks]"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  $iterm connect $clock_net
+  dict set macro_clocks $inst_name $clock_net
+  utl::info FLW 864 "$inst_name clocked by [$buffer getName] ([[$leaf_buffer getMaster] getName]) beside\
+    [$leaf_buffer getName], [format %.1f [expr { $best_distance / double($dbu) }]] um from its flop"
+}
+global_connect
+detailed_placement
+
+# CONSTRAINTS
+# Port delays count from the registers' mean clock arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# scan_en changes only while the clock runs at the shift period, and sign-off holds it constant in
+# every mode. Its setup at the functional period is left out of repair, its hold is kept.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+source [file join [file dirname [info script]] port_skew.tcl]
+puts [join [port_skew_lines clk] "\n"]

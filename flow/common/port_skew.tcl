@@ -1,0 +1,111 @@
+# PORT REGISTER SKEW
+# Sign-off holds the registers on port paths to 5% of the period or 30 ps of the mean clock arrival
+# of all registers, at every corner. Ports without a budget (PORT_SKEW_EXCLUDE) are left out: scan
+# ports, which the functional modes hold still, and asynchronous resets.
+# The arrivals are measured as sign-off's SDC helper measures them.
+if { [info commands ::clock_arrival::sinks] == "" && [info commands ::clock_arrival::measure] == "" } {
+  source /opt/signoff/sdc.tcl
+}
+
+# {corner {pin latency}} of the registers of a clock, from whichever form of the helper is loaded.
+proc register_latencies { clock_name } {
+  if { [info commands ::clock_arrival::sinks] != "" } {
+    return [::clock_arrival::sinks $clock_name]
+  }
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  set found [dict create]
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict set found $corner $pin [sta::time_sta_ui $time]
+    }
+  }
+  return $found
+}
+
+proc cone_registers { block bterm } {
+  set registers [dict create]
+  set seen [dict create]
+  set nets [list [$bterm getNet]]
+  set forward [expr { [$bterm getIoType] == "INPUT" }]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    if { $net == "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { $forward == [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] || [$iterm isClocked] } {
+        continue
+      }
+      if { [$master isSequential] && ![string match ICG* [$master getName]] } {
+        dict set registers [string map {\\ {}} [$inst getName]] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if { $forward ? [$other isOutputSignal] : [$other isInputSignal] } {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc port_skew_lines { clock_name } {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set port_registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { [$bterm getSigType] in {POWER GROUND} || $name in $clock_ports } {
+      continue
+    }
+    set excluded 0
+    foreach pattern $::env(PORT_SKEW_EXCLUDE) {
+      if { [string match $pattern $name] } {
+        set excluded 1
+      }
+    }
+    if { $excluded } {
+      continue
+    }
+    foreach register [cone_registers $block $bterm] {
+      dict set port_registers $register 1
+    }
+  }
+
+  set period [get_property [get_clocks $clock_name] period]
+  set lines {}
+  dict for {corner pins} [register_latencies $clock_name] {
+    set latencies [dict values $pins]
+    set mean [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    dict for {pin latency} $pins {
+      set inst_name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+      if { ![dict exists $port_registers $inst_name] } {
+        continue
+      }
+      incr count
+      if { abs($latency - $mean) > $worst } {
+        set worst [expr { abs($latency - $mean) }]
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    lappend lines [format "port_skew %s %s registers %d of %d latency %.1f to %.1f mean %.1f port_worst %.1f (%s) limit %.1f" \
+      $clock_name $corner $count [llength $latencies] [tcl::mathfunc::min {*}$latencies] \
+      [tcl::mathfunc::max {*}$latencies] $mean $worst $worst_pin [expr { min(0.05 * $period, 30.0) }]]
+  }
+  return $lines
+}

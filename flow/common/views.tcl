@@ -1,0 +1,42 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::clock_tree_built $::env(VIEWS_TREE)
+load_design $::env(VIEWS_ODB) $::env(VIEWS_SDC)
+set dir $::env(VIEWS_DIR)
+file mkdir $dir
+
+# TIMING VIEW
+# One corner is loaded in each session: with several, every view takes the slow clock-to-output. The
+# SDC has no driving cell, which the model would otherwise count into every arc.
+if { $::env(VIEWS_SPEF) != "" } {
+  read_spef $::env(VIEWS_SPEF)
+  read_sdc $::env(RESULTS_DIR)/$::env(VIEWS_SDC)
+} else {
+  estimate_parasitics -placement
+}
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ght_slice $dir/ght_slice_$::env(VIEWS_CORNER).lib
+
+# ABSTRACT
+# The top routes no signal over a slice: M1 to M6 are blocked in full, and M7 keeps its supply straps.
+if { $::env(VIEWS_LEF) } {
+  write_abstract_lef -bloat_occupied_layers $dir/ght_slice.raw.lef
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [format "%.3f %.3f %.3f %.3f" [expr { [$die xMin] / double($dbu) }] [expr { [$die yMin] / double($dbu) }] \
+    [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]]
+  set obstruction "  OBS\n"
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    append obstruction "    LAYER $layer ;\n      RECT $box ;\n"
+  }
+  set handle [open $dir/ght_slice.raw.lef r]
+  set text [read $handle]
+  close $handle
+  regsub {  OBS\n.*?  END\n} $text "${obstruction}  END\n" text
+  set handle [open $dir/ght_slice.lef w]
+  puts -nonewline $handle $text
+  close $handle
+}
