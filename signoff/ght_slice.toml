@@ -61,3 +61,26 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 # The slice is fed over its M7 supply pins, which the top's grid reaches.
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+# The slice number in the pending tag is written by the top, and the header's reserved bits are driven low.
+[[allow]]
+what = "constant_output"
+names = [
+  "mem_hdr[11]", "mem_hdr[12]", "mem_hdr[47]", "mem_hdr[48]", "mem_hdr[49]", "mem_hdr[50]", "mem_hdr[51]", "mem_hdr[52]",
+  "mem_hdr[53]", "mem_hdr[54]", "mem_hdr[55]", "mem_hdr[56]", "mem_hdr[57]", "mem_hdr[58]", "mem_hdr[59]", "mem_hdr[60]",
+  "mem_hdr[61]", "mem_hdr[62]", "mem_hdr[63]",
+]
+reason = "ptag.slice of the memory request header is filled in by the top's memory arbiter, and bits 63:47 are reserved and driven low"
+
+# The completion's slice bits chose this slice at the top, and reserved header bits carry nothing.
+[[allow]]
+what = "unread_input"
+names = [
+  "req_hdr[63]", "cpl_hdr[7]", "cpl_hdr[8]", "cpl_hdr[11]", "cpl_hdr[12]", "cpl_hdr[13]", "cpl_hdr[14]", "cpl_hdr[15]",
+  "cpl_hdr[16]", "cpl_hdr[17]", "cpl_hdr[18]", "cpl_hdr[19]", "cpl_hdr[20]", "cpl_hdr[21]", "cpl_hdr[22]", "cpl_hdr[23]",
+  "cpl_hdr[24]", "cpl_hdr[25]", "cpl_hdr[26]", "cpl_hdr[27]", "cpl_hdr[28]", "cpl_hdr[29]", "cpl_hdr[30]", "cpl_hdr[31]",
+  "cpl_hdr[32]", "cpl_hdr[33]", "cpl_hdr[34]", "cpl_hdr[35]", "cpl_hdr[36]", "cpl_hdr[37]", "cpl_hdr[38]", "cpl_hdr[39]",
+  "cpl_hdr[40]", "cpl_hdr[41]", "cpl_hdr[42]", "cpl_hdr[43]", "cpl_hdr[44]", "cpl_hdr[45]", "cpl_hdr[46]", "cpl_hdr[47]",
+]
+reason = "the completion's ptag.slice bits were used by the top to steer it here, completion header bits 47:11 and request header bit 63 are reserved"
