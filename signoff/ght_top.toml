@@ -208,3 +208,44 @@ VSS = [
   ["M9", 248.92, 192.92], ["M9", 248.92, 196.92], ["M9", 248.92, 200.92], ["M9", 248.92, 204.92],
   ["M9", 298.92, 192.92], ["M9", 298.92, 196.92], ["M9", 298.92, 200.92], ["M9", 298.92, 204.92],
 ]
+
+# STRUCTURE
+# Lockup latches hold the last bit of an APB-domain chain segment for half a cycle where the chain
+# crosses into the core clock.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain crosses from pclk to clk"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "link0_rsp_hdr[31]", "link0_rsp_hdr[32]", "link0_rsp_hdr[33]", "link0_rsp_hdr[34]", "link0_rsp_hdr[35]", "link0_rsp_hdr[36]",
+  "link0_rsp_hdr[37]", "link0_rsp_hdr[38]", "link0_rsp_hdr[39]", "link0_rsp_hdr[40]", "link0_rsp_hdr[41]", "link0_rsp_hdr[42]",
+  "link0_rsp_hdr[43]", "link0_rsp_hdr[44]", "link0_rsp_hdr[45]", "link0_rsp_hdr[46]", "link0_rsp_hdr[47]", "link1_rsp_hdr[31]",
+  "link1_rsp_hdr[32]", "link1_rsp_hdr[33]", "link1_rsp_hdr[34]", "link1_rsp_hdr[35]", "link1_rsp_hdr[36]", "link1_rsp_hdr[37]",
+  "link1_rsp_hdr[38]", "link1_rsp_hdr[39]", "link1_rsp_hdr[40]", "link1_rsp_hdr[41]", "link1_rsp_hdr[42]", "link1_rsp_hdr[43]",
+  "link1_rsp_hdr[44]", "link1_rsp_hdr[45]", "link1_rsp_hdr[46]", "link1_rsp_hdr[47]", "mem_req_hdr[47]", "mem_req_hdr[48]",
+  "mem_req_hdr[49]", "mem_req_hdr[50]", "mem_req_hdr[51]", "mem_req_hdr[52]", "mem_req_hdr[53]", "mem_req_hdr[54]",
+  "mem_req_hdr[55]", "mem_req_hdr[56]", "mem_req_hdr[57]", "mem_req_hdr[58]", "mem_req_hdr[59]", "mem_req_hdr[60]",
+  "mem_req_hdr[61]", "mem_req_hdr[62]", "mem_req_hdr[63]",
+]
+reason = "reserved bits of the response and memory request headers are driven low"
+
+# The completion's reserved bits carry nothing, and only the HASH register takes write data, in five bits.
+[[allow]]
+what = "unread_input"
+names = [
+  "mem_cpl_hdr[11]", "mem_cpl_hdr[12]", "mem_cpl_hdr[13]", "mem_cpl_hdr[14]", "mem_cpl_hdr[15]", "mem_cpl_hdr[16]",
+  "mem_cpl_hdr[17]", "mem_cpl_hdr[18]", "mem_cpl_hdr[19]", "mem_cpl_hdr[20]", "mem_cpl_hdr[21]", "mem_cpl_hdr[22]",
+  "mem_cpl_hdr[23]", "mem_cpl_hdr[24]", "mem_cpl_hdr[25]", "mem_cpl_hdr[26]", "mem_cpl_hdr[27]", "mem_cpl_hdr[28]",
+  "mem_cpl_hdr[29]", "mem_cpl_hdr[30]", "mem_cpl_hdr[31]", "mem_cpl_hdr[32]", "mem_cpl_hdr[33]", "mem_cpl_hdr[34]",
+  "mem_cpl_hdr[35]", "mem_cpl_hdr[36]", "mem_cpl_hdr[37]", "mem_cpl_hdr[38]", "mem_cpl_hdr[39]", "mem_cpl_hdr[40]",
+  "mem_cpl_hdr[41]", "mem_cpl_hdr[42]", "mem_cpl_hdr[43]", "mem_cpl_hdr[44]", "mem_cpl_hdr[45]", "mem_cpl_hdr[46]",
+  "mem_cpl_hdr[47]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]",
+  "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]",
+  "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]",
+  "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
+  "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]",
+]
+reason = "completion header bits 47:11 are reserved, and no register takes APB write data above bit 4"
