@@ -96,7 +96,7 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      - R5, S1
      - hold delay, done bracket, ``FIGURE bist_done_capture_cycles``
    * - ``cpl_drop``
-     - Unlisted addresses read zero with ``pslverr``, writes to read-only registers have no effect, four completions for free pending tags are dropped (and one beside a live request), ``CPL_DROP_COUNT`` counts and clears. A three-request sequence is completed last token first, so its ``last`` response returns first, and the line's next sequence sends tokens 4 and 3 while the other two responses are out, then 0 to 2. It must leave in order (``last_response_first``). ``HASH`` reads back its five bits, and with ``HASH`` = 9 the slice bits of every pending tag follow the shifted fold.
+     - Unlisted addresses read zero with ``pslverr``, writes to read-only registers have no effect, four completions for free pending tags are dropped (and one beside a live request), ``CPL_DROP_COUNT`` counts and clears. A three-request sequence is completed last token first, so its ``last`` response returns first, and the line's next sequence sends tokens 4 and 3 while the other two responses are out, then 0 to 2. It must leave in order (``last_response_first``). Then the pending capacity of each slice (``pending_capacity``): with completions held back, 132 single requests of the slice are sent over both links. Exactly 128 memory requests must leave, their pending tags must use every index 0 to 127, and the rest must wait until the completions are released and then issue. ``HASH`` reads back its five bits, and with ``HASH`` = 9 the slice bits of every pending tag follow the shifted fold.
      - R7
      - lines moved by ``HASH``
    * - ``random``
@@ -104,9 +104,9 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      -
      - phase settings
    * - ``slot_age``
-     - The slot-age sweep described below, in every slice, for each young slot from 0 to 62 (252 events). Completion latency 4 to 8 cycles, ``mem_req_ready`` high.
+     - The slot-age sweep described below, in every slice, for each young slot from 0 to 62, once with the chains in token order and once shuffled (504 events). Completion latency 4 to 8 cycles, ``mem_req_ready`` high.
      -
-     - ``FIGURE slot_pairs_contested``
+     - ``FIGURE slot_pairs_contested``, ``FIGURE slot_age_pairs_min``
 
 Model cases
 ~~~~~~~~~~~
@@ -161,9 +161,13 @@ The interface asks that parked requests of different lines that become ready tog
 
 ``slot_age`` builds that case once per event and then keeps it going. All 64 slots of the slice are parked back to back on link 0, in slot order, as four chains of early tokens (15 or 16 each), token 1 of line P in the young slot and a spacer in the spare slot. The spacer is then replayed, to leave one slot free for P's token 2. Next come P's token 0 and token 0 of three chains back to back, one idle cycle, P's token 2 and token 0 of the fourth chain. P's token 2 is decided as P's token 1 replays and is written ready into the young slot, younger than every other slot. From then on the chains wake one slot per cycle, so each pick sets P's token 2 beside an older chain slot, which must win. P's token 2 leaves only when the first chain ends. The spare slot is slot 63 for an even young slot and the next slot for an odd one, so that slot 63 also holds chain tokens.
 
+In token order, the chain slots beside each other in the store wake together, and the first and last tokens of each chain (slots 0 to 3 and 60 to 63) leave while P's token 2 is not yet ready or has already left. The sweep is therefore run a second time with each chain's tokens parked in a random order of its slots and with the other choice of spare slot. The chain slots met at a pick are then spread over the whole store, so pairs of chain slots far apart (lower slot older) are contested as well as pairs with the young slot.
+
 The stimulus assumes that the store writes the lowest free slot, as the RTL does. Otherwise the check still holds but meets other pairs.
 
-The pins show the order of the issue register, not the picks. With one slice busy and ``mem_req_ready`` high, ``mem_req`` follows that order. By the specification's wake loop, a slot is a candidate from the cycle after its predecessor issues, and it enters the issue register three edges after its pick, so at most two other issues of the slice fall between a pick and its issue. The bench therefore requires, for every pair of parked requests of an event, that an older slot X leaves before a younger slot A whenever three or more issues of the slice fall between the issue of X's predecessor and the issue of A. Age is the order of parking. The figure counts chain slots that left at least five cycles after P's token 1 and before P's token 2, that is, picks made while P's token 2 was ready. Every event must have at least one.
+The pins show the order of the issue register, not the picks. With one slice busy and ``mem_req_ready`` high, ``mem_req`` follows that order. By the specification's wake loop, a slot is a candidate from the cycle after its predecessor issues, and it enters the issue register three edges after its pick, so at most two other issues of the slice fall between a pick and its issue. The bench therefore requires, for every pair of parked requests of an event, that an older slot X leaves before a younger slot A whenever three or more issues of the slice fall between the issue of X's predecessor and the issue of A. Age is the order of parking. The figure ``slot_pairs_contested`` counts chain slots that left at least five cycles after P's token 1 and before P's token 2, that is, picks made while P's token 2 was ready. Every event must have at least one.
+
+A pair (older X, younger A) counts as met when X left first and A was already a candidate at X's pick, that is, three or more issues fall between the issue of A's predecessor and the issue of X. P's token 2 counts as woken by its token 1. ``slot_age_pairs_min`` is the lowest count of met ordered pairs over the four slices, out of 4,032. A pair that is met is not always checked in both directions. An age bit that wrongly favours the younger slot A is seen only when X had waited three issues before A left, and chain slots are mostly picked in the cycle after their wake. The long wait is that of P's token 2, which is always the younger slot.
 
 The sweep also holds a ready slot through many picks, so it shows a slot that loses its ready flag when another slot is picked.
 
@@ -212,7 +216,7 @@ Negative test
 Results
 -------
 
-Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRACKED_LINES`` = 38. The build takes four to six minutes on two threads, and all runs together take about 11 seconds with ``+trace`` (``slot_age`` 4.4 seconds of it without). Every run also passes the model check.
+Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRACKED_LINES`` = 38. The build takes four to six minutes on two threads, and all runs together take about 17 seconds with ``+trace`` (``slot_age`` 9.4 seconds of it without). Every run also passes the model check.
 
 .. list-table::
    :header-rows: 1
@@ -260,16 +264,16 @@ Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRAC
      - no run from an update with 0 or from Pause-DR; hold from 13 cycles after Update-DR; done not yet captured at 1,274 cycles after the run started, captured at 1,364, deadline capture at 1,454
    * - ``cpl_drop``
      - pass
-     - 0.2
-     - 32 of 40 lines moved by ``HASH`` = 9
+     - 0.4
+     - 32 of 40 lines moved by ``HASH`` = 9; 128 memory requests per slice with completions held, every pending index used
    * - ``random +seed=1``
      - pass
      - 1.4
      - 8,536 requests, 931 RETRY (all for slots), all explained by the model
    * - ``slot_age``
      - pass
-     - 4.6
-     - 252 events, 14,616 picks of a chain slot beside the young slot (58 per event on average)
+     - 9.6
+     - 504 events, 29,232 picks of a chain slot beside the young slot (58 per event on average); 3,941 to 3,947 ordered slot pairs met per slice
 
 The coverage figure below was measured before the model cases were added. All runs together covered 97.9% of the RTL's line and branch points as Verilator counts them (``--coverage-line``). The BIST controller (93%, its failure paths), the APB registers (94%) and the TAP (97%) were the least covered.
 
@@ -355,6 +359,86 @@ Each survivor was run again on a build of the new bench with the sign-off mutant
 
 Mutant 93 cannot be seen at the ports. The collar's read enable in BIST only drives the macro read and the collar's compare. With it stuck at 1 the collar also reads in the write cycles of the march, from the address being written, and its fail flag can then rise in the cycle that lines up with that write. The controller records a failure only when its own compare pipeline marks the cycle as a read, and its registered fail vector is not sticky, so these flags are never recorded. In the read cycles the collar reads and loads its expected bit exactly as before. Reads do not change the macro contents, and after the run only ``rst_n`` releases the hold and empties the FIFO, whose every later word is read before it is used. ``BIST_STATUS`` and every port therefore keep their values.
 
+Slice-level mutation check
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice-level check mutates the slice netlist of all four slices at once and runs it through this bench. Its first run caught 25 of 30 mutants over all modules (26 needed) and 18 of 20 in control logic. Two new checks catch two of the seven survivors, four cannot be seen at the ports, and one still survives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 24 24
+
+   * - Mutant
+     - Change
+     - Before
+     - After
+   * - 29
+     - every pending allocation also marks entry 56 busy
+     - survived
+     - caught by ``cpl_drop`` (``pending_capacity``, 127 memory requests in slice 1)
+   * - 13
+     - age bit of slots 2 and 31 reads "2 older" only after a write of slot 31, and "31 older" after any other write
+     - survived
+     - survives (below)
+   * - 27
+     - slot 59 always counts as older than slot 3 at slot 3's pick
+     - survived
+     - caught by ``slot_age`` (shuffled pass, a memory request that matches no waiting request)
+   * - 6
+     - tag entry 37 loads its key at the falling edge of ``clk``
+     - survived
+     - equivalent in simulation (below)
+   * - 7
+     - the slice collars never read during BIST
+     - survived
+     - equivalent with fault-free macros (below)
+   * - 104
+     - the reorder header collar never reads during BIST
+     - survived
+     - equivalent with fault-free macros (below)
+   * - 95
+     - the pick register loads in every cycle in which it is free, also when no slot is a candidate
+     - survived
+     - equivalent (below)
+
+Mutant 29 leaves a slice 127 pending entries, and index 56 is never given out. Normal traffic keeps about ten requests pending per slice, so only ``pending_capacity`` reaches the full table. Mutant 27 needs slots 3 and 59 to be candidates at one pick with slot 3 older. In token order they hold tokens of different ranks and never wake together, and slot 3 holds a first token that leaves before P's token 2 is ready. The shuffled pass of ``slot_age`` meets the pair, and since slot 3 then blocks slot 59 while slot 59 blocks slot 3, the pick takes no valid slot and replays a stale one.
+
+Mutant 13 needs slot 2 to be the older candidate and to have waited at least three issues when slot 31 is woken. The shuffled pass meets the pair, but slot 2 is then picked in the cycle after its wake, so the mutant only delays it by one pick, which the pins cannot tell from a normal pick. A catch needs an older slot that waits ready while younger slots are written and woken, for example P's token 2 written ready before a second fill of the chain slots. That event is not in the bench yet.
+
+Each survivor was run again on a build of the new bench with the mutated slice netlist (``+verilator+seed+1 +verilator+rand+reset+1 +period_ns=1.111``). The same build passes ``cpl_drop`` and ``slot_age`` with no mutant, and mutant 12 is still caught by ``slot_age``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Result
+     - Time (s)
+   * - 29
+     - ``cpl_drop``
+     - ``slice 1: 127 memory requests with completions held, 128 expected``
+     - 0.3
+   * - 27
+     - ``slot_age``
+     - ``memory request matches no waiting request`` at cycle 25,602
+     - 5.5
+   * - 13
+     - ``slot_age``
+     - pass
+     - 9.4
+   * - 12
+     - ``slot_age``
+     - ``younger ... left before older`` at cycle 7,719
+     - 1.4
+
+The slice-level counts are therefore 27 of 30 over all modules and 18 of 20 in control logic, with 6, 7, 95 and 104 equivalent at the ports. The whole check has not been run again on the new bench.
+
+Mutant 6 inverts the clock of the gate in front of the key register of tag entry 37, so the key loads half a cycle early, in the middle of the cycle in which the entry is captured. The gate's enable and the key's inputs come from slice registers, so both are settled by then and the register takes the same value as at the rising edge. The key is written only into the lowest free entry, and every lookup is qualified by the entry's valid flag, which still rises at the next rising edge. No lookup therefore sees the early key. The change is a half-cycle timing path, which static timing of the netlist checks and a zero-delay simulation cannot.
+
+Mutants 7 and 104 stop the reads of March C- in every slice collar (7) or in the reorder header collar (104). A collar raises its fail flag only on a read whose data differ from the expected bit, and in the run every read follows a write of the same word by the same march, so a fault-free macro never fails. ``BIST_STATUS`` reads done and pass either way. After the run only ``rst_n`` releases the hold, the compare registers clear with ``bist_active``, and the functional side reads every word before it uses the output register. A difference would need a macro whose contents differ from the march pattern at a read, which the ports cannot make: the macro models have no faults, the scan chains are not in the RTL, and the run always starts with its write element.
+
+Mutant 95 loads the pick register with slot 0 when no slot is a candidate, in a cycle in which the register is free. The pick valid flag is loaded under the same condition and falls in that cycle, and the pick slot is used only by the read stage and as the macros' read address, both enabled by the read load, which needs the valid flag. The next load with a candidate writes the right slot before it is used, so the mutant is equivalent.
+
 Limits
 ------
 
@@ -363,7 +447,7 @@ Limits
 - The interface says that a transfer at the two edges before the third edge of a reset is discarded. The RTL also takes transfers at the third edge, since its outputs fall after it, and the bench discards those too.
 - The BIST run length is bounded only to 1,436 cycles through the TAP (see BIST run length).
 - The pins cannot tell whether a pair in the oldest-first sweep was ordered by age at the pick or by the replay going ahead of an in-order request. The check holds under both rules and fails for a pick by index or wake order.
-- ``slot_age`` never makes slot 63 the young slot, and in each event it does not set the young slot against the spare slot, the first chain slots woken before P's token 2 is ready, or the chain slots that leave after the first chain ends.
+- ``slot_age`` never makes slot 63 the young slot, and slot 62 never meets slot 63 as the younger slot, since slot 63 is then always the spare. Within one event the young slot does not meet the spare slot, the first chain slots woken before P's token 2 is ready, or the chain slots that leave after the first chain ends. Pairs of chain slots are met only with the lower slot older, and an age fault that favours the younger of two chain slots is seen only when the older one had waited (mutant 13). 3,941 to 3,947 of the 4,032 ordered pairs are met per slice.
 - The ingress capacity is checked for equality between links and spacings and against the 64 requests of the buffer. The interface does not state the full count (79 here).
 - The sustained figure depends on the spread of lines over the slices. With uniformly random lines instead of lines visiting the slices in turn (``+spread=0``), the link FIFOs block behind a busy slice more often and the figure falls to 989 to 993 over seeds 1 to 3 (994 to 996 with the spread).
 - Counter saturation at 0xFFFFFFFF is not reached.

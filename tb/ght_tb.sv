@@ -1522,17 +1522,23 @@ module ght_tb;
   // in slot young and a spacer in slot spare, which is then replayed. P's token 2 arrives so that it
   // is decided as P's token 1 replays, so it is written ready into slot young as the youngest slot.
   // The chains then wake one slot per cycle, and each pick sees P's token 2 beside an older chain
-  // slot, which must win. One event thus sets slot young against every chain slot.
+  // slot, which must win. One event thus sets slot young against every chain slot. In the shuffled
+  // pass each chain parks its tokens in random slot order, so that the chain slots met at a pick
+  // are far apart and the early and late tokens move to other slots.
   localparam int CHAINS = 4;
   int age_gap = 1;
+  bit age_covered[SLICES][SLOTS][SLOTS];   // older slot, younger slot
 
-  task automatic slot_age_event(int slice, int young, int spare, inout int contested, inout int events);
+  task automatic slot_age_event(int slice, int young, int spare, bit shuffled, inout int contested,
+                                inout int events);
     logic [LINE_W-1:0] chain_line[CHAINS];
     logic [LINE_W-1:0] line_p;
     logic [LINE_W-1:0] line_s;
     int length[CHAINS];
     int token[CHAINS];
+    int tokens[CHAINS][$];
     int parked[$];
+    int slot_of[int];
     int predecessor[int];
     int ids[$];
     int rank[int];
@@ -1551,6 +1557,17 @@ module ght_tb;
       chain_line[c] = line_in_slice(slice, hash_shadow);
       length[c] = 62 / CHAINS + (c < 62 % CHAINS ? 1 : 0);
       token[c] = 0;
+      for (int t = 1; t <= length[c]; t++) tokens[c].push_back(t);
+      if (shuffled) begin
+        for (int i = length[c] - 1; i > 0; i--) begin
+          int j;
+          int held;
+          j = urange(0, i);
+          held = tokens[c][i];
+          tokens[c][i] = tokens[c][j];
+          tokens[c][j] = held;
+        end
+      end
     end
     line_p = line_in_slice(slice, hash_shadow);
     line_s = line_in_slice(slice, hash_shadow);
@@ -1561,12 +1578,14 @@ module ght_tb;
       if (slot == young) begin
         p1 = send(0, 4'd13, line_p, 1, 1'b0, STATUS_OKAY);
         parked.push_back(p1);
+        slot_of[p1] = slot;
       end else if (slot == spare) begin
         s1 = send(0, 4'd13, line_s, 1, 1'b1, STATUS_OKAY);
       end else begin
-        token[chain]++;
+        token[chain] = tokens[chain][token_index(slot, young, spare) / CHAINS];
         id = send(0, 4'd13, chain_line[chain], token[chain], token[chain] == length[chain], STATUS_OKAY);
         parked.push_back(id);
+        slot_of[id] = slot;
         chain = (chain + 1) % CHAINS;
       end
     end
@@ -1582,6 +1601,7 @@ module ght_tb;
     p2 = send(0, 4'd13, line_p, 2, 1'b1, STATUS_OKAY);
     void'(send(0, 4'd13, chain_line[CHAINS - 1], 0, 1'b0, STATUS_OKAY));
     parked.push_back(p2);
+    slot_of[p2] = young;
     wait_idle(3000, "slot age");
 
     // Issue order of the slice. Only this slice is busy and mem_req_ready is high, so the order at
@@ -1609,6 +1629,16 @@ module ght_tb;
       end
     end
 
+    // A pair is contested when the younger slot was a candidate at the older slot's pick. Line P's
+    // token 2 is written ready in the cycle after its token 1 leaves, as a wake would make it.
+    foreach (parked[x]) begin
+      for (int a = x + 1; a < parked.size(); a++) begin
+        if (parked[a] != p1 && parked[x] != p1 && rank[parked[x]] < rank[parked[a]] &&
+            rank[parked[x]] - rank[predecessor[parked[a]]] - 1 >= 3)
+          age_covered[slice][slot_of[parked[x]]][slot_of[parked[a]]] = 1'b1;
+      end
+    end
+
     // chain slots picked while P's token 2 waited ready
     count = 0;
     foreach (parked[x])
@@ -1622,11 +1652,20 @@ module ght_tb;
     events++;
   endtask
 
+  // chain slots in slot order, skipping slots young and spare
+  function automatic int token_index(int slot, int young, int spare);
+    return slot - (young < slot ? 1 : 0) - (spare < slot ? 1 : 0);
+  endfunction
+
   task automatic test_slot_age();
     int contested;
     int events;
     int first_young;
     int last_young;
+    int spare;
+    int covered;
+    int fewest;
+    string counts;
     cpl_latency_min = 4;
     cpl_latency_max = 8;
     cpl_status_pct = 0;
@@ -1637,13 +1676,30 @@ module ght_tb;
     last_young = SLOTS - 2;
     if ($value$plusargs("age_gap=%d", age_gap)) ;
     if ($value$plusargs("age_young=%d", first_young)) last_young = first_young;
+    // The shuffled pass moves the spare, so that slot young also meets the slot that was spare.
     for (int k = 0; k < SLICES; k++) begin
-      for (int young = first_young; young <= last_young; young++)
-        slot_age_event(k, young, (young % 2 == 0 || young == SLOTS - 2) ? SLOTS - 1 : young + 1, contested, events);
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int young = first_young; young <= last_young; young++) begin
+          spare = ((young % 2 == 0) == (pass == 0) || young == SLOTS - 2) ? SLOTS - 1 : young + 1;
+          slot_age_event(k, young, spare, pass == 1, contested, events);
+        end
+      end
       check_empty("slot age");
     end
     $display("slot age: %0d events, %0d picks of a chain slot beside the young slot", events, contested);
+
+    // ordered pairs of slots met at a pick, per slice
+    fewest = SLOTS * (SLOTS - 1);
+    counts = "";
+    for (int k = 0; k < SLICES; k++) begin
+      covered = 0;
+      for (int x = 0; x < SLOTS; x++) for (int a = 0; a < SLOTS; a++) if (age_covered[k][x][a]) covered++;
+      counts = {counts, $sformatf(" %0d", covered)};
+      if (covered < fewest) fewest = covered;
+    end
+    $display("slot age: ordered slot pairs contested per slice%s of %0d", counts, SLOTS * (SLOTS - 1));
     $display("FIGURE slot_pairs_contested %0d", contested);
+    $display("FIGURE slot_age_pairs_min %0d", fewest);
   endtask
 
   // ENTRY RELEASE ON LAST
@@ -2258,6 +2314,49 @@ module ght_tb;
     cpl_list.push_back(c);
   endfunction
 
+  // PENDING CAPACITY
+  // With completions held back, a slice issues exactly as many requests as it has pending
+  // entries, each under its own index, and the next request waits for a completion.
+  localparam int PENDING_ENTRIES = 128;
+
+  task automatic pending_capacity(int slice);
+    int ids[$];
+    int issued;
+    int waited;
+    bit [PENDING_ENTRIES-1:0] seen;
+    logic [8:0] ptag;
+    cpl_hold = 1'b1;
+    for (int i = 0; i < PENDING_ENTRIES + 4; i++)
+      ids.push_back(send(i % 2, 4'd9, line_in_slice(slice, hash_shadow), 0, 1'b1));
+
+    // settled once the count has not moved for 200 cycles
+    issued = 0;
+    waited = 0;
+    while (waited < 200) begin
+      int count;
+      wait_cycles(1);
+      count = 0;
+      foreach (ids[i]) if (reqs[ids[i]].issue_cycle >= 0) count++;
+      waited = (count == issued) ? waited + 1 : 0;
+      issued = count;
+    end
+    if (issued != PENDING_ENTRIES)
+      fail($sformatf("slice %0d: %0d memory requests with completions held, %0d expected", slice, issued,
+                     PENDING_ENTRIES));
+
+    seen = '0;
+    foreach (ids[i]) begin
+      if (reqs[ids[i]].issue_cycle >= 0) begin
+        ptag = reqs[ids[i]].ptag;
+        seen[ptag[6:0]] = 1'b1;
+      end
+    end
+    if (!(&seen)) fail($sformatf("slice %0d: pending indices %032h in use with all entries taken", slice, seen));
+
+    cpl_hold = 1'b0;
+    wait_idle(3000, "pending capacity");
+  endtask
+
   task automatic test_cpl_drop();
     logic [11:0] unlisted[4] = '{12'h00C, 12'h030, 12'h100, 12'hFFC};
     logic [31:0] value;
@@ -2297,6 +2396,7 @@ module ght_tb;
     apb_expect(ADDR_CPL_DROP, 32'd1, '1, "CPL_DROP_COUNT");
 
     last_response_first();
+    for (int k = 0; k < SLICES; k++) pending_capacity(k);
 
     // slice hash
     apb_write(ADDR_HASH, 32'hFFFF_FFFF);
