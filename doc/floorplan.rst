@@ -189,6 +189,14 @@ between macros keeps a row of 12 um with its tap.
 Power grid
 ----------
 
+The slice's grid must hold its static drop to 0.4% of 0.7 V (2.8 mV), and the top's to 2.0%
+(14 mV), each at the sign-off's power. That power is the workload's plus 2 mW for each 64x64
+register file and 3 mW for each 128x64, on top of their Liberty power. In the slice it comes to
+32.5 mW, or 46 mA, and the four register files draw 39 mA of it (10 mA for a 64x64, 11.4 mA for the
+128x64). Each register file brings its supply in on 18 M4 rails of each net, 0.096 um wide across
+its 8.36 um width, so nearly all of the slice's current leaves the grid over four areas of 234 to
+281 um\ :sup:`2` on the slice's east and west edges.
+
 .. list-table::
    :header-rows: 1
 
@@ -199,37 +207,59 @@ Power grid
      - rails, 0.018 um, every row
      - the same
    * - M5
-     - 0.12 um straps, 5.4 um pitch
-     - the same, outside the slices, and 0.12 um straps 1.08 um apart over each register file
+     - 0.12 um straps, 5.4 um pitch, and 0.216 um straps 1.08 um apart over each register file
+     - 0.12 um straps, 5.4 um pitch, and 0.12 um straps 1.08 um apart over each register file
    * - M6
+     - 0.288 um straps, 5.4 um pitch, and 0.288 um straps 1.08 um apart over each register file
      - 0.288 um straps, 5.4 um pitch
-     - the same, outside the slices
    * - M7
-     - 0.544 um straps, 10.8 um pitch, the slice's supply pins
-     - the same, outside the slices
+     - 0.544 um straps, 2.7 um pitch, the slice's supply pins
+     - 0.544 um straps, 10.8 um pitch, and 2.7 um over each register file
    * - M8
      - none
-     - 1.6 um straps, VDD and VSS 12.5 um apart, 25 um pitch each, to the die's edges
+     - 1.6 um straps, 5.4 um pitch, VDD and VSS 2.7 um apart, to the die's edges
    * - M9
      - none
-     - 1.6 um straps, VDD and VSS 25 um apart, 50 um pitch each
+     - 1.6 um straps, 10 um pitch, VDD and VSS 5 um apart
 
-The register files' M4 rails connect to the M5 straps above them. At the top each register file has
-M5 straps of its own, joined to M4 and M6: the core's straps alone crossed each macro once or twice
-a net, and the ingress register files dropped 67 mV on VSS in the final report (run 08). For the
-same reason the top's M8 straps are twice as dense as the bumps, so that the spine has two straps
-of each net, and run to the die's edges. The top's M8 straps cross each slice's M7 straps and
-connect to them. M6 and M8 both run east to west and cross nowhere, so the
-top's own cells reach M8 through M7 straps like the slices' own: the first top grid joined M6 to M8
-only where two straps happened to overlap, at 12 vias in all. Vias from M6 to M7 and from M7 to M8
-use a 0.078 um cut pitch, and vias from M8 to M9 a 0.114 um cut pitch, because the default arrays
-break the via spacing rules.
+All pitches are those of one net. The slice's M7 pin straps feed its grid, so the slice's drop is
+the drop from M7 down to the rails and the register files' M4 rails. We size that path for a 64x64
+register file with 10 mA:
 
-VDD bumps stand on a 50 um grid starting at (23.92, 23.92) um, and VSS bumps on the same grid
-offset by 25 um in x and y. Each bump sits over an M9 strap of its own net, which is wide so that
-the drop across a bump's pad stays small, and over an M8 strap. The M8 and M9 straps start with VDD,
-so that the VDD M9 straps are centred at 24.2 + 50 i um and cover the VDD bumps (without this the
-grid began with VSS and every bump stood over a strap of the other net).
+- M7 straps every 2.7 um put three straps of each net over every register file, so no M6 strap
+  runs more than 1.35 um to a pin.
+- M6 straps of each net every 1.08 um over the register file give 26 straps of each net across
+  its 28 um, and 78 via arrays from M6 to M7 with a 0.078 um cut pitch. Each carries about
+  0.13 mA, and the M6 runs (1.3 ohm/um) drop about 0.1 mV.
+- M5 straps 0.216 um wide every 1.08 um tie each M4 rail in seven places, 126 vias of each net. At
+  11.8 ohm a cut that is under 0.1 ohm, or about 1 mV at 10 mA, which is most of the slice's drop.
+
+The macros stand on the slice's edges and no signal has to cross them, so the dense M5 and M6 over
+them cost no routing. The standard cells draw about 1.1 uA/um\ :sup:`2` and reach M5 every 5.4 um
+along their rails. The worst drop is expected beside the register files' halos, where the nearest
+M5 strap stands farther off. With the first grid (M7 every 10.8 um, only the core's M5 and M6 over
+the register files) the east 64x64 register file dropped 16.7 mV on VDD, because its whole current
+came from one M7 strap west of it through single M6 straps carrying 1.8 mA each, and the 0.12 um
+M5 straps (3.9 ohm/um).
+
+At the top, the bumps feed the M9 straps under them at four points over 12 um of each pad. VDD
+bumps stand on a 50 um grid starting at (23.92, 23.92) um, and VSS bumps on the same grid offset by
+25 um in x and y. The M9 straps start with VDD, centred at 24.2 + 10 i um, so that the VDD straps
+at 24.2 + 50 i um lie under the VDD bumps and the VSS straps at 49.2 + 50 i um under the VSS bumps.
+Only a pitch of 50/(2k + 1) um puts both bump columns on straps of their own net, and 10 um is the
+densest of these that leaves 1 um between 1.6 um straps, which that width needs. M8 and M9 are at
+most 2 um wide, so the mesh is made dense rather than wide. Each VDD bump serves about 10 mA. With
+one strap of each net on M8 every 25 um and on M9 every 50 um the mesh had about 6 and 12.5
+ohm/square per net, and the flow's own analysis gave 14.7 mV on VDD and 23.9 mV on VSS. The new
+mesh has 1.35 and 2.5 ohm/square per net. With the sign-off's bump points it drops 8.1 mV on VDD
+and 15.9 mV on VSS (run 09). The VSS figure is set by the link 0 register files, which stand south
+of the first VSS bump row and west of the first VSS column. The M8 straps cross every slice pin strap and connect to it, and reach the die's edges.
+
+M6 and M8 both run east to west, so the top's own cells reach M8 through the top's M7 straps. Each
+ingress register file at the top has M5 straps of its own 1.08 um apart and M7 straps 2.7 um apart
+up to M8. Its M6 is the core's, because the link buses cross the register files on M6. Vias from M6
+to M7 and from M7 to M8 use a 0.078 um cut pitch, and vias from M8 to M9 a 0.114 um cut pitch,
+because the default arrays break the via spacing rules.
 
 Clock tree
 ----------

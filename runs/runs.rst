@@ -138,3 +138,25 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0
      - 40,247
      - n/a
+   * - `09 <09_power_grid.rst>`_
+     - uncommitted
+     - slice
+     - GDS, views
+     - +30.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 33,102
+     - 6,172
+   * - `09 <09_power_grid.rst>`_
+     - uncommitted
+     - top
+     - GDS
+     - -123.8 (``tdo``)
+     - -123.8
+     - +2.4
+     - 13 edges, one track each
+     - 0
+     - 39,591
+     - n/a

@@ -145,9 +145,10 @@ gds = "build/ght_slice/final.gds"
 lib = { slow = "${slice_views}_slow.lib", typical = "${slice_views}_typical.lib", fast = "${slice_views}_fast.lib" }
 
 # POWER
-# VDD and VSS bumps stand on a 50 um pitch, 25 um apart in x and y, over the crossings of the 1.6 um
-# M8 and M9 straps of their nets (VDD at 23.92 + 50 i um, VSS 25 um further). Each bump feeds the M9
-# strap under it at four points over 12 um of its pad.
+# VDD and VSS bumps stand on a 50 um pitch, 25 um apart in x and y (VDD at 23.92 + 50 i um, VSS 25 um
+# further). M9 straps of 1.6 um stand every 10 um for each net, VDD centred at 24.2 + 10 i um and VSS
+# 5 um further, so that each bump stands over a strap of its own net. Each bump feeds that strap at
+# four points over 12 um of its pad.
 [power]
 workload = "test=workload"
 
