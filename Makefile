@@ -220,7 +220,8 @@ $(foreach level,ght_slice ght_top,$(eval $(call level_rules,$(level))))
 define slice_view
 	$(call ORFS,ght_slice) run RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=views_$(5) \
 	  CORNERS= CORNER=$(6) VIEWS_CORNER=$(5) VIEWS_LEF=$(if $(filter slow,$(5)),1,0) VIEWS_ODB=$(1).odb \
-	  VIEWS_SDC=views.sdc VIEWS_SPEF=$(2) VIEWS_TREE=$(3) VIEWS_DIR=$(abspath $(4)) > /dev/null
+	  VIEWS_SDC=views.sdc VIEWS_SPEF=$(2) VIEWS_TREE=$(3) VIEWS_DIR=$(abspath $(4)) \
+	  VIEWS_BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6" > /dev/null
 endef
 
 define slice_views
@@ -254,6 +255,61 @@ place: place-ght_slice place-ght_top
 cts: cts-ght_slice cts-ght_top
 route: route-ght_slice route-ght_top
 final: final-ght_slice views-ght_slice final-ght_top
+
+# HAND-OFF VIEWS
+# The routed top's views for chip integration. Each timing view is written in a session of its own,
+# from the top's constraints without driving cells, like the slice's.
+HANDOFF := $(BUILD)/handoff
+
+define top_view
+	$(call ORFS,ght_top) run RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=handoff_$(1) \
+	  CORNERS= CORNER=$(2) VIEWS_CORNER=$(1) VIEWS_LEF=$(if $(filter slow,$(1)),1,0) VIEWS_ODB=6_final.odb \
+	  VIEWS_SDC=views.sdc VIEWS_SPEF=$(abspath $(BUILD)/ght_top/final.spef) VIEWS_TREE=1 \
+	  VIEWS_DIR=$(abspath $(HANDOFF)) VIEWS_BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6 M7" > /dev/null
+endef
+
+.PHONY: handoff
+handoff: final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $(BUILD)/ght_top/synth.sdc > $(call ORFS_RESULTS,ght_top)/views.sdc
+	$(call top_view,slow,WC)
+	$(call top_view,typical,TC)
+	$(call top_view,fast,BC)
+	rm -f $(HANDOFF)/ght_top.raw.lef
+	cp $(BUILD)/ght_top/final.gds $(HANDOFF)/ght_top.gds
+	cp $(BUILD)/ght_top/final.v $(HANDOFF)/ght_top.v
+	cp $(BUILD)/ght_slice/final.v $(HANDOFF)/ght_slice.v
+	cp $(BUILD)/ght_top/final.spef $(HANDOFF)/ght_top.spef
+	cp $(BUILD)/ght_slice/final.spef $(HANDOFF)/ght_slice.spef
+	for mode in func shift capture mbist; do \
+	  cat constraints/ght_top_$$mode.sdc constraints/ght_top.sdc > $(HANDOFF)/ght_top_$$mode.sdc; \
+	done
+	cp floorplan/pins/ght_top.pins $(HANDOFF)/ght_top.pins
+	ls $(HANDOFF)
+
+# SIGN-OFF
+# The slice is judged whole first, then the top, then the project's own checks. Every part runs even
+# after another has failed, and the target fails if any did.
+.PHONY: signoff own-checks
+signoff: final
+	status=0; \
+	signoff run signoff/ght_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ght_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	python3 scripts/chain_report.py || status=1; \
+	scripts/scan_shift.sh --final || status=1; \
+	scripts/flat_timing.sh || status=1; \
+	scripts/bist_sim.sh --final || status=1; \
+	scripts/four_state.sh --netlist $(BUILD)/ght_top/final.v $(BUILD)/ght_slice/final.v || status=1; \
+	python3 scripts/slvt_share.py $(BUILD)/ght_top/final.def $(BUILD)/ght_slice/final.def || status=1; \
+	scripts/sweep_tracked_lines.sh || status=1; \
+	python3 scripts/check_floorplan.py ght_slice --build $(BUILD)/ght_slice --config flow/ght_slice/config.mk $(SCAN_ARGS_ght_slice) || status=1; \
+	python3 scripts/check_floorplan.py ght_top --build $(BUILD)/ght_top --config flow/ght_top/config.mk $(SCAN_ARGS_ght_top) || status=1; \
+	exit $$status
 
 # CI
 # Every part runs in a make of its own below BUILD/ci, side by side with the others, and records its

@@ -133,6 +133,15 @@ foreach strip $strips input $inputs {
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous_net [$scan_in getNet]
+
+  # Each scan input reaches its chain through a buffer of its own, like every other input port.
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  lassign [[lindex $ordered 0] getLocation] ix iy
+  $in_buffer setLocation $ix $iy
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm A] connect $previous_net
+  set previous_net [odb::dbNet_create $block "scan_in_chain_$chain"]
+  [$in_buffer findITerm Y] connect $previous_net
   set previous_inst ""
   set lockups 0
   foreach inst $ordered {
@@ -197,3 +206,44 @@ global_connect
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 utl::info FLW 833 "scan stitch: $count flops in $chains chains of $shortest to $longest, $lockups_total lockup latches"
+
+# TIE CELL PER PORT
+# Buffer removal at the start of global placement leaves one tie net on several output ports. In the
+# layout that net joins the pins, and the level above, which wires each pin to a net of its own, then
+# sees a short. Every port but the first gets a tie cell of its own, placed at its port for detailed
+# placement to legalize.
+set block [ord::get_db_block]
+set split 0
+foreach net [$block getNets] {
+  set bterms [$net getBTerms]
+  if { [llength $bterms] < 2 } {
+    continue
+  }
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+      set tie $iterm
+    }
+  }
+  if { $tie == "" } {
+    continue
+  }
+  set master [[$tie getInst] getMaster]
+  set pin [[$tie getMTerm] getName]
+  foreach bterm [lrange $bterms 1 end] {
+    incr split
+    set inst [odb::dbInst_create $block $master "port_tie_$split"]
+    set port_net [odb::dbNet_create $block "port_tie_net_$split"]
+    [$inst findITerm $pin] connect $port_net
+    $bterm disconnect
+    $bterm connect $port_net
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::info FLW 822 "port ties: $split output ports given tie cells of their own"
+global_connect

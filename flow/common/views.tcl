@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built $::env(VIEWS_TREE)
 load_design $::env(VIEWS_ODB) $::env(VIEWS_SDC)
 set dir $::env(VIEWS_DIR)
+set name $::env(DESIGN_NAME)
 file mkdir $dir
 
 # TIMING VIEW
@@ -17,26 +18,27 @@ if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ght_slice $dir/ght_slice_$::env(VIEWS_CORNER).lib
+write_timing_model -library_name $name $dir/${name}_$::env(VIEWS_CORNER).lib
 
 # ABSTRACT
-# The top routes no signal over a slice: M1 to M6 are blocked in full, and M7 keeps its supply straps.
+# The level above routes no signal over the block: its signal layers are blocked in full, and the
+# supply straps above them stay as drawn.
 if { $::env(VIEWS_LEF) } {
-  write_abstract_lef -bloat_occupied_layers $dir/ght_slice.raw.lef
+  write_abstract_lef -bloat_occupied_layers $dir/$name.raw.lef
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set box [format "%.3f %.3f %.3f %.3f" [expr { [$die xMin] / double($dbu) }] [expr { [$die yMin] / double($dbu) }] \
     [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]]
   set obstruction "  OBS\n"
-  foreach layer {M1 M2 M3 M4 M5 M6} {
+  foreach layer $::env(VIEWS_BLOCKED_LAYERS) {
     append obstruction "    LAYER $layer ;\n      RECT $box ;\n"
   }
-  set handle [open $dir/ght_slice.raw.lef r]
+  set handle [open $dir/$name.raw.lef r]
   set text [read $handle]
   close $handle
   regsub {  OBS\n.*?  END\n} $text "${obstruction}  END\n" text
-  set handle [open $dir/ght_slice.lef w]
+  set handle [open $dir/$name.lef w]
   puts -nonewline $handle $text
   close $handle
 }
