@@ -230,7 +230,18 @@ foreach net [$block getNets] {
   }
   set master [[$tie getInst] getMaster]
   set pin [[$tie getMTerm] getName]
-  foreach bterm [lrange $bterms 1 end] {
+
+  # The port that names the net keeps it, so that no net is left named after another port.
+  set keep [lindex $bterms 0]
+  foreach bterm $bterms {
+    if { [$bterm getName] == [$net getName] } {
+      set keep $bterm
+    }
+  }
+  foreach bterm $bterms {
+    if { $bterm == $keep } {
+      continue
+    }
     incr split
     set inst [odb::dbInst_create $block $master "port_tie_$split"]
     set port_net [odb::dbNet_create $block "port_tie_net_$split"]
