@@ -317,7 +317,7 @@ own-checks:
 # The flow's own steps are independent targets of its makefile, so they are always made with -j 1.
 include tools/equiv.mk
 
-CI_FUNCTION_CHECKS = lock,design,bench
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_JOBS ?= 5
 CI_THREADS ?= 3
 CI_PARTS := bench-ght_top bench-ght_slice early-ght_top early-ght_slice equiv-ght_slice checks-ght_slice \

@@ -26,7 +26,7 @@ Parts
        placed database written as DEF and Verilog
      -
    * - ``bench-ght_top``
-     - ``signoff run signoff/ght_top.toml --only lock,design,bench``
+     - ``signoff run signoff/ght_top.toml --only lock,design,bench,coverage,mutants``
      -
    * - ``bench-ght_slice``
      - the same for ``signoff/ght_slice.toml``
@@ -49,8 +49,7 @@ Parts
      - the flow's detailed placement steps, then ``scripts/check_floorplan.py``
      - ``gplace-ght_slice``
 
-The checks run by the bench parts are set by ``CI_FUNCTION_CHECKS`` (``lock,design,bench``). Mutants
-are added by extending it to ``lock,design,bench,mutants``.
+The checks run by the bench parts are set by ``CI_FUNCTION_CHECKS``. Mutants have run since the first landing whose testbench passed, and coverage since the RTL freeze, so it is ``lock,design,bench,coverage,mutants``. The mutation check repeats the bench about fifty times at each level and makes CI longer than the 20 minutes it aims at. A miss that stands in ``signoff/pending`` leaves the run OPEN, which passes.
 
 Each sign-off run writes to its own folder (``build/ci/signoff_top_bench``,
 ``signoff_slice_bench``, ``signoff_top_early``, ``signoff_slice_early``), and every part keeps its

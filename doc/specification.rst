@@ -207,3 +207,8 @@ Budgets
 - Die-link ports have 445 ps of the 1111 ps period outside, leaving 666 ps inside, and controller ports 555 ps, leaving 556 ps. APB and TAP ports have half their period outside.
 - Slice ports keep 30% of the period inside the slice (333 ps) and give 70% (778 ps) to the top.
 - Placed timing at SS with scan flops, clock gates, 5% OCV and 30 ps uncertainty must be within 5% of the period (about 55 ps) before routing starts.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cbeb4dd, where every unit of the plan is in place, the testbench passes and coverage reaches 100% of lines and branches. A later change to the RTL needs a reason from a report, a review or a failing test, and CI measures coverage from the freeze on.

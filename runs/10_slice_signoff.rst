@@ -1,7 +1,7 @@
 Run 10: first full sign-off of the slice
 ========================================
 
-The routed slice of commit c1392fb (RTL of commit cbeb4dd) was judged by the whole ``signoff run signoff/ght_slice.toml`` in 44 minutes on 6 cores. 24 checks passed, among them setup and hold in all four modes at both corners, clocks, electrical, equivalence, the RTL match, gate-level simulation, crossings, DRC, LVS and coverage (100% of lines and branches).
+The routed slice of run 08 (commit dcaea32, RTL of commit cbeb4dd) was judged by the whole ``signoff run signoff/ght_slice.toml`` in 44 minutes on 6 cores. 24 checks passed, among them setup and hold in all four modes at both corners, clocks, electrical, equivalence, the RTL match, gate-level simulation, crossings, DRC, LVS and coverage (100% of lines and branches).
 
 ::
 

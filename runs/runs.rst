@@ -139,7 +139,7 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 40,247
      - n/a
    * - `09 <09_power_grid.rst>`_
-     - uncommitted
+     - 35aa302
      - slice
      - GDS, views
      - +30.2
@@ -150,7 +150,7 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 33,102
      - 6,172
    * - `09 <09_power_grid.rst>`_
-     - uncommitted
+     - 35aa302
      - top
      - GDS
      - -123.8 (``tdo``)
