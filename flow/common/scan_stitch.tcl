@@ -99,6 +99,7 @@ set inputs [lsort -integer -index 1 $inputs]
 
 # ORDER AND CONNECT
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set in_buffers {}
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set report [open $::env(SCAN_REPORT) w]
 puts $report "chain\tlength\tlockups\tscan_in\tscan_out\tfirst\tlast"
@@ -142,6 +143,7 @@ foreach strip $strips input $inputs {
   [$in_buffer findITerm A] connect $previous_net
   set previous_net [odb::dbNet_create $block "scan_in_chain_$chain"]
   [$in_buffer findITerm Y] connect $previous_net
+  lappend in_buffers $in_buffer
   set previous_inst ""
   set lockups 0
   foreach inst $ordered {
@@ -202,6 +204,12 @@ close $report
 
 # New lockup latches and scan-out buffers join the supply nets
 global_connect
+
+# Timing repair would otherwise take the scan input buffers out again and leave the ports on flops.
+# They are fixed once the chains are wired, since a fixed cell takes no new connection.
+foreach in_buffer $in_buffers {
+  $in_buffer setDoNotTouch 1
+}
 
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
