@@ -160,3 +160,47 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0
      - 39,591
      - n/a
+   * - `10 <10_slice_signoff.rst>`_
+     - dcaea32
+     - slice
+     - whole sign-off
+     - +38.4
+     - 0
+     - +9.2
+     - 0
+     - 0 (DRC pass)
+     - 33,282
+     - 6,189
+   * - `11 <11_top_signoff.rst>`_
+     - dcaea32
+     - top
+     - whole sign-off
+     - -117.8 (``tdo``)
+     - -117.8
+     - met
+     - 12 edges, one track each
+     - not finished
+     - 40,247
+     - n/a
+   * - `12 <12_fixes_rebuilt.rst>`_
+     - 8745723
+     - slice
+     - GDS, partial sign-off
+     - +27.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 32,763
+     - n/a
+   * - `12 <12_fixes_rebuilt.rst>`_
+     - 8745723
+     - top
+     - GDS, partial sign-off
+     - -126.7 (``tdo``)
+     - -126.7
+     - +7.1
+     - 11 edges, one track each
+     - 0
+     - 42,282
+     - n/a
