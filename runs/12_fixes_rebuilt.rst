@@ -42,6 +42,24 @@ Own checks on the final netlists, all passing:
 Sign-off checks on the rebuilt layouts
 --------------------------------------
 
-SIGNOFF_RESULTS
+Partial runs (``--only``) of ``signoff run`` on the rebuilt layouts, with their own output folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Passed
+     - Failed
+     - Not finished when recorded
+   * - slice
+     - structure, lvs, electrical, slack
+     -
+     - ir, power, clocks
+   * - top
+     - structure, crossings, lvs, electrical (``tdo`` setup stays open under slack, -117.3 ps at SS)
+     -
+     - slack, clocks
+
+The slice's drop on the same grid was measured by the sign-off's drop check in run 09 (VDD 0.20%, VSS 0.24%). The LVS shorts and the unbuffered scan inputs of run 11 are gone.
 
 Not run on this layout: the whole sign-off of either level, flat timing, and the TRACKED_LINES sweep (run on the RTL, which has not changed).
