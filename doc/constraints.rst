@@ -123,6 +123,21 @@ Every slice port is registered on the top's side, in ``ght_slice_port`` or in th
 
 At the top, the slice is timed by its Liberty views, which carry the slice's own 30% inside their arcs. Sign-off does not compare the two levels' budgets, so the split above is what keeps them consistent.
 
+Input hold in the flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reference register of ``at_mean_arrival`` depends on which registers are counted. The top's own
+sign-off reads the slices as blocks, so it counts the top's registers only; a flat session of the
+whole die counts the slices' registers as well, three quarters of the total, whose clocks arrive
+earlier. At FF the flat reference stood about 27 ps before the top's (191.4 against 218.4 ps), so an
+input path that the top closes with a few ps of hold slack misses flat by about 20 ps. The flow
+therefore repairs the core-clock inputs (die links, channel controller, scan inputs) with their
+minimum input delay lowered by 35 ps (``FLOW_INPUT_HOLD_MARGIN`` in ``flow/ght_top/config.mk``,
+applied in ``flow/common/cts_repair.tcl``). The constraints in ``constraints/`` and the sign-off are
+unchanged; the flow's own reports after the clock tree read the lowered delays, so their hold figures
+at those inputs are 35 ps worse than the sign-off's. A 15 ps margin left 16 input paths failing flat
+by up to 14.3 ps, and the same margin for every path of the top took over 13,000 hold buffers.
+
 The tdo conflict
 ~~~~~~~~~~~~~~~~
 

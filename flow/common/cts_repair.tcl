@@ -69,6 +69,16 @@ set_propagated_clock [all_clocks]
 # scan_en changes only while the clock runs at the shift period, and sign-off holds it constant in
 # every mode. Its setup at the functional period is left out of repair, its hold is kept.
 set_false_path -setup -from [get_ports scan_en]
+
+# INPUT HOLD MARGIN
+# FLOW_INPUT_HOLD_MARGIN (ps) lowers the minimum input delay of the ports in FLOW_INPUT_HOLD_PORTS for
+# the flow alone, so that their hold is repaired that much beyond the sign-off's constraints. The
+# lowered delays stay in the SDC that later stages read; sign-off reads the constraints as written.
+if { [info exists ::env(FLOW_INPUT_HOLD_MARGIN)] && $::env(FLOW_INPUT_HOLD_MARGIN) != 0 } {
+  set margin_ports [get_ports $::env(FLOW_INPUT_HOLD_PORTS)]
+  set_input_delay {*}[at_mean_arrival clk] -min [expr { -$::env(FLOW_INPUT_HOLD_MARGIN) }] $margin_ports
+  utl::info FLW 865 "minimum input delay -$::env(FLOW_INPUT_HOLD_MARGIN) ps on [llength $margin_ports] ports"
+}
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -81,6 +81,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PORT_SKEW_EXCLUDE = scan_* rst_n presetn trst_n
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
+# Timed flat, the core clock's port delays count from the mean clock arrival over the slices'
+# registers as well as the top's. At FF that reference stands about 27 ps earlier than the top's own
+# (191.4 against 218.4 ps), so the inputs' hold is that much worse flat than in the top's own
+# sign-off. The core inputs are repaired 35 ps beyond the constraints: with 15 ps, 16 input paths
+# still missed flat by up to 14.3 ps. A 15 ps margin for every path instead found 4,550 endpoints
+# and took over 13,000 hold buffers.
+export FLOW_INPUT_HOLD_MARGIN = 35
+export FLOW_INPUT_HOLD_PORTS = link0_req_* link0_rsp_ready link1_req_* link1_rsp_ready mem_req_ready mem_cpl_* \
+  scan_in*
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
