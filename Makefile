@@ -306,6 +306,7 @@ own-checks:
 	scripts/bist_sim.sh --final || status=1; \
 	scripts/four_state.sh --netlist $(BUILD)/ght_top/final.v $(BUILD)/ght_slice/final.v || status=1; \
 	python3 scripts/slvt_share.py $(BUILD)/ght_top/final.def $(BUILD)/ght_slice/final.def || status=1; \
+	python3 scripts/bump_points.py --check signoff/ght_top.toml || status=1; \
 	scripts/sweep_tracked_lines.sh || status=1; \
 	python3 scripts/check_floorplan.py ght_slice --build $(BUILD)/ght_slice --config flow/ght_slice/config.mk $(SCAN_ARGS_ght_slice) || status=1; \
 	python3 scripts/check_floorplan.py ght_top --build $(BUILD)/ght_top --config flow/ght_top/config.mk $(SCAN_ARGS_ght_top) || status=1; \

@@ -220,7 +220,7 @@ its 8.36 um width, so nearly all of the slice's current leaves the grid over fou
      - 1.6 um straps, 5.4 um pitch, VDD and VSS 2.7 um apart, to the die's edges
    * - M9
      - none
-     - 1.6 um straps, 10 um pitch, VDD and VSS 5 um apart
+     - 1.5 um straps, 5 um pitch, VDD and VSS 2.5 um apart
 
 All pitches are those of one net. The slice's M7 pin straps feed its grid, so the slice's drop is
 the drop from M7 down to the rails and the register files' M4 rails. We size that path for a 64x64
@@ -242,18 +242,25 @@ the register files) the east 64x64 register file dropped 16.7 mV on VDD, because
 came from one M7 strap west of it through single M6 straps carrying 1.8 mA each, and the 0.12 um
 M5 straps (3.9 ohm/um).
 
-At the top, the bumps feed the M9 straps under them at four points over 12 um of each pad. VDD
-bumps stand on a 50 um grid starting at (23.92, 23.92) um, and VSS bumps on the same grid offset by
-25 um in x and y. The M9 straps start with VDD, centred at 24.2 + 10 i um, so that the VDD straps
-at 24.2 + 50 i um lie under the VDD bumps and the VSS straps at 49.2 + 50 i um under the VSS bumps.
-Only a pitch of 50/(2k + 1) um puts both bump columns on straps of their own net, and 10 um is the
-densest of these that leaves 1 um between 1.6 um straps, which that width needs. M8 and M9 are at
-most 2 um wide, so the mesh is made dense rather than wide. Each VDD bump serves about 10 mA. With
-one strap of each net on M8 every 25 um and on M9 every 50 um the mesh had about 6 and 12.5
-ohm/square per net, and the flow's own analysis gave 14.7 mV on VDD and 23.9 mV on VSS. The new
-mesh has 1.35 and 2.5 ohm/square per net. With the sign-off's bump points it drops 8.1 mV on VDD
-and 15.9 mV on VSS (run 09). The VSS figure is set by the link 0 register files, which stand south
-of the first VSS bump row and west of the first VSS column. The M8 straps cross every slice pin strap and connect to it, and reach the die's edges.
+At the top, each bump feeds the M9 straps of its own net that lie wholly under its 16 um pad, at
+four points over 12 um of the pad on each. VDD bumps stand on a 50 um grid starting at
+(23.92, 23.92) um, and VSS bumps on the same grid offset by 25 um in x and y. The M9 straps start
+with VDD, centred at 4.2 + 5 i um, and VSS 2.5 um further, so three straps of each net lie under
+every pad of that net (VDD at 19.2, 24.2 and 29.2 um under the first VDD column, VSS at 41.7, 46.7
+and 51.7 um under the first VSS column). ``scripts/bump_points.py`` writes the sign-off's source
+points from this geometry and checks that ``signoff/ght_top.toml`` holds them. M8 and M9 are at
+most 2 um wide, so the mesh is made dense rather than wide; straps over 1 um wide need 1 um between
+them, which 1.5 um straps every 2.5 um leave. Each VDD bump serves about 10 mA.
+
+The mesh went through three steps. With one strap of each net on M8 every 25 um and on M9 every
+50 um it had about 6 and 12.5 ohm/square per net, and the sign-off's bump points gave 7.56% on VDD
+and 12.31% on VSS. With M8 every 5.4 um and M9 every 10 um for each net it dropped 8.1 mV on VDD and
+15.9 mV on VSS (2.28%, run 09), at the link 0 register files, which stand south of the first VSS
+bump row and west of the first VSS column. The M9 straps then went to 5 um for each net, which
+gives each bump three straps and halves the M9 sheet resistance of each net (run 13). A second
+M9 pattern in the gaps of the 10 um one, for VSS alone, was dropped by the grid generator without a
+message, so one pattern carries both nets. The M8 straps cross every slice pin strap and connect to
+it, and reach the die's edges.
 
 M6 and M8 both run east to west, so the top's own cells reach M8 through the top's M7 straps. Each
 ingress register file at the top has M5 straps of its own 1.08 um apart and M7 straps 2.7 um apart

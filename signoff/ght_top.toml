@@ -146,68 +146,173 @@ lib = { slow = "${slice_views}_slow.lib", typical = "${slice_views}_typical.lib"
 
 # POWER
 # VDD and VSS bumps stand on a 50 um pitch, 25 um apart in x and y (VDD at 23.92 + 50 i um, VSS 25 um
-# further). M9 straps of 1.6 um stand every 10 um for each net, VDD centred at 24.2 + 10 i um and VSS
-# 5 um further, so that each bump stands over a strap of its own net. Each bump feeds that strap at
-# four points over 12 um of its pad.
+# further). M9 straps of 1.5 um stand every 5 um for each net, VDD centred at 4.2 + 5 i um and VSS
+# 2.5 um further, so that three straps of its own net lie under each bump's 16 um pad. Each bump feeds
+# those straps at four points each over 12 um of its pad. The table below is written by
+# scripts/bump_points.py.
 [power]
 workload = "test=workload"
 
 [power.sources]
 VDD = [
-  ["M9", 23.92, 17.92], ["M9", 23.92, 21.92], ["M9", 23.92, 25.92], ["M9", 23.92, 29.92],
-  ["M9", 73.92, 17.92], ["M9", 73.92, 21.92], ["M9", 73.92, 25.92], ["M9", 73.92, 29.92],
-  ["M9", 123.92, 17.92], ["M9", 123.92, 21.92], ["M9", 123.92, 25.92], ["M9", 123.92, 29.92],
-  ["M9", 173.92, 17.92], ["M9", 173.92, 21.92], ["M9", 173.92, 25.92], ["M9", 173.92, 29.92],
-  ["M9", 223.92, 17.92], ["M9", 223.92, 21.92], ["M9", 223.92, 25.92], ["M9", 223.92, 29.92],
-  ["M9", 273.92, 17.92], ["M9", 273.92, 21.92], ["M9", 273.92, 25.92], ["M9", 273.92, 29.92],
-  ["M9", 323.92, 17.92], ["M9", 323.92, 21.92], ["M9", 323.92, 25.92], ["M9", 323.92, 29.92],
-  ["M9", 23.92, 67.92], ["M9", 23.92, 71.92], ["M9", 23.92, 75.92], ["M9", 23.92, 79.92],
-  ["M9", 73.92, 67.92], ["M9", 73.92, 71.92], ["M9", 73.92, 75.92], ["M9", 73.92, 79.92],
-  ["M9", 123.92, 67.92], ["M9", 123.92, 71.92], ["M9", 123.92, 75.92], ["M9", 123.92, 79.92],
-  ["M9", 173.92, 67.92], ["M9", 173.92, 71.92], ["M9", 173.92, 75.92], ["M9", 173.92, 79.92],
-  ["M9", 223.92, 67.92], ["M9", 223.92, 71.92], ["M9", 223.92, 75.92], ["M9", 223.92, 79.92],
-  ["M9", 273.92, 67.92], ["M9", 273.92, 71.92], ["M9", 273.92, 75.92], ["M9", 273.92, 79.92],
-  ["M9", 323.92, 67.92], ["M9", 323.92, 71.92], ["M9", 323.92, 75.92], ["M9", 323.92, 79.92],
-  ["M9", 23.92, 117.92], ["M9", 23.92, 121.92], ["M9", 23.92, 125.92], ["M9", 23.92, 129.92],
-  ["M9", 73.92, 117.92], ["M9", 73.92, 121.92], ["M9", 73.92, 125.92], ["M9", 73.92, 129.92],
-  ["M9", 123.92, 117.92], ["M9", 123.92, 121.92], ["M9", 123.92, 125.92], ["M9", 123.92, 129.92],
-  ["M9", 173.92, 117.92], ["M9", 173.92, 121.92], ["M9", 173.92, 125.92], ["M9", 173.92, 129.92],
-  ["M9", 223.92, 117.92], ["M9", 223.92, 121.92], ["M9", 223.92, 125.92], ["M9", 223.92, 129.92],
-  ["M9", 273.92, 117.92], ["M9", 273.92, 121.92], ["M9", 273.92, 125.92], ["M9", 273.92, 129.92],
-  ["M9", 323.92, 117.92], ["M9", 323.92, 121.92], ["M9", 323.92, 125.92], ["M9", 323.92, 129.92],
-  ["M9", 23.92, 167.92], ["M9", 23.92, 171.92], ["M9", 23.92, 175.92], ["M9", 23.92, 179.92],
-  ["M9", 73.92, 167.92], ["M9", 73.92, 171.92], ["M9", 73.92, 175.92], ["M9", 73.92, 179.92],
-  ["M9", 123.92, 167.92], ["M9", 123.92, 171.92], ["M9", 123.92, 175.92], ["M9", 123.92, 179.92],
-  ["M9", 173.92, 167.92], ["M9", 173.92, 171.92], ["M9", 173.92, 175.92], ["M9", 173.92, 179.92],
-  ["M9", 223.92, 167.92], ["M9", 223.92, 171.92], ["M9", 223.92, 175.92], ["M9", 223.92, 179.92],
-  ["M9", 273.92, 167.92], ["M9", 273.92, 171.92], ["M9", 273.92, 175.92], ["M9", 273.92, 179.92],
-  ["M9", 323.92, 167.92], ["M9", 323.92, 171.92], ["M9", 323.92, 175.92], ["M9", 323.92, 179.92],
+  ["M9", 19.2, 17.92], ["M9", 19.2, 21.92], ["M9", 19.2, 25.92], ["M9", 19.2, 29.92],
+  ["M9", 24.2, 17.92], ["M9", 24.2, 21.92], ["M9", 24.2, 25.92], ["M9", 24.2, 29.92],
+  ["M9", 29.2, 17.92], ["M9", 29.2, 21.92], ["M9", 29.2, 25.92], ["M9", 29.2, 29.92],
+  ["M9", 69.2, 17.92], ["M9", 69.2, 21.92], ["M9", 69.2, 25.92], ["M9", 69.2, 29.92],
+  ["M9", 74.2, 17.92], ["M9", 74.2, 21.92], ["M9", 74.2, 25.92], ["M9", 74.2, 29.92],
+  ["M9", 79.2, 17.92], ["M9", 79.2, 21.92], ["M9", 79.2, 25.92], ["M9", 79.2, 29.92],
+  ["M9", 119.2, 17.92], ["M9", 119.2, 21.92], ["M9", 119.2, 25.92], ["M9", 119.2, 29.92],
+  ["M9", 124.2, 17.92], ["M9", 124.2, 21.92], ["M9", 124.2, 25.92], ["M9", 124.2, 29.92],
+  ["M9", 129.2, 17.92], ["M9", 129.2, 21.92], ["M9", 129.2, 25.92], ["M9", 129.2, 29.92],
+  ["M9", 169.2, 17.92], ["M9", 169.2, 21.92], ["M9", 169.2, 25.92], ["M9", 169.2, 29.92],
+  ["M9", 174.2, 17.92], ["M9", 174.2, 21.92], ["M9", 174.2, 25.92], ["M9", 174.2, 29.92],
+  ["M9", 179.2, 17.92], ["M9", 179.2, 21.92], ["M9", 179.2, 25.92], ["M9", 179.2, 29.92],
+  ["M9", 219.2, 17.92], ["M9", 219.2, 21.92], ["M9", 219.2, 25.92], ["M9", 219.2, 29.92],
+  ["M9", 224.2, 17.92], ["M9", 224.2, 21.92], ["M9", 224.2, 25.92], ["M9", 224.2, 29.92],
+  ["M9", 229.2, 17.92], ["M9", 229.2, 21.92], ["M9", 229.2, 25.92], ["M9", 229.2, 29.92],
+  ["M9", 269.2, 17.92], ["M9", 269.2, 21.92], ["M9", 269.2, 25.92], ["M9", 269.2, 29.92],
+  ["M9", 274.2, 17.92], ["M9", 274.2, 21.92], ["M9", 274.2, 25.92], ["M9", 274.2, 29.92],
+  ["M9", 279.2, 17.92], ["M9", 279.2, 21.92], ["M9", 279.2, 25.92], ["M9", 279.2, 29.92],
+  ["M9", 319.2, 17.92], ["M9", 319.2, 21.92], ["M9", 319.2, 25.92], ["M9", 319.2, 29.92],
+  ["M9", 324.2, 17.92], ["M9", 324.2, 21.92], ["M9", 324.2, 25.92], ["M9", 324.2, 29.92],
+  ["M9", 329.2, 17.92], ["M9", 329.2, 21.92], ["M9", 329.2, 25.92], ["M9", 329.2, 29.92],
+  ["M9", 19.2, 67.92], ["M9", 19.2, 71.92], ["M9", 19.2, 75.92], ["M9", 19.2, 79.92],
+  ["M9", 24.2, 67.92], ["M9", 24.2, 71.92], ["M9", 24.2, 75.92], ["M9", 24.2, 79.92],
+  ["M9", 29.2, 67.92], ["M9", 29.2, 71.92], ["M9", 29.2, 75.92], ["M9", 29.2, 79.92],
+  ["M9", 69.2, 67.92], ["M9", 69.2, 71.92], ["M9", 69.2, 75.92], ["M9", 69.2, 79.92],
+  ["M9", 74.2, 67.92], ["M9", 74.2, 71.92], ["M9", 74.2, 75.92], ["M9", 74.2, 79.92],
+  ["M9", 79.2, 67.92], ["M9", 79.2, 71.92], ["M9", 79.2, 75.92], ["M9", 79.2, 79.92],
+  ["M9", 119.2, 67.92], ["M9", 119.2, 71.92], ["M9", 119.2, 75.92], ["M9", 119.2, 79.92],
+  ["M9", 124.2, 67.92], ["M9", 124.2, 71.92], ["M9", 124.2, 75.92], ["M9", 124.2, 79.92],
+  ["M9", 129.2, 67.92], ["M9", 129.2, 71.92], ["M9", 129.2, 75.92], ["M9", 129.2, 79.92],
+  ["M9", 169.2, 67.92], ["M9", 169.2, 71.92], ["M9", 169.2, 75.92], ["M9", 169.2, 79.92],
+  ["M9", 174.2, 67.92], ["M9", 174.2, 71.92], ["M9", 174.2, 75.92], ["M9", 174.2, 79.92],
+  ["M9", 179.2, 67.92], ["M9", 179.2, 71.92], ["M9", 179.2, 75.92], ["M9", 179.2, 79.92],
+  ["M9", 219.2, 67.92], ["M9", 219.2, 71.92], ["M9", 219.2, 75.92], ["M9", 219.2, 79.92],
+  ["M9", 224.2, 67.92], ["M9", 224.2, 71.92], ["M9", 224.2, 75.92], ["M9", 224.2, 79.92],
+  ["M9", 229.2, 67.92], ["M9", 229.2, 71.92], ["M9", 229.2, 75.92], ["M9", 229.2, 79.92],
+  ["M9", 269.2, 67.92], ["M9", 269.2, 71.92], ["M9", 269.2, 75.92], ["M9", 269.2, 79.92],
+  ["M9", 274.2, 67.92], ["M9", 274.2, 71.92], ["M9", 274.2, 75.92], ["M9", 274.2, 79.92],
+  ["M9", 279.2, 67.92], ["M9", 279.2, 71.92], ["M9", 279.2, 75.92], ["M9", 279.2, 79.92],
+  ["M9", 319.2, 67.92], ["M9", 319.2, 71.92], ["M9", 319.2, 75.92], ["M9", 319.2, 79.92],
+  ["M9", 324.2, 67.92], ["M9", 324.2, 71.92], ["M9", 324.2, 75.92], ["M9", 324.2, 79.92],
+  ["M9", 329.2, 67.92], ["M9", 329.2, 71.92], ["M9", 329.2, 75.92], ["M9", 329.2, 79.92],
+  ["M9", 19.2, 117.92], ["M9", 19.2, 121.92], ["M9", 19.2, 125.92], ["M9", 19.2, 129.92],
+  ["M9", 24.2, 117.92], ["M9", 24.2, 121.92], ["M9", 24.2, 125.92], ["M9", 24.2, 129.92],
+  ["M9", 29.2, 117.92], ["M9", 29.2, 121.92], ["M9", 29.2, 125.92], ["M9", 29.2, 129.92],
+  ["M9", 69.2, 117.92], ["M9", 69.2, 121.92], ["M9", 69.2, 125.92], ["M9", 69.2, 129.92],
+  ["M9", 74.2, 117.92], ["M9", 74.2, 121.92], ["M9", 74.2, 125.92], ["M9", 74.2, 129.92],
+  ["M9", 79.2, 117.92], ["M9", 79.2, 121.92], ["M9", 79.2, 125.92], ["M9", 79.2, 129.92],
+  ["M9", 119.2, 117.92], ["M9", 119.2, 121.92], ["M9", 119.2, 125.92], ["M9", 119.2, 129.92],
+  ["M9", 124.2, 117.92], ["M9", 124.2, 121.92], ["M9", 124.2, 125.92], ["M9", 124.2, 129.92],
+  ["M9", 129.2, 117.92], ["M9", 129.2, 121.92], ["M9", 129.2, 125.92], ["M9", 129.2, 129.92],
+  ["M9", 169.2, 117.92], ["M9", 169.2, 121.92], ["M9", 169.2, 125.92], ["M9", 169.2, 129.92],
+  ["M9", 174.2, 117.92], ["M9", 174.2, 121.92], ["M9", 174.2, 125.92], ["M9", 174.2, 129.92],
+  ["M9", 179.2, 117.92], ["M9", 179.2, 121.92], ["M9", 179.2, 125.92], ["M9", 179.2, 129.92],
+  ["M9", 219.2, 117.92], ["M9", 219.2, 121.92], ["M9", 219.2, 125.92], ["M9", 219.2, 129.92],
+  ["M9", 224.2, 117.92], ["M9", 224.2, 121.92], ["M9", 224.2, 125.92], ["M9", 224.2, 129.92],
+  ["M9", 229.2, 117.92], ["M9", 229.2, 121.92], ["M9", 229.2, 125.92], ["M9", 229.2, 129.92],
+  ["M9", 269.2, 117.92], ["M9", 269.2, 121.92], ["M9", 269.2, 125.92], ["M9", 269.2, 129.92],
+  ["M9", 274.2, 117.92], ["M9", 274.2, 121.92], ["M9", 274.2, 125.92], ["M9", 274.2, 129.92],
+  ["M9", 279.2, 117.92], ["M9", 279.2, 121.92], ["M9", 279.2, 125.92], ["M9", 279.2, 129.92],
+  ["M9", 319.2, 117.92], ["M9", 319.2, 121.92], ["M9", 319.2, 125.92], ["M9", 319.2, 129.92],
+  ["M9", 324.2, 117.92], ["M9", 324.2, 121.92], ["M9", 324.2, 125.92], ["M9", 324.2, 129.92],
+  ["M9", 329.2, 117.92], ["M9", 329.2, 121.92], ["M9", 329.2, 125.92], ["M9", 329.2, 129.92],
+  ["M9", 19.2, 167.92], ["M9", 19.2, 171.92], ["M9", 19.2, 175.92], ["M9", 19.2, 179.92],
+  ["M9", 24.2, 167.92], ["M9", 24.2, 171.92], ["M9", 24.2, 175.92], ["M9", 24.2, 179.92],
+  ["M9", 29.2, 167.92], ["M9", 29.2, 171.92], ["M9", 29.2, 175.92], ["M9", 29.2, 179.92],
+  ["M9", 69.2, 167.92], ["M9", 69.2, 171.92], ["M9", 69.2, 175.92], ["M9", 69.2, 179.92],
+  ["M9", 74.2, 167.92], ["M9", 74.2, 171.92], ["M9", 74.2, 175.92], ["M9", 74.2, 179.92],
+  ["M9", 79.2, 167.92], ["M9", 79.2, 171.92], ["M9", 79.2, 175.92], ["M9", 79.2, 179.92],
+  ["M9", 119.2, 167.92], ["M9", 119.2, 171.92], ["M9", 119.2, 175.92], ["M9", 119.2, 179.92],
+  ["M9", 124.2, 167.92], ["M9", 124.2, 171.92], ["M9", 124.2, 175.92], ["M9", 124.2, 179.92],
+  ["M9", 129.2, 167.92], ["M9", 129.2, 171.92], ["M9", 129.2, 175.92], ["M9", 129.2, 179.92],
+  ["M9", 169.2, 167.92], ["M9", 169.2, 171.92], ["M9", 169.2, 175.92], ["M9", 169.2, 179.92],
+  ["M9", 174.2, 167.92], ["M9", 174.2, 171.92], ["M9", 174.2, 175.92], ["M9", 174.2, 179.92],
+  ["M9", 179.2, 167.92], ["M9", 179.2, 171.92], ["M9", 179.2, 175.92], ["M9", 179.2, 179.92],
+  ["M9", 219.2, 167.92], ["M9", 219.2, 171.92], ["M9", 219.2, 175.92], ["M9", 219.2, 179.92],
+  ["M9", 224.2, 167.92], ["M9", 224.2, 171.92], ["M9", 224.2, 175.92], ["M9", 224.2, 179.92],
+  ["M9", 229.2, 167.92], ["M9", 229.2, 171.92], ["M9", 229.2, 175.92], ["M9", 229.2, 179.92],
+  ["M9", 269.2, 167.92], ["M9", 269.2, 171.92], ["M9", 269.2, 175.92], ["M9", 269.2, 179.92],
+  ["M9", 274.2, 167.92], ["M9", 274.2, 171.92], ["M9", 274.2, 175.92], ["M9", 274.2, 179.92],
+  ["M9", 279.2, 167.92], ["M9", 279.2, 171.92], ["M9", 279.2, 175.92], ["M9", 279.2, 179.92],
+  ["M9", 319.2, 167.92], ["M9", 319.2, 171.92], ["M9", 319.2, 175.92], ["M9", 319.2, 179.92],
+  ["M9", 324.2, 167.92], ["M9", 324.2, 171.92], ["M9", 324.2, 175.92], ["M9", 324.2, 179.92],
+  ["M9", 329.2, 167.92], ["M9", 329.2, 171.92], ["M9", 329.2, 175.92], ["M9", 329.2, 179.92],
 ]
 VSS = [
-  ["M9", 48.92, 42.92], ["M9", 48.92, 46.92], ["M9", 48.92, 50.92], ["M9", 48.92, 54.92],
-  ["M9", 98.92, 42.92], ["M9", 98.92, 46.92], ["M9", 98.92, 50.92], ["M9", 98.92, 54.92],
-  ["M9", 148.92, 42.92], ["M9", 148.92, 46.92], ["M9", 148.92, 50.92], ["M9", 148.92, 54.92],
-  ["M9", 198.92, 42.92], ["M9", 198.92, 46.92], ["M9", 198.92, 50.92], ["M9", 198.92, 54.92],
-  ["M9", 248.92, 42.92], ["M9", 248.92, 46.92], ["M9", 248.92, 50.92], ["M9", 248.92, 54.92],
-  ["M9", 298.92, 42.92], ["M9", 298.92, 46.92], ["M9", 298.92, 50.92], ["M9", 298.92, 54.92],
-  ["M9", 48.92, 92.92], ["M9", 48.92, 96.92], ["M9", 48.92, 100.92], ["M9", 48.92, 104.92],
-  ["M9", 98.92, 92.92], ["M9", 98.92, 96.92], ["M9", 98.92, 100.92], ["M9", 98.92, 104.92],
-  ["M9", 148.92, 92.92], ["M9", 148.92, 96.92], ["M9", 148.92, 100.92], ["M9", 148.92, 104.92],
-  ["M9", 198.92, 92.92], ["M9", 198.92, 96.92], ["M9", 198.92, 100.92], ["M9", 198.92, 104.92],
-  ["M9", 248.92, 92.92], ["M9", 248.92, 96.92], ["M9", 248.92, 100.92], ["M9", 248.92, 104.92],
-  ["M9", 298.92, 92.92], ["M9", 298.92, 96.92], ["M9", 298.92, 100.92], ["M9", 298.92, 104.92],
-  ["M9", 48.92, 142.92], ["M9", 48.92, 146.92], ["M9", 48.92, 150.92], ["M9", 48.92, 154.92],
-  ["M9", 98.92, 142.92], ["M9", 98.92, 146.92], ["M9", 98.92, 150.92], ["M9", 98.92, 154.92],
-  ["M9", 148.92, 142.92], ["M9", 148.92, 146.92], ["M9", 148.92, 150.92], ["M9", 148.92, 154.92],
-  ["M9", 198.92, 142.92], ["M9", 198.92, 146.92], ["M9", 198.92, 150.92], ["M9", 198.92, 154.92],
-  ["M9", 248.92, 142.92], ["M9", 248.92, 146.92], ["M9", 248.92, 150.92], ["M9", 248.92, 154.92],
-  ["M9", 298.92, 142.92], ["M9", 298.92, 146.92], ["M9", 298.92, 150.92], ["M9", 298.92, 154.92],
-  ["M9", 48.92, 192.92], ["M9", 48.92, 196.92], ["M9", 48.92, 200.92], ["M9", 48.92, 204.92],
-  ["M9", 98.92, 192.92], ["M9", 98.92, 196.92], ["M9", 98.92, 200.92], ["M9", 98.92, 204.92],
-  ["M9", 148.92, 192.92], ["M9", 148.92, 196.92], ["M9", 148.92, 200.92], ["M9", 148.92, 204.92],
-  ["M9", 198.92, 192.92], ["M9", 198.92, 196.92], ["M9", 198.92, 200.92], ["M9", 198.92, 204.92],
-  ["M9", 248.92, 192.92], ["M9", 248.92, 196.92], ["M9", 248.92, 200.92], ["M9", 248.92, 204.92],
-  ["M9", 298.92, 192.92], ["M9", 298.92, 196.92], ["M9", 298.92, 200.92], ["M9", 298.92, 204.92],
+  ["M9", 41.7, 42.92], ["M9", 41.7, 46.92], ["M9", 41.7, 50.92], ["M9", 41.7, 54.92],
+  ["M9", 46.7, 42.92], ["M9", 46.7, 46.92], ["M9", 46.7, 50.92], ["M9", 46.7, 54.92],
+  ["M9", 51.7, 42.92], ["M9", 51.7, 46.92], ["M9", 51.7, 50.92], ["M9", 51.7, 54.92],
+  ["M9", 91.7, 42.92], ["M9", 91.7, 46.92], ["M9", 91.7, 50.92], ["M9", 91.7, 54.92],
+  ["M9", 96.7, 42.92], ["M9", 96.7, 46.92], ["M9", 96.7, 50.92], ["M9", 96.7, 54.92],
+  ["M9", 101.7, 42.92], ["M9", 101.7, 46.92], ["M9", 101.7, 50.92], ["M9", 101.7, 54.92],
+  ["M9", 141.7, 42.92], ["M9", 141.7, 46.92], ["M9", 141.7, 50.92], ["M9", 141.7, 54.92],
+  ["M9", 146.7, 42.92], ["M9", 146.7, 46.92], ["M9", 146.7, 50.92], ["M9", 146.7, 54.92],
+  ["M9", 151.7, 42.92], ["M9", 151.7, 46.92], ["M9", 151.7, 50.92], ["M9", 151.7, 54.92],
+  ["M9", 191.7, 42.92], ["M9", 191.7, 46.92], ["M9", 191.7, 50.92], ["M9", 191.7, 54.92],
+  ["M9", 196.7, 42.92], ["M9", 196.7, 46.92], ["M9", 196.7, 50.92], ["M9", 196.7, 54.92],
+  ["M9", 201.7, 42.92], ["M9", 201.7, 46.92], ["M9", 201.7, 50.92], ["M9", 201.7, 54.92],
+  ["M9", 241.7, 42.92], ["M9", 241.7, 46.92], ["M9", 241.7, 50.92], ["M9", 241.7, 54.92],
+  ["M9", 246.7, 42.92], ["M9", 246.7, 46.92], ["M9", 246.7, 50.92], ["M9", 246.7, 54.92],
+  ["M9", 251.7, 42.92], ["M9", 251.7, 46.92], ["M9", 251.7, 50.92], ["M9", 251.7, 54.92],
+  ["M9", 291.7, 42.92], ["M9", 291.7, 46.92], ["M9", 291.7, 50.92], ["M9", 291.7, 54.92],
+  ["M9", 296.7, 42.92], ["M9", 296.7, 46.92], ["M9", 296.7, 50.92], ["M9", 296.7, 54.92],
+  ["M9", 301.7, 42.92], ["M9", 301.7, 46.92], ["M9", 301.7, 50.92], ["M9", 301.7, 54.92],
+  ["M9", 41.7, 92.92], ["M9", 41.7, 96.92], ["M9", 41.7, 100.92], ["M9", 41.7, 104.92],
+  ["M9", 46.7, 92.92], ["M9", 46.7, 96.92], ["M9", 46.7, 100.92], ["M9", 46.7, 104.92],
+  ["M9", 51.7, 92.92], ["M9", 51.7, 96.92], ["M9", 51.7, 100.92], ["M9", 51.7, 104.92],
+  ["M9", 91.7, 92.92], ["M9", 91.7, 96.92], ["M9", 91.7, 100.92], ["M9", 91.7, 104.92],
+  ["M9", 96.7, 92.92], ["M9", 96.7, 96.92], ["M9", 96.7, 100.92], ["M9", 96.7, 104.92],
+  ["M9", 101.7, 92.92], ["M9", 101.7, 96.92], ["M9", 101.7, 100.92], ["M9", 101.7, 104.92],
+  ["M9", 141.7, 92.92], ["M9", 141.7, 96.92], ["M9", 141.7, 100.92], ["M9", 141.7, 104.92],
+  ["M9", 146.7, 92.92], ["M9", 146.7, 96.92], ["M9", 146.7, 100.92], ["M9", 146.7, 104.92],
+  ["M9", 151.7, 92.92], ["M9", 151.7, 96.92], ["M9", 151.7, 100.92], ["M9", 151.7, 104.92],
+  ["M9", 191.7, 92.92], ["M9", 191.7, 96.92], ["M9", 191.7, 100.92], ["M9", 191.7, 104.92],
+  ["M9", 196.7, 92.92], ["M9", 196.7, 96.92], ["M9", 196.7, 100.92], ["M9", 196.7, 104.92],
+  ["M9", 201.7, 92.92], ["M9", 201.7, 96.92], ["M9", 201.7, 100.92], ["M9", 201.7, 104.92],
+  ["M9", 241.7, 92.92], ["M9", 241.7, 96.92], ["M9", 241.7, 100.92], ["M9", 241.7, 104.92],
+  ["M9", 246.7, 92.92], ["M9", 246.7, 96.92], ["M9", 246.7, 100.92], ["M9", 246.7, 104.92],
+  ["M9", 251.7, 92.92], ["M9", 251.7, 96.92], ["M9", 251.7, 100.92], ["M9", 251.7, 104.92],
+  ["M9", 291.7, 92.92], ["M9", 291.7, 96.92], ["M9", 291.7, 100.92], ["M9", 291.7, 104.92],
+  ["M9", 296.7, 92.92], ["M9", 296.7, 96.92], ["M9", 296.7, 100.92], ["M9", 296.7, 104.92],
+  ["M9", 301.7, 92.92], ["M9", 301.7, 96.92], ["M9", 301.7, 100.92], ["M9", 301.7, 104.92],
+  ["M9", 41.7, 142.92], ["M9", 41.7, 146.92], ["M9", 41.7, 150.92], ["M9", 41.7, 154.92],
+  ["M9", 46.7, 142.92], ["M9", 46.7, 146.92], ["M9", 46.7, 150.92], ["M9", 46.7, 154.92],
+  ["M9", 51.7, 142.92], ["M9", 51.7, 146.92], ["M9", 51.7, 150.92], ["M9", 51.7, 154.92],
+  ["M9", 91.7, 142.92], ["M9", 91.7, 146.92], ["M9", 91.7, 150.92], ["M9", 91.7, 154.92],
+  ["M9", 96.7, 142.92], ["M9", 96.7, 146.92], ["M9", 96.7, 150.92], ["M9", 96.7, 154.92],
+  ["M9", 101.7, 142.92], ["M9", 101.7, 146.92], ["M9", 101.7, 150.92], ["M9", 101.7, 154.92],
+  ["M9", 141.7, 142.92], ["M9", 141.7, 146.92], ["M9", 141.7, 150.92], ["M9", 141.7, 154.92],
+  ["M9", 146.7, 142.92], ["M9", 146.7, 146.92], ["M9", 146.7, 150.92], ["M9", 146.7, 154.92],
+  ["M9", 151.7, 142.92], ["M9", 151.7, 146.92], ["M9", 151.7, 150.92], ["M9", 151.7, 154.92],
+  ["M9", 191.7, 142.92], ["M9", 191.7, 146.92], ["M9", 191.7, 150.92], ["M9", 191.7, 154.92],
+  ["M9", 196.7, 142.92], ["M9", 196.7, 146.92], ["M9", 196.7, 150.92], ["M9", 196.7, 154.92],
+  ["M9", 201.7, 142.92], ["M9", 201.7, 146.92], ["M9", 201.7, 150.92], ["M9", 201.7, 154.92],
+  ["M9", 241.7, 142.92], ["M9", 241.7, 146.92], ["M9", 241.7, 150.92], ["M9", 241.7, 154.92],
+  ["M9", 246.7, 142.92], ["M9", 246.7, 146.92], ["M9", 246.7, 150.92], ["M9", 246.7, 154.92],
+  ["M9", 251.7, 142.92], ["M9", 251.7, 146.92], ["M9", 251.7, 150.92], ["M9", 251.7, 154.92],
+  ["M9", 291.7, 142.92], ["M9", 291.7, 146.92], ["M9", 291.7, 150.92], ["M9", 291.7, 154.92],
+  ["M9", 296.7, 142.92], ["M9", 296.7, 146.92], ["M9", 296.7, 150.92], ["M9", 296.7, 154.92],
+  ["M9", 301.7, 142.92], ["M9", 301.7, 146.92], ["M9", 301.7, 150.92], ["M9", 301.7, 154.92],
+  ["M9", 41.7, 192.92], ["M9", 41.7, 196.92], ["M9", 41.7, 200.92], ["M9", 41.7, 204.92],
+  ["M9", 46.7, 192.92], ["M9", 46.7, 196.92], ["M9", 46.7, 200.92], ["M9", 46.7, 204.92],
+  ["M9", 51.7, 192.92], ["M9", 51.7, 196.92], ["M9", 51.7, 200.92], ["M9", 51.7, 204.92],
+  ["M9", 91.7, 192.92], ["M9", 91.7, 196.92], ["M9", 91.7, 200.92], ["M9", 91.7, 204.92],
+  ["M9", 96.7, 192.92], ["M9", 96.7, 196.92], ["M9", 96.7, 200.92], ["M9", 96.7, 204.92],
+  ["M9", 101.7, 192.92], ["M9", 101.7, 196.92], ["M9", 101.7, 200.92], ["M9", 101.7, 204.92],
+  ["M9", 141.7, 192.92], ["M9", 141.7, 196.92], ["M9", 141.7, 200.92], ["M9", 141.7, 204.92],
+  ["M9", 146.7, 192.92], ["M9", 146.7, 196.92], ["M9", 146.7, 200.92], ["M9", 146.7, 204.92],
+  ["M9", 151.7, 192.92], ["M9", 151.7, 196.92], ["M9", 151.7, 200.92], ["M9", 151.7, 204.92],
+  ["M9", 191.7, 192.92], ["M9", 191.7, 196.92], ["M9", 191.7, 200.92], ["M9", 191.7, 204.92],
+  ["M9", 196.7, 192.92], ["M9", 196.7, 196.92], ["M9", 196.7, 200.92], ["M9", 196.7, 204.92],
+  ["M9", 201.7, 192.92], ["M9", 201.7, 196.92], ["M9", 201.7, 200.92], ["M9", 201.7, 204.92],
+  ["M9", 241.7, 192.92], ["M9", 241.7, 196.92], ["M9", 241.7, 200.92], ["M9", 241.7, 204.92],
+  ["M9", 246.7, 192.92], ["M9", 246.7, 196.92], ["M9", 246.7, 200.92], ["M9", 246.7, 204.92],
+  ["M9", 251.7, 192.92], ["M9", 251.7, 196.92], ["M9", 251.7, 200.92], ["M9", 251.7, 204.92],
+  ["M9", 291.7, 192.92], ["M9", 291.7, 196.92], ["M9", 291.7, 200.92], ["M9", 291.7, 204.92],
+  ["M9", 296.7, 192.92], ["M9", 296.7, 196.92], ["M9", 296.7, 200.92], ["M9", 296.7, 204.92],
+  ["M9", 301.7, 192.92], ["M9", 301.7, 196.92], ["M9", 301.7, 200.92], ["M9", 301.7, 204.92],
 ]
 
 # STRUCTURE

@@ -6,11 +6,13 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # CORE GRID
 # VDD and VSS bumps each stand on a 50 um pitch, offset 25 um from each other. M9 straps of each net
-# stand 10 um apart, VSS 5 um after VDD, so that a strap of its own net runs under every bump. M8
-# straps of each net stand 5.4 um apart and cross every slice pin strap. M8 and M9 are at most 2 um
-# wide, and 1.6 um straps need 1 um between them. With a 25 um M8 pitch and one M9 strap under each
-# bump column the grid dropped 86 mV on VSS from the bump points. M8 reaches the die's edges, where
-# pdngen would otherwise trim it.
+# stand 5 um apart, VSS 2.5 um after VDD, so that three straps of its own net run under every bump's
+# 16 um pad. M8 straps of each net stand 5.4 um apart and cross every slice pin strap. M8 and M9 are
+# at most 2 um wide, and straps over 1 um wide need 1 um between them. With a 25 um M8 pitch and one
+# M9 strap under each bump column the grid dropped 86 mV on VSS from the bump points; with M9 straps
+# of each net every 10 um, the link 0 register files in the south-west corner, 36 um from the nearest
+# VSS bump, still dropped 15.9 mV on VSS (2.28%), most of it on the way south from the first row of
+# VSS bumps (runs/09_power_grid.rst). M8 reaches the die's edges, where pdngen would otherwise trim it.
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
@@ -20,7 +22,9 @@ add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {4.856} -pitch {10.8} -offset {2.7}
 add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {1.1} -pitch {5.4} -offset {1.52} -starts_with POWER \
   -extend_to_boundary
-add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {3.4} -pitch {10} -offset {3.12} -starts_with POWER
+# A second M9 pattern in the gaps of the first is dropped by the grid generator without a message, so
+# the one pattern carries both nets at the 1 um spacing that 1.5 um straps need.
+add_pdn_stripe -grid {core} -layer {M9} -width {1.5} -spacing {1.0} -pitch {5} -offset {3.12} -starts_with POWER
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
