@@ -303,6 +303,7 @@ own-checks:
 	python3 scripts/chain_report.py || status=1; \
 	scripts/scan_shift.sh --final || status=1; \
 	scripts/flat_timing.sh || status=1; \
+	scripts/bist_sim.sh --final --four-state || status=1; \
 	scripts/bist_sim.sh --final || status=1; \
 	scripts/four_state.sh --netlist $(BUILD)/ght_top/final.v $(BUILD)/ght_slice/final.v || status=1; \
 	python3 scripts/slvt_share.py $(BUILD)/ght_top/final.def $(BUILD)/ght_slice/final.def || status=1; \

@@ -21,7 +21,7 @@ Running the checks
      - ``scripts/bist_sim.sh --synth [--four-state]``
      - 4.5 min two-state, 15 s four-state
    * - BIST through the TAP, placed netlist
-     - ``scripts/bist_sim.sh --final [--four-state]``
+     - ``scripts/bist_sim.sh --final [--four-state]`` (routed netlists) or ``--placed`` (placed layouts)
      - 30 s four-state
    * - four-state reset, RTL
      - ``scripts/four_state.sh``
@@ -41,7 +41,7 @@ Memory BIST through the TAP
 
 The testbench ``tb/ght_bist_tap_tb.sv`` drives only the top ports. ``clk`` runs at 1.111 ns and ``tck`` at 20 ns, every other input is held low, and ``scan_en`` is low. After reset it reads ``IDCODE`` (0x14754001) without an IR scan, loads ``BIST_START`` and shifts in a 1, loads ``BIST_STATUS`` and captures it until ``done`` is set, then compares ``fail``, the failing macro and the failing address with the plusargs ``+expect_fail``, ``+expect_macro`` and ``+expect_addr``. A watchdog ends the run at 50,000 core cycles.
 
-``scripts/bist_sim.sh`` builds the bench once, on the RTL, the synthesized netlist (top and slice netlists together, since the top holds the slice as a black box) or the placed netlist (written from both DEF files by OpenROAD). Netlists use the kit's RVT cell models in place, and LVT and SLVT instances are renamed to their RVT twins in a copy under ``build/``, because the kit has no models for them. The macros use copies of our own models that can hold one bit of one word of one instance stuck. The bench then runs twice:
+``scripts/bist_sim.sh`` builds the bench once, on the RTL, the synthesized netlist (top and slice netlists together, since the top holds the slice as a black box), the routed netlists of both levels (``--final``) or the placed netlist (``--placed``, written from both DEF files by OpenROAD). Netlists use the kit's RVT cell models in place, and LVT and SLVT instances are renamed to their RVT twins in a copy under ``build/``, because the kit has no models for them. The macros use copies of our own models that can hold one bit of one word of one instance stuck. The bench then runs twice:
 
 - clean, expecting a pass,
 - with the fault given by ``--fault MACRO ADDRESS [BIT [VALUE]]`` (default macro 17, the pending table of slice 2, address 100, bit 5 stuck at 1), expecting a fail at exactly that macro and address.
@@ -69,7 +69,7 @@ Four-state reset
      - ``tdo`` (sampled on the rising edge)
      -
 
-``scripts/four_state.sh`` runs it on the RTL, or with ``--synth`` or ``--netlist`` on a netlist with the kit's cell models. The placed netlist is run from the Verilog files that ``bist_sim.sh --final`` writes under ``build/checks/bist/final_*``. ``--replace RTL_FILE COPY`` runs the RTL with one file replaced, which is how the negative run below was made. ``+report_limit=N`` on the simulator command prints more than the first ten errors.
+``scripts/four_state.sh`` runs it on the RTL, or with ``--synth`` or ``--netlist`` on a netlist with the kit's cell models. The placed netlist is run from the Verilog files that ``bist_sim.sh --placed`` writes under ``build/checks/bist/placed_*``. ``--replace RTL_FILE COPY`` runs the RTL with one file replaced, which is how the negative run below was made. ``+report_limit=N`` on the simulator command prints more than the first ten errors.
 
 SLVT share
 ----------
@@ -144,6 +144,21 @@ The two-state netlist run first reported the wrong BIST address. On the synthesi
    FAIL bist_sim: synth faulty run, expected macro 17 address 100
 
 Two words are four cycles in a two-operation March element, which is what the controller's five-stage address pipeline (on the gated clock ``pipe_clk``) gives if data runs through all its stages on one edge. The kit's ``DFFHQN`` models are built on UDP tables, and with the platform's ``dff.v`` models read ahead of them the same netlist reports address 100 in Verilator. ``bist_sim.sh`` now does that for two-state runs, so this was a simulation race and not a fault of the netlist. The scan flip-flops (``SDFH``) of the placed netlist have no such replacement, so the placed netlist is run in four states.
+
+On the routed netlists of run 13 the BIST check passes in the four-state simulator, clean and with
+the planted fault reported at macro 17 address 100 (``BIST_STATUS`` 0x648b, 2,765 core cycles, 8 s
+for both runs). In the two-state simulator the clean run passes, but the faulty run reports the
+planted fault one word late::
+
+   BIST_STATUS 0x658b done 1 fail 1 running 0 macro 17 address 101 after 4 polls
+   ERROR failing address 101, expected 100
+   FAIL bist_sim: final faulty run, expected macro 17 address 100
+
+The routed netlists hold the clock tree's buffers and scan flops (``SDFH``), for which there is no
+replacement like ``dff.v``, and a zero-delay simulation of a buffered clock tree can let data pass
+a register on the same edge. We take the miss to be such a race, as the synthesized netlist's
+two-word shift was, but have not shown it. ``make own-checks`` runs both simulators and fails on
+the two-state run, which is listed in ``signoff/pending``.
 
 Negative runs
 -------------
@@ -293,7 +308,7 @@ Setup is judged at SS and hold at FF, in every mode. Negative slack anywhere fai
 
 A session takes about 30 s in the place-and-route tool. The same session in OpenSTA took 4.5 min, and it gave ``tdo`` a setup slack 7 ps better (-116.4 against -123.4 ps on an earlier top layout).
 
-Results on the same final netlists and parasitics, in ps:
+Results on the final netlists and parasitics of the layouts of run 13, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -305,39 +320,52 @@ Results on the same final netlists and parasitics, in ps:
      - Hold TNS (FF)
      - ``tdo`` setup (SS)
    * - ``func``
-     - 51.9
+     - 111.0
      - 0
-     - -6.0 (229 endpoints)
-     - -402.2
-     - -128.3
+     - 6.4
+     - 0
+     - -126.9
    * - ``shift``
-     - -2370.8 (5 endpoints)
-     - -11745.5
-     - -6.0 (229 endpoints)
-     - -402.2
-     - -128.3
+     - 269.1
+     - 0
+     - 6.4
+     - 0
+     - -126.9
    * - ``capture``
-     - 51.9
+     - 111.0
      - 0
-     - -6.0 (229 endpoints)
-     - -402.2
-     - -128.3
+     - 6.4
+     - 0
+     - -126.9
    * - ``mbist``
-     - 51.9
+     - 111.0
      - 0
-     - -6.0 (229 endpoints)
-     - -402.2
-     - -128.3
+     - 6.4
+     - 0
+     - -126.9
 
-The check fails on two findings. No path within the top, within a slice or across a slice boundary has negative slack. The worst path across a boundary in ``func`` has 267.6 ps of setup slack (``u_slice0/u_completion.drop_event`` to ``u_apb_regs.g_counter[3].count[21]``) and 23.3 ps of hold slack (``scan_in[24]`` into slice 3).
+The check passes. The worst path across a slice boundary in ``func`` has 273.8 ps of setup slack
+(``u_slice2/u_issue.events[1]`` to ``u_apb_regs.g_counter[1].count[17]``) and 20.1 ps of hold
+slack (``u_slice2/u_store.used[0]`` to ``u_apb_regs.response_data[8]``).
 
-- Hold at the input ports. All 229 hold misses start at a die-link or channel input and end at a port register of the top (``u_ingress0``, ``u_ingress1``, ``u_cpl_steer``, ``u_rsp_arb*``). The port budgets count from the register nearest the mean clock arrival. The top alone takes that mean over its own registers, but flat it is taken over the slices' registers too, which are three quarters of the total. The reference moves to a slice register (``u_slice0/u_input.spare_data[83]``) whose clock arrives earlier, at 174.2 ps at FF, and the input paths lose their margin. The top's own final report has 6.3 ps of hold slack at FF. Whether the budget should count from the mean over the whole die is a question for the constraints, and until it is settled the flat run reports the misses.
-- Scan inputs into ``pclk`` registers in ``shift``. Chains 33 to 37 begin with ``pclk`` registers. The clock crossing bound of 1111 ps from ``clk`` to ``pclk`` also covers the ``scan_in`` ports, which are timed against ``clk`` with the 3000 ps scan budget of ``shift``, so the bound cannot be met (worst ``scan_in[33]`` to ``u_apb_regs.settle_count[1]``, -2370.8 ps). In silicon both clocks come from the tester in phase at 10 ns. The shift mode file needs an exception for the scan inputs, or the crossing bounds need to start at registers only.
+Two findings of earlier runs were settled:
+
+- Hold at the input ports. On the layouts of run 12, 229 paths from a die-link or channel input to
+  a port register of the top missed hold by up to 6.0 ps at FF. The port budgets count from the
+  register nearest the mean clock arrival. The top alone takes that mean over its own registers, but
+  flat it is taken over the slices' registers too, which are three quarters of the total and whose
+  clocks arrive earlier, so the reference moves about 27 ps earlier at FF. The flow now repairs the
+  core-clock inputs 35 ps beyond the constraints (Timing constraints, Input hold in the flow). With
+  15 ps, 16 paths still missed, the worst ``scan_in[35]`` by 14.3 ps.
+- Scan inputs into ``pclk`` registers in ``shift``. Chains 33 to 37 begin with ``pclk`` registers,
+  and the crossing bound from ``clk`` to ``pclk`` also covered the ``scan_in`` ports (-2370.8 ps
+  in ``shift`` on an earlier layout). The constraints now bound those scan inputs by the core period
+  of the mode, and the flat run meets them.
 
 Negative run
 ~~~~~~~~~~~~
 
-``scripts/flat_timing.sh --sdc-dir build/checks2/bad/sdc --modes func --name bad_period`` reads a scratch copy of the constraints whose ``func`` file sets the core clock to 1000 ps. Setup then fails inside the slices as well:
+``scripts/flat_timing.sh --sdc-dir build/checks2/bad/sdc --modes func --name bad_period`` reads a scratch copy of the constraints whose ``func`` file sets the core clock to 1000 ps. On the layouts of run 12, setup then failed inside the slices as well:
 
 .. code-block:: text
 
@@ -352,3 +380,20 @@ Limits of the scan and timing checks
 - The shift bench has no timing (no SDF). Shift timing is covered by the flat timing in ``shift``.
 - The bench shifts only. It does not capture, so the capture paths and the test-mode reset bypasses are not simulated.
 - Flat timing reads the slice's SPEF under each instance path. Coupling between a slice and the top's wires over it is not extracted.
+
+Supply points
+-------------
+
+``scripts/bump_points.py`` writes the top's ``[power.sources]`` table from the bump map and the M9
+strap geometry of ``flow/ght_top/pdn.tcl`` (Floorplan, Power grid), and with ``--check FILE`` fails
+unless the file holds exactly that table. ``make own-checks`` runs it on ``signoff/ght_top.toml``,
+so a change of the strap pitch or offset that leaves the source points on the old straps fails there
+and not only in the sign-off's drop check.
+
+Negative run: on the configuration of run 12, whose points lay on the 10 um straps, it failed::
+
+   FAIL bump_points: signoff/ght_top.toml does not hold the table that scripts/bump_points.py writes
+
+On the configuration of run 13 it passes::
+
+   PASS bump_points: signoff/ght_top.toml holds the supply points of 336 VDD and 288 VSS source points

@@ -25,7 +25,7 @@ simulator=two_state
 
 while [ $# -gt 0 ]; do
   case "$1" in
-    --rtl|--synth|--final) source_kind=${1#--}; shift ;;
+    --rtl|--synth|--final|--placed) source_kind=${1#--}; shift ;;
     --netlist) source_kind=netlist; shift
       while [ $# -gt 0 ] && [ "${1#--}" = "$1" ]; do netlists+=("$1"); shift; done ;;
     --def) source_kind=def; shift
@@ -37,7 +37,7 @@ while [ $# -gt 0 ]; do
     --expect-addr) expect_addr=$2; shift 2 ;;
     --fault-only) run_clean=0; shift ;;
     --four-state) simulator=four_state; shift ;;
-    *) echo "usage: $0 [--rtl | --synth | --final | --netlist FILE... | --def FILE...]" \
+    *) echo "usage: $0 [--rtl | --synth | --final | --placed | --netlist FILE... | --def FILE...]" \
          "[--fault MACRO ADDRESS [BIT [VALUE]]] [--expect-macro N] [--expect-addr N] [--fault-only] [--four-state]"
        exit 2 ;;
   esac
@@ -81,6 +81,8 @@ case $source_kind in
   synth)
     netlists=(build/ght_top/synth.v) ;;
   final)
+    netlists=(build/ght_top/final.v build/ght_slice/final.v) ;;
+  placed)
     defs=(build/ght_top/place.def build/ght_slice/place.def) ;;
 esac
 
