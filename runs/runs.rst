@@ -204,3 +204,25 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0
      - 42,282
      - n/a
+   * - `13 <13_slice_signoff_top_grid.rst>`_
+     - fe8c8e2
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - +32.8
+     - 0
+     - +7.8
+     - 0
+     - 0 in its sample
+     - 32,763
+     - 5,138
+   * - `13 <13_slice_signoff_top_grid.rst>`_
+     - 8e74981
+     - top
+     - whole sign-off, FAIL (DRC M4.W.3)
+     - -117.6 (``tdo``)
+     - -117.6
+     - +6.3
+     - 23 edges, one track each
+     - 206 markers of M4.W.3
+     - 45,292
+     - 6,273
