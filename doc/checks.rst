@@ -41,7 +41,7 @@ Memory BIST through the TAP
 
 The testbench ``tb/ght_bist_tap_tb.sv`` drives only the top ports. ``clk`` runs at 1.111 ns and ``tck`` at 20 ns, every other input is held low, and ``scan_en`` is low. After reset it reads ``IDCODE`` (0x14754001) without an IR scan, loads ``BIST_START`` and shifts in a 1, loads ``BIST_STATUS`` and captures it until ``done`` is set, then compares ``fail``, the failing macro and the failing address with the plusargs ``+expect_fail``, ``+expect_macro`` and ``+expect_addr``. A watchdog ends the run at 50,000 core cycles.
 
-``scripts/bist_sim.sh`` builds the bench once, on the RTL, the synthesized netlist (top and slice netlists together, since the top holds the slice as a black box), the routed netlists of both levels (``--final``) or the placed netlist (``--placed``, written from both DEF files by OpenROAD). Netlists use the kit's RVT cell models in place, and LVT and SLVT instances are renamed to their RVT twins in a copy under ``build/``, because the kit has no models for them. The macros use copies of our own models that can hold one bit of one word of one instance stuck. The bench then runs twice:
+``scripts/bist_sim.sh`` builds the bench once, on the RTL, the synthesized netlist (top and slice netlists together, since the top holds the slice as a black box), the routed netlists of both levels (``--final``) or the placed netlist (``--placed``, written from both DEF files by OpenROAD). Netlists use the kit's RVT cell models in place, and LVT and SLVT instances are renamed to their RVT twins in a copy under ``build/``, because the kit has no models for them. The macros use our own models from ``rtl/macros``, which can hold one bit of one word of one named instance stuck (off unless a run names the instance). The bench then runs twice:
 
 - clean, expecting a pass,
 - with the fault given by ``--fault MACRO ADDRESS [BIT [VALUE]]`` (default macro 17, the pending table of slice 2, address 100, bit 5 stuck at 1), expecting a fail at exactly that macro and address.

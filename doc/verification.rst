@@ -107,6 +107,10 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      - The slot-age sweep described below, in every slice, for each young slot from 0 to 62, once with the chains in token order and once shuffled (504 events). Completion latency 4 to 8 cycles, ``mem_req_ready`` high.
      -
      - ``FIGURE slot_pairs_contested``, ``FIGURE slot_age_pairs_min``
+   * - ``bist_fault``
+     - March C- through the TAP with one bit of one word of slice 0's reorder header register file held stuck by the macro model (``+fault_path``, ``+fault_address``, ``+fault_bit``, ``+fault_value``), no traffic; ``BIST_STATUS`` must give done, fail, the macro (``+fault_macro``) and the address, and read 0 after ``rst_n``
+     - mutants 7 and 104 of the slice
+     - ``BIST_STATUS`` after the run
 
 Model cases
 ~~~~~~~~~~~
@@ -152,7 +156,7 @@ BIST run length
 
 The interface gives a run of fewer than 1,400 core cycles, but done is seen only through ``BIST_STATUS``. Its crossing into ``tck`` and the capture add up to three ``tck`` periods (54 core cycles), and the interface does not state the crossing. The shortest DR loop that shifts out done takes five ``tck`` cycles (90 core cycles), so polling alone brackets done no closer than that. The bench takes the run to start at the edge before the first held cycle and polls every five ``tck`` cycles from 1,000 cycles on, with the loop aligned so that one capture falls on the first ``tck`` edge at or after 1,400 core cycles plus three ``tck`` periods. Done must be captured there. A run that ends before 1,400 cycles always passes, and a pass proves a run shorter than 1,400 cycles plus two ``tck`` periods (1,436 cycles), since done can be captured as early as two ``tck`` edges after it rises. An exact figure needs the run's internal done, which the bench does not probe.
 
-The runs for sign-off are ``+test=workload``, ``+test=latency``, ``+test=order_busy``, ``+test=last_free``, ``+test=reserve``, ``+test=stale``, ``+test=reset_core``, ``+test=reset_apb_tap``, ``+test=bist``, ``+test=cpl_drop``, ``+test=random +seed=1`` and ``+test=slot_age``. The parts of ``reset_apb_tap`` can also be run alone as ``reset_apb`` and ``reset_tap``.
+The runs for sign-off are ``+test=workload``, ``+test=latency``, ``+test=order_busy``, ``+test=last_free``, ``+test=reserve``, ``+test=stale``, ``+test=reset_core``, ``+test=reset_apb_tap``, ``+test=bist``, ``+test=cpl_drop``, ``+test=random +seed=1`` and ``+test=slot_age``, the 12 that the sign-off allows. ``scripts/run_bench.sh`` also runs ``+test=bist_fault +fault_path=ght_tb.dut.u_slice0.u_store.u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1``. The parts of ``reset_apb_tap`` can also be run alone as ``reset_apb`` and ``reset_tap``.
 
 Slot age order
 ~~~~~~~~~~~~~~
@@ -274,6 +278,10 @@ Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRAC
      - pass
      - 9.6
      - 504 events, 29,232 picks of a chain slot beside the young slot (58 per event on average); 3,941 to 3,947 ordered slot pairs met per slice
+   * - ``bist_fault``
+     - pass
+     - 0.2
+     - ``BIST_STATUS`` 1133: done, fail, macro 6, address 17; 0 after ``rst_n``
 
 The coverage figure below was measured before the model cases were added. All runs together covered 97.9% of the RTL's line and branch points as Verilator counts them (``--coverage-line``). The BIST controller (93%, its failure paths), the APB registers (94%) and the TAP (97%) were the least covered.
 
@@ -390,12 +398,12 @@ The slice-level check mutates the slice netlist of all four slices at once and r
      - equivalent in simulation (below)
    * - 7
      - the slice collars never read during BIST
-     - survived
-     - equivalent with fault-free macros (below)
+     - survived (also in the whole run of run 13)
+     - caught by ``bist_fault`` of ``scripts/run_bench.sh`` (``BIST_STATUS`` 0001, expected 1133), not in the sign-off's bench
    * - 104
      - the reorder header collar never reads during BIST
-     - survived
-     - equivalent with fault-free macros (below)
+     - survived (also in the whole run of run 13)
+     - caught by ``bist_fault`` of ``scripts/run_bench.sh`` (``BIST_STATUS`` 0001, expected 1133), not in the sign-off's bench
    * - 95
      - the pick register loads in every cycle in which it is free, also when no slot is a candidate
      - survived
@@ -435,7 +443,7 @@ The slice-level counts are therefore 27 of 30 over all modules and 18 of 20 in c
 
 Mutant 6 inverts the clock of the gate in front of the key register of tag entry 37, so the key loads half a cycle early, in the middle of the cycle in which the entry is captured. The gate's enable and the key's inputs come from slice registers, so both are settled by then and the register takes the same value as at the rising edge. The key is written only into the lowest free entry, and every lookup is qualified by the entry's valid flag, which still rises at the next rising edge. No lookup therefore sees the early key. The change is a half-cycle timing path, which static timing of the netlist checks and a zero-delay simulation cannot.
 
-Mutants 7 and 104 stop the reads of March C- in every slice collar (7) or in the reorder header collar (104). A collar raises its fail flag only on a read whose data differ from the expected bit, and in the run every read follows a write of the same word by the same march, so a fault-free macro never fails. ``BIST_STATUS`` reads done and pass either way. After the run only ``rst_n`` releases the hold, the compare registers clear with ``bist_active``, and the functional side reads every word before it uses the output register. A difference would need a macro whose contents differ from the march pattern at a read, which the ports cannot make: the macro models have no faults, the scan chains are not in the RTL, and the run always starts with its write element.
+Mutants 7 and 104 stop the reads of March C- in every slice collar (7) or in the reorder header collar (104). A collar raises its fail flag only on a read whose data differ from the expected bit, so with fault-free macros ``BIST_STATUS`` reads done and pass either way, and no port differs. The bench therefore gained the run ``bist_fault``: our macro models can hold one bit of one word of one named instance stuck (``+fault_path``, ``+fault_address``, ``+fault_bit``, ``+fault_value``; off unless the instance is named), and the run plants bit 3 of address 17 of slice 0's reorder header register file stuck at 1, runs March C- through the TAP with no traffic, and expects ``BIST_STATUS`` 1133 (done, fail, macro 6, address 17), then 0 after ``rst_n``. The RTL passes it. Built from the RTL with each mutant written in by hand (``bist_read_q`` loaded with 0 for 7, the collar's BIST read enable tied to 0 for 104), the run fails on both with ``BIST_STATUS`` 0001. The sign-off takes at most 12 bench runs, and the bench already has 12, so ``bist_fault`` runs in ``scripts/run_bench.sh`` and not in the sign-off's bench: the sign-off's mutation check still counts 7 and 104 as survivors. Folding the planted fault into the ``bist`` run, armed by the bench after its clean run, would bring it into the sign-off.
 
 Mutant 95 loads the pick register with slot 0 when no slot is a candidate, in a cycle in which the register is free. The pick valid flag is loaded under the same condition and falls in that cycle, and the pick slot is used only by the read stage and as the macros' read address, both enabled by the read load, which needs the valid flag. The next load with a candidate writes the right slot before it is used, so the mutant is equivalent.
 

@@ -132,40 +132,15 @@ else
 fi
 
 # FAULTY MACRO MODELS
-# The bench runs on copies of both macro models that can answer every read of one word in one
-# instance with one bit stuck, which March C- sees as a stuck-at cell. The fault is off unless the
-# run names the instance, so the clean run and the faulty run share one build.
-mkdir -p "$out/models"
-cat > "$out/models/fault.svh" <<'EOF'
-
-  // PLANTED FAULT
-  string fault_path;
-  int fault_address;
-  int fault_bit;
-  int fault_value;
-  bit planted;
-
-  initial begin
-    planted = $value$plusargs("fault_path=%s", fault_path) && $sformatf("%m") == fault_path;
-    void'($value$plusargs("fault_address=%d", fault_address));
-    void'($value$plusargs("fault_bit=%d", fault_bit));
-    void'($value$plusargs("fault_value=%d", fault_value));
-  end
-
-  function automatic logic [63:0] stuck(input logic [63:0] word, input int address);
-    if (planted && address == fault_address) word[fault_bit] = fault_value[0];
-    return word;
-  endfunction
-EOF
+# Our macro models can answer every read of one word in one instance with one bit stuck, which
+# March C- sees as a stuck-at cell. The fault is off unless the run names the instance, so the clean
+# run and the faulty run share one build.
 models=()
 for model in fakeregfile_64x64 fakeregfile_128x64; do
-  sed -e "/^  logic \[63:0\] mem \[[0-9]*\];/r $out/models/fault.svh" \
-      -e "s/rdata_out <= mem\[raddr_in\];/rdata_out <= stuck(mem[raddr_in], int'(raddr_in));/" \
-      rtl/macros/$model.sv > "$out/models/$model.sv"
-  if [ "$(grep -c 'stuck(' "$out/models/$model.sv")" -ne 2 ]; then
-    echo "could not plant the fault in $model"; exit 1
+  if [ "$(grep -c 'stuck(' rtl/macros/$model.sv)" -ne 2 ]; then
+    echo "FAIL bist_sim: rtl/macros/$model.sv has no planted-fault hook"; exit 1
   fi
-  models+=("$out/models/$model.sv")
+  models+=(rtl/macros/$model.sv)
 done
 
 # BUILD AND RUN

@@ -2301,6 +2301,49 @@ module ght_tb;
     wait_cycles(400);
   endtask
 
+  // BIST WITH A PLANTED FAULT
+  // The macro models hold one bit of one word of the instance named by +fault_path stuck (see
+  // rtl/macros). A run of March C- must then end in done and fail, with the macro number
+  // (+fault_macro) and address (+fault_address) of that word, and rst_n must clear the status.
+  // The faulty word would corrupt traffic too, so this run sends none.
+  task automatic test_bist_fault();
+    logic [63:0] value;
+    logic [15:0] expected;
+    int fault_macro;
+    int fault_address;
+    real run_start;
+    real deadline;
+    real busy_at;
+    real done_at;
+
+    if (!$value$plusargs("fault_macro=%d", fault_macro) || !$value$plusargs("fault_address=%d", fault_address))
+      fail("bist_fault needs +fault_macro and +fault_address");
+    expected = {8'(fault_address), 5'(fault_macro), 3'b011};
+
+    tap_ir(IR_BIST_START);
+    tap_dr(1, 64'h1, value, 1'b1);
+    tap_ir(IR_BIST_STATUS);
+    run_start = -1.0;
+    while (!in_bist_hold) wait_cycles(1);
+    run_start = bist_hold_time - SAMPLE_DELAY_NS - period_ns / 2.0;
+    deadline = run_start + BIST_CYCLE_LIMIT * period_ns + BIST_DONE_CROSSING * TCK_PERIOD_NS;
+    while ($realtime < run_start + 1000.0 * period_ns) tap_idle(1);
+    tap_poll_done(deadline, busy_at, done_at);
+    if (done_at < 0.0) fail("BIST done never captured with a planted fault");
+    tap_dr(16, 64'h0, value);
+    $display("BIST_STATUS %04h with the fault planted in macro %0d address %0d", value[15:0], fault_macro,
+             fault_address);
+    if (value[15:0] != expected)
+      fail($sformatf("BIST_STATUS %04h with a planted fault, expected %04h (done, fail, macro %0d, address %0d)",
+                     value[15:0], expected, fault_macro, fault_address));
+    wait_cycles(100);
+    core_reset(20);
+    wait_cycles(10);
+    tap_dr(16, 64'h0, value);
+    if (value[15:0] != 16'h0) fail($sformatf("BIST_STATUS %04h after rst_n", value[15:0]));
+    wait_cycles(100);
+  endtask
+
   // COMPLETION DROP, COUNTERS AND HASH
   function automatic void inject_drop(int slice);
     completion_t c;
@@ -2565,6 +2608,7 @@ module ght_tb;
         test_reset_apb();
       end
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "cpl_drop": test_cpl_drop();
       "random": test_random(8, cycles > 0 ? cycles : 1200);
       "slot_age": test_slot_age();

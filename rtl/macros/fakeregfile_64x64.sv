@@ -13,6 +13,28 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [64];
 
+  // PLANTED FAULT
+  // A bench can make one word of one instance answer every read with one bit stuck, which March C-
+  // sees as a stuck-at cell: +fault_path=INSTANCE +fault_address=N +fault_bit=B +fault_value=V.
+  // Without +fault_path naming this instance the model reads as the kit's macro does.
+  string fault_path;
+  int fault_address;
+  int fault_bit;
+  int fault_value;
+  bit planted;
+
+  initial begin
+    planted = $value$plusargs("fault_path=%s", fault_path) && $sformatf("%m") == fault_path;
+    void'($value$plusargs("fault_address=%d", fault_address));
+    void'($value$plusargs("fault_bit=%d", fault_bit));
+    void'($value$plusargs("fault_value=%d", fault_value));
+  end
+
+  function automatic logic [63:0] stuck(input logic [63:0] word, input int address);
+    if (planted && address == fault_address) word[fault_bit] = fault_value[0];
+    return word;
+  endfunction
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
@@ -24,7 +46,7 @@ module fakeregfile_64x64 (
     if (ren_in && wen_in && (waddr_in == raddr_in)) begin
       rdata_out <= 'x;
     end else if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= stuck(mem[raddr_in], int'(raddr_in));
     end
   end
 
