@@ -176,5 +176,10 @@ own register files, whose grid joins M4 to M5 in the same way, hold them too was
 meets the rails without a pad of its own, is the fix; it needs a rebuild and whole runs of both
 levels, which did not fit in this run. The miss is listed in ``signoff/pending``.
 
-A run of the slice's DRC alone on other windows (``--seed 7``) was started to check the slice at its
-own level.
+In the top's window 139 the marker at (259.608, 118.14) um is an M4 rectangle of 0.216 x 0.096 um
+standing alone, under an M5 strap of the same width: inside the slice's GDS the kit's register files
+have no layout, and the top's check draws LEF pins only for its own ``fakeregfile_64x64`` instances,
+so no M4 rail surrounds the pad there. None of the 36 windows of the slice's own run held any shape at
+the corresponding slice point (7.86, 48.53) um, and a second slice DRC run on 36 other windows
+(``--seed 7``) passed too. Whether the pads break the rule inside a register file's real layout,
+whose rails are also 0.096 um tall, is not known; the top's check, as run, fails.
