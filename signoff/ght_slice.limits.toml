@@ -26,3 +26,9 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# At 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9294

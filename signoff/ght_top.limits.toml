@@ -10,7 +10,8 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw = { fakeregfile_64x64 = 2.0, fakeregfile_128x64 = 3.0 }
+# The 128x64 register files sit only inside the slices, whose own runs count their power.
+macro_mw = { fakeregfile_64x64 = 2.0 }
 
 # CLOCKS
 [[timing.clock]]
@@ -73,3 +74,9 @@ min = 990
 [[goal]]
 figure = "bench_in_order_latency_cycles"
 max = 13
+
+# OUTLINE
+# Four slices in a row with their channels and the spine, at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 70238
