@@ -57,6 +57,9 @@ foreach entry $::detached_clock_pins {
   utl::info FLW 864 "$inst_name clocked by [$buffer getName] ([[$leaf_buffer getMaster] getName]) beside\
     [$leaf_buffer getName], [format %.1f [expr { $best_distance / double($dbu) }]] um from its flop"
 }
+if { [info exists ::env(EARLY_CLOCK_FLOPS)] } {
+  source [file join [file dirname [info script]] tap_clock.tcl]
+}
 global_connect
 detailed_placement
 

@@ -36,6 +36,7 @@ export MACRO_ROWS_HALO_Y = 2
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/ght_slice/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/common/pdn_vias.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

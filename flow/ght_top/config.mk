@@ -44,6 +44,7 @@ export MACRO_ROWS_HALO_Y = 2
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/ght_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/common/pdn_vias.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -78,6 +79,10 @@ export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75
 export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# tdo launches on the falling edge of tck against the TAP registers' mean arrival (review finding R12).
+export EARLY_CLOCK_PORT = tck
+export EARLY_CLOCK_FLOPS = u_tap.tdo*
+export EARLY_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export PORT_SKEW_EXCLUDE = scan_* rst_n presetn trst_n
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
