@@ -3,7 +3,7 @@ Gloxinia-HT specification
 
 Gloxinia-HT is the home tracker of one HBM channel group on the coherent memory die of a chiplet GPU. The die carries 16 of them. Two adaptive-routed die links deliver requests out of order, each carrying an ordering token that the requesting die's ordering point assigned per line. The tracker issues a request to the channel controller as soon as it is in order, parks an early one, and replays it when its predecessor issues.
 
-We build it in ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C) as a top level with four identical hardened slices, about 116,000 placed cells and 22 SRAM macros. What is seen at the ports and registers is given in the interface note (Gloxinia-HT interface), which is the reference for verification. This note gives the structure, the clocking, the sizes and the margins.
+We build it in ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C) as a top level with four identical hardened slices, about 176,500 placed cells (116,000 in the first plan) and 22 SRAM macros. What is seen at the ports and registers is given in the interface note (Gloxinia-HT interface), which is the reference for verification. This note gives the structure, the clocking, the sizes and the margins.
 
 Levels
 ------
@@ -14,20 +14,25 @@ Levels
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Synthesized cells (plan)
+     - Placed cells (plan)
      - Macros
    * - top
      - ``ght_top``
      - 1
-     - 16,000
+     - 24,800
+     - 45,300
      - 6 x fakeregfile_64x64
    * - slice
      - ``ght_slice``
      - ``u_slice0`` to ``u_slice3``, west to east
      - 25,000
+     - 32,800
      - 3 x fakeregfile_64x64, 1 x fakeregfile_128x64
 
-The size is 4 x 25,000 + 16,000 = 116,000 placed cells, of which 41,000 are unique. The slice parameter ``TRACKED_LINES`` (tag entries per slice) moves the size most. It is set once in ``ght_pkg`` after the first synthesis, within 24 to 40, and the top instantiates the slices with no parameter override. Throughput holds over that range, and only parking capacity changes.
+The design holds about 4 x 32,800 + 45,300 = 176,500 placed cells, of which 78,100 are unique. The first plan gave 16,000 cells for the top and 116,000 placed cells in all. It left out the two-entry skid buffers at every registered boundary (5,320 flops and 5,150 multiplexers at the top), an inverter on each register bit, because the only flop with a scan twin has an inverted output (5,479 at the top), and the clock and hold buffers (Gloxinia-HT run records, first synthesis). Placement adds about 7,700 cells to each slice and 20,300 to the top, where about 13,600 are hold buffers on short paths. The sign-off's cell ceiling stays at twice the first estimate of each level (50,000 and 32,000), because synthesis settings alone move a count by half.
+
+The slice parameter ``TRACKED_LINES`` (tag entries per slice) moves the size most. It is set once in ``ght_pkg`` after the first synthesis, within 24 to 40, and the top instantiates the slices with no parameter override. Throughput holds over that range, and only parking capacity changes.
 
 Clocks, resets and modes
 ------------------------
