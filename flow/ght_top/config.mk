@@ -76,23 +76,30 @@ export FLOW_SDC = $(LEVEL_BUILD)/synth.sdc
 # CLOCK TREE
 export CTS_DETACHED_MACROS = fakeregfile_64x64
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L -max_skew 40
-export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_prepare.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/ght_top/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/ght_top/cts_repair.tcl
+# The slices' clock pins hang on a tree of their own from the root, and the top's registers sit
+# behind a shared trunk of five buffers, so that both meet at the slices' mean register arrival
+# (about 410 ps at SS and 235 ps at FF).
+export CTS_DETACHED_BLOCKS = ght_slice
+export SLICE_CLOCK_CELL = BUFx12_ASAP7_75t_L
+export TOP_CLOCK_TRUNK_CELLS = BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 # tdo launches on the falling edge of tck against the TAP registers' mean arrival (review finding R12).
 export EARLY_CLOCK_PORT = tck
 export EARLY_CLOCK_FLOPS = u_tap.tdo*
-export EARLY_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export EARLY_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+  BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export PORT_SKEW_EXCLUDE = scan_* rst_n presetn trst_n
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
-# Timed flat, the core clock's port delays count from the mean clock arrival over the slices'
-# registers as well as the top's. At FF that reference stands about 27 ps earlier than the top's own
-# (191.4 against 218.4 ps), so the inputs' hold is that much worse flat than in the top's own
-# sign-off. The core inputs are repaired 35 ps beyond the constraints: with 15 ps, 16 input paths
-# still missed flat by up to 14.3 ps. A 15 ps margin for every path instead found 4,550 endpoints
-# and took over 13,000 hold buffers.
-export FLOW_INPUT_HOLD_MARGIN = 35
+# Timed flat, the core clock's port delays count from the mean clock arrival over all registers,
+# the slices' included. The slices' clock is balanced on their port registers, which sit later in
+# the slice than its mean register, so at FF the flat reference stands about 28 ps ahead of the
+# top's own (201 against 229 ps). The core inputs are repaired 25 ps beyond the constraints, which
+# with the 5 ps hold margin covers that. With 10 ps, one scan input missed flat by 0.4 ps.
+export FLOW_INPUT_HOLD_MARGIN = 25
 export FLOW_INPUT_HOLD_PORTS = link0_req_* link0_rsp_ready link1_req_* link1_rsp_ready mem_req_ready mem_cpl_* \
   scan_in*
 
