@@ -281,11 +281,21 @@ handoff: final
 	cp $(BUILD)/ght_slice/final.v $(HANDOFF)/ght_slice.v
 	cp $(BUILD)/ght_top/final.spef $(HANDOFF)/ght_top.spef
 	cp $(BUILD)/ght_slice/final.spef $(HANDOFF)/ght_slice.spef
-	for mode in func shift capture mbist; do \
-	  cat constraints/ght_top_$$mode.sdc constraints/ght_top.sdc > $(HANDOFF)/ght_top_$$mode.sdc; \
+	cp $(BUILD)/ght_slice/final.gds $(HANDOFF)/ght_slice.gds
+	cp $(SLICE_VIEWS_DIR_final)/ght_slice.lef $(SLICE_VIEWS_DIR_final)/ght_slice_*.lib $(HANDOFF)/
+	for level in ght_top ght_slice; do \
+	  for mode in func shift capture mbist; do \
+	    cat constraints/$${level}_$$mode.sdc constraints/$$level.sdc > $(HANDOFF)/$${level}_$$mode.sdc; \
+	  done; \
+	  cp floorplan/pins/$$level.pins $(HANDOFF)/$$level.pins; \
 	done
-	cp floorplan/pins/ght_top.pins $(HANDOFF)/ght_top.pins
 	ls $(HANDOFF)
+
+# The committed chain report of the final layouts.
+.PHONY: chain-report
+chain-report: final
+	python3 scripts/chain_report.py
+	cp $(BUILD)/reports/scan_chains.rst doc/scan_chains.rst
 
 # SIGN-OFF
 # The slice is judged whole first, then the top, then the project's own checks. Every part runs even
