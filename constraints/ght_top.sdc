@@ -124,9 +124,8 @@ set_output_delay {*}$core -min 0 [get_ports scan_out]
 # Five top chains start in the APB domain, so their scan inputs reach pclk flops. The tester shifts
 # every chain on one shift clock, so these inputs are bounded by the core period of the mode (the shift
 # period in shift) rather than by the 1111 ps of the functional clk to pclk crossing. Outside shift the
-# scan enable is low and no path from scan_in reaches a flop. The chains are stitched after placement,
-# and the bound is set once the scan inputs drive them.
-set scan_in_nets [get_nets -quiet scan_in*]
-if { [llength $scan_in_nets] > 0 && [llength [get_pins -quiet -of_objects $scan_in_nets]] > 0 } {
+# scan enable is low and no path from scan_in reaches a flop. Scan flops replace the plain ones after
+# the floorplan, so the synthesized netlist has no path to bound and the bound waits for them.
+if { [llength [get_pins -quiet */SI]] > 0 } {
   set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_in*] -to [get_clocks pclk]
 }
