@@ -108,3 +108,62 @@ Second review
      - high
      - Credits per source die for open multi-request sequences, with the total at most ``TRACKED_LINES``.
      - message model with and without credits; bench ``workload`` counting in-order retries
+
+Review of the top clock structure
+---------------------------------
+
+The top's clock was rebuilt after its first layouts. The slices' clock pins now hang on a balanced tree of seven BUFx12 from the ``clk`` pin, the top's tree stands behind a trunk of five BUFx8 that all its registers share, and the ``tdo`` flop is clocked from the ``tck`` pin while the rest of the TAP sits behind six BUFx2. We worked cases through this structure on the rebuilt layout, using its stage reports, the flat timing report with the path reports of its sessions, and a trace of the routed netlist. The findings were made on a layout with a trunk of five buffers. Clock arrivals are quoted as the reports print them, with the 5% derate, except where they are said to be without derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Slice-to-top hold. The trunk was sized for the slices' port registers at 178 + 229 = 407 ps (SS) and 102 + 129 = 231 ps (FF), and both terms are late. Routed, the slice pins arrive at 168.9 ps (SS) against 178.4 ps at the clock-tree stage. The slice's register means of 228.8 and 128.9 ps are taken behind the BUFx4 driving cell of the slice's constraints (14.5 ps and a 42 ps slew at its root buffer at SS), which the top's leaf buffer does not repeat. Flat, the slices' port registers stand at about 374 ps (SS) and 205 ps (FF) without derate, against the top's mean of 402.0 and 229.0 ps, so they run 24 to 30 ps ahead of the top instead of 2 to 5 ps behind it. The two sides share only the ``clk`` pin's net (CRPR 0.0 on every crossing), so the offset adds in full to about 22 ps (FF) of derate. About 3,970 of the 11,733 hold buffers sit between a slice output and a top register or port. The same offset puts the flat port reference 28 ps ahead of the top's at FF, which is what the 25 ps of ``FLOW_INPUT_HOLD_MARGIN`` covers. The flow settings explain that offset by slice port registers later than the slice's mean, but the slice's final report puts them within 7.0 ps (SS) and 5.4 ps (FF) of it.
+     - medium
+     - The trunk is sized from the slices' register arrival as the top sees it, the routed pin arrival plus the slice view's clock-tree path, or the flat mean of the slices' registers, at SS and FF. The input hold margin is then derived again from the offset left between the flat reference and the top's.
+     - flat timing with the mean arrival of the top's and of each slice's port registers at SS and FF, and the hold buffers on slice-to-top paths counted before and after (not yet run)
+   * - T2
+     - A rebuild moves the balance and no check notices. The trunk, the slice feed cell and the ``tck`` delay chain are fixed cell lists sized on one layout. On this layout the slice pins moved by about 9.5 ps between the clock-tree stage and routing, the top's tree came out at 284.0 to 304.2 ps, and the ``tck`` chain had to grow from four buffers to six after a rebuild left ``tdo`` 1.1 ps short at FF. The stage reports compare the top's registers with their own mean only, so a drift shows up as more hold buffers, or as a flat miss after routing. The figures in the flow settings (about 410 and 235 ps) already differ from the layout's 402.0 and 229.0 ps. The trunk is also placed at whichever load comes first on the ``clk`` pin's net, and every load of that net is moved behind it, which is right only while the tree's root buffer is that net's single load.
+     - medium
+     - The trunk and the ``tck`` chain are sized in the flow from the arrivals measured after the slice feed is built, at both corners. Each stage report gives the offset between the top's mean and the slices' port registers beside ``port_skew``, with a limit. The flow stops if the ``clk`` pin's net has a load other than the tree's root.
+     - stage reports of the clock tree, route and final stages; a rebuild from a clean checkout compared with this layout (not yet run)
+   * - T3
+     - ``tdo`` at the pins. The flat setup slack of +65.3 ps (SS) comes mostly from moving the reference, not from the path. Against the layout of run 13, the TAP registers' mean moved from 96.4 ps to about 210 ps (SS) behind the six buffers (68.4 ps at FF), while the ``tdo`` flop moved from 104 ps to about 18 ps. From pin to pin, ``tdo`` still settles 89.0 ps (SS) after ``tck`` falls (Integration notes, section tdo timing). Where the next TAP is not clocked about 210 ps after this block's ``tck`` pin, the conflict of R12 stands as before, and ``signoff/pending`` still gives the figures of run 13.
+     - medium
+     - The early ``tdo`` flop stays, because it shortens the pin-to-pin path. R12 stays listed with the figure taken from the ``tck`` pin until the chip's ``tck`` distribution is known, and the integration notes give the TAP registers' mean arrival at each corner as the reference of the ``tms``, ``tdi`` and ``tdo`` budgets.
+     - sign-off of the rebuilt top, ``tdo`` output setup at SS, TT and FF, beside the pin-to-pin table of the integration notes (not yet run)
+   * - T4
+     - ``tdo`` at the fast corner. FF is the binding corner of ``tdo``, where the top's final report gives +18.1 ps at FF against +65.3 ps at SS, and four buffers missed there by 1.1 ps. Flat timing judges setup at SS and hold at FF only, so it reports the easier corner, and it does not run TT, which sign-off also times. The flat report still calls ``tdo`` the listed miss and keeps it out of the result, although it now passes.
+     - low
+     - Flat timing judges setup and hold at SS, TT and FF in every mode, and counts ``tdo`` like any other output.
+     - flat timing at three corners (not yet run)
+   * - T5
+     - The ``tdo`` flop as a port register. It now stands about 190 ps (SS) and 100 ps (FF) ahead of the TAP registers' mean. Sign-off takes the larger of 5% of the period and 30 ps (55.6 ps for ``clk``, 1 ns for ``tck``) and passes it. The flow's ``port_skew`` lines take the smaller, 30 ps, and cover ``clk`` alone, and the integration notes promise every port register within 5% of the period or 30 ps. By the flow's reading ``tdo`` fails, and no report shows it.
+     - low
+     - One reading of the rule, the sign-off's, in the flow's script and in the integration notes. The stage reports give ``pclk`` and ``tck`` as well as ``clk``.
+     - stage reports with all three clocks; sign-off port skew of ``tck`` on the rebuilt top (not yet run)
+   * - T6
+     - The chip balances its tree on this block. The top's registers span 388.3 to 477.7 ps (mean 402.0 ps, SS), the slices' port registers stand near 374 ps without derate, and the flat mean of all registers lies 28 ps (FF) ahead of the top's mean. The port budgets count from the top's mean, but the integration notes take their figures from the Clock tree table of the floorplan note, which still shows the old tree (372 to 461 ps, mean 387 ps). The timing views carry clock-tree paths (the slice's view gives 189 to 233 ps and 294 to 338 ps at SS by input slew), and the top's hand-off views come from the same script. A tree builder that balances on the latest register, as the top's tree builder did against the slices, would clock the neighbours 75.7 ps (SS) and 43.0 ps (FF) after the mean, which the outputs' minimum delay of 0 does not cover. The figures also rest on the BUFx4 that the constraints put on ``clk``, which now drives 14.7 fF to both stems with a 67 ps slew (SS).
+     - medium
+     - The integration notes give the mean arrival that the budgets count from, for each clock at SS, TT and FF, with the driver on ``clk`` that it assumes, and state that the chip's tree balances on it and not on the views' clock-tree paths. The Clock tree section of the floorplan note describes the trunk, the slice feed and the ``tck`` chain with the figures of the rebuilt layout.
+     - hand-off views of the rebuilt top, their ``clk`` clock-tree paths read against the stage reports' means (not yet run); document review
+
+The hold buffers of T1 were counted by tracing each one in the routed netlist back through buffers to its driver. Of the 11,733, about 3,430 stand behind input ports and about 4,330 between top cells.
+
+Some cases held up:
+
+- Paths within the top, through the clock gates, the ingress register files' clock buffers and the BIST controller, all share the trunk, and the timer credits it back (53.1 ps of CRPR on an APB counter path at SS).
+- Every port path carries the derate on the trunk twice, on the reference register and on the port register, because a reference pin gets no CRPR. That is about 13 ps at SS and 7 ps at FF, and hold repair covers it.
+- No scan chain crosses between the top and a slice. The lockup latches between ``pclk`` and ``clk`` keep half of the 10 ns shift period against an offset of about 200 ps, which the trunk left about as it was (``clk`` mean 414 ps before and 402 ps now, SS).
+- The feed carries about 22 ps of wire at SS and the trunk about 9 ps, and wire delay is the same at both corners, but the offset of T1 stays within 24 to 30 ps at SS and FF, so the wire share moves the balance little.
+- The clock crossings and the reset ports are bounded without clock latency, so neither the trunk nor the ``tck`` chain changes them. The ``tdo`` flop's input keeps half a ``tck`` period of hold, and the ``tms`` and ``tdi`` registers stay within 7 ps of each other.
+
+Only the flow through its final stage and flat timing have run on the rebuilt layout. Sign-off of the top, TT timing, and the scan shift and BIST simulations on the new netlists have not.
+
+The fix of T1 followed in run 14: a trunk of three buffers puts the top's port registers at 201.4 ps at FF, the input hold margin fell from 25 to 10 ps, the top's hold buffers from 11,733 to 8,197, and flat timing met hold by 7.4 ps in all four modes. The Clock tree section of the floorplan note now describes the structure (T6, in part). T2 to T5 and the rest of T6 are open.

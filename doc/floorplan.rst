@@ -282,11 +282,27 @@ that shared its clock net and driven from the same net, so that it is clocked wi
 it. Hung directly on a leaf net, the two 25 fF clock pins of a register file slowed that leaf by
 about 50 ps (run 05).
 
+The top builds its ``clk`` tree for its own registers alone. The tree builder would balance them
+against each slice's latest register, which the slice's timing view gives as its clock-tree path,
+and that put them at about 470 ps (SS) on a 12-level tree, where 5% OCV on the long unshared clock
+paths took over 13,000 hold buffers. The slices' clock pins are therefore taken off the clock before
+the tree is built, and hang afterwards on a balanced tree of seven BUFx12 from the ``clk`` pin's
+net, one leaf under each pin and each branch at the middle of its two halves. The top's own 6-level
+tree stands behind a trunk of three BUFx8 that all its registers share, sized so that the top's port
+registers meet the slices' port registers as timed flat. The slice's own reports time it behind a
+BUFx4 on its clock pin, so they place its registers later than the top sees them (review finding
+T1).
+
+The ``tdo`` flop is clocked straight from the ``tck`` pin through its own inverter, and the rest of
+the ``tck`` tree stands behind six BUFx2, so that ``tdo`` launches ahead of the TAP registers' mean
+arrival, from which its output budget counts (review finding R12).
+
 Port delays count from the mean clock arrival of the registers (``at_mean_arrival`` in the SDC), so
 the SDC is read again once the tree is built, and only then is timing repaired. Sign-off holds the
-registers on port paths to 5% of the period or 30 ps of that mean at every corner. Each stage report
-from the clock tree on gives the worst of them at the slow and fast corners (``port_skew``). Scan
-ports and the top's asynchronous resets are left out of that figure, since they have no port budget.
+registers on port paths to the larger of 5% of the period and 30 ps from that mean at every corner.
+Each stage report from the clock tree on gives the worst of them for ``clk`` at the slow and fast
+corners (``port_skew``), against the tighter 30 ps. Scan ports and the top's asynchronous resets
+are left out of that figure, since they have no port budget.
 
 .. list-table::
    :header-rows: 1
@@ -294,15 +310,21 @@ ports and the top's asynchronous resets are left out of that figure, since they 
    * - Level
      - Register latency, slow
      - Mean, slow
+     - Mean, fast
      - Port registers from the mean, slow / fast
    * - slice
-     - 211 to 302 ps
-     - 218 ps
-     - 11.3 / 10.2 ps
+     - 220.5 to 312.6 ps
+     - 228.8 ps
+     - 128.9 ps
+     - 7.0 / 5.4 ps
    * - top
-     - 372 to 461 ps
-     - 387 ps
-     - 5.0 / 9.8 ps
+     - 343.6 to 433.5 ps
+     - 355.5 ps
+     - 201.4 ps
+     - 12.9 / 7.2 ps
+
+The figures are those of the final stage reports of run 14. The slice's are taken from its own
+clock pin. Flat timing of the same layouts met hold by 7.4 ps in every mode.
 
 Timing repair
 -------------

@@ -345,6 +345,149 @@ Where requests meet
    * - Completion whose pending entry is free
      - dropped without a response, counted in ``CPL_DROP_COUNT``
 
+Conflicts
+---------
+
+The cases below complete the table above for every place where two requests, a request and a completion, or traffic and a reset or BIST run meet on one line, entry, index or port. Where an order is free, the testbench must accept either.
+
+Same line on both links
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each link's ingress takes its own request, so two requests for one line offered at the same edge are both taken when both readies are high. They meet again at the port of their slice, which passes one request per cycle. After a core reset link 0 wins the first tie at each port, and from then on the link that was not taken last wins a tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Same (source, line), tokens t and t + 1, one on each link at the same edge
+     - Which of the two enters the slice first is free, since it depends on the backlog of each ingress as well as on the port. ``mem_req`` carries t first either way. If t enters first, t + 1 is in order at its lookup and issues one cycle behind t. If t + 1 enters first, it parks and leaves at least four cycles after t. The order of the two responses is free.
+   * - Same line, different sources, one on each link at the same edge
+     - Two independent sequences, each with an entry of its own if it needs one. Their order at ``mem_req`` is free. When one entry is left for the two, the request decided first takes it, and the other is answered RETRY if it needs an entry.
+   * - Same (source, line, token) on both links
+     - Not allowed by the requester rule, and the outcome is not defined. As built, the later of the two is answered ERROR and counted in ``STALE_COUNT`` when it is looked up after the first was decided in order on a held entry, and both issue when they are single-request sequences (token 0 with ``last``).
+
+Entries, slots and pending indices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice gives out at most one tag entry, one slot and one pending index per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two requests for one untracked (source, line) in consecutive cycles
+     - They share one entry, since a miss takes its entry at the decision.
+   * - A ``last`` request frees an entry in the cycle in which another request misses
+     - The freed entry is not given out in that cycle. The miss takes another free entry, or is answered RETRY if none is left for it.
+   * - An early request is parked in the cycle in which its predecessor issues
+     - The slot is written ready and the request replays, so no wake is lost.
+   * - The last free slot
+     - The decision counts the request being parked in that cycle, so an early request decided right behind it finds no slot. It is answered RETRY and counted in ``RETRY_SLOT_COUNT``.
+   * - Pending index given out at issue
+     - The lowest free index of the slice. A busy index is never given out, and an index released by a completion is given out again two cycles later at the earliest.
+   * - All 128 pending indices of a slice busy
+     - No request of that slice issues, replays included, until a completion frees an index, and no request is retried for want of one. An in-order request then waits at the decision, and the slice stops taking requests once its input registers are full. Each link's ingress is one FIFO, so requests for other slices queued behind a waiting one on the same link wait too.
+   * - A completion's response and a RETRY or ERROR response waiting in one slice at once
+     - They take turns. After a core reset the completion's response goes first, and from then on the kind not taken last goes first.
+   * - Two completions with one pending tag, one after the other
+     - The first is answered. The second finds the entry free, is dropped without a response and counted in ``CPL_DROP_COUNT``, unless the index has been given out again by then (see Completion against a reused entry).
+   * - A completion for the index that a new request takes in the same cycle
+     - The completion finds the entry free and is dropped and counted. The new request is answered by its own completion.
+
+Completion against a reused entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A completion is matched to its request by the pending tag alone. A completion whose entry is busy is taken as the completion of the request that holds the entry at that time, whether it was issued for that request or not. Its status and data are returned in the response to that request, on that request's link and with its source, tag, token and ``last``. The holder's own completion then finds the entry free and is dropped and counted in ``CPL_DROP_COUNT``, or meets the next holder in the same way. Nothing at the ports shows the mismatch. The controller must therefore return exactly one completion for each memory request, and it must be reset with the tracker.
+
+BIST start under traffic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``BIST_START`` updated with a 1 in mid-traffic
+     - The TAP raises the start request at the rising edge of ``tck`` that leaves Update-DR, for one ``tck`` period. The core's reset register loads the BIST hold at the fourth rising edge of ``clk`` at which the request is sampled high. From that edge every ``clk`` ready and valid output is low until ``rst_n`` ends the hold.
+   * - Transfers up to and including that edge
+     - Ordinary transfers. Requests and completions taken then are discarded with the rest of the state, without a response. Memory requests and responses taken by the neighbours then have left the tracker, and the neighbours discard them when they are reset with it.
+   * - Traffic during the run and after it
+     - Every request, response, memory request and completion in flight is discarded without a response, as on ``rst_n``. ``HASH``, the counters and ``SLICE_STATUS`` return to their reset values. APB accesses complete with ``pslverr``. The TAP works, and ``BIST_STATUS`` shows ``running`` until ``done``.
+   * - ``BIST_START`` during a run
+     - Ignored.
+   * - ``BIST_START`` after a run, with the hold still set
+     - Starts another run, which clears the previous failure.
+   * - Start request while ``rst_n`` holds the core
+     - Ignored if it ends while the BIST controller is still in reset. A request that is still high after the release starts a run.
+   * - ``rst_n`` during a run
+     - Ends the run, and ``BIST_STATUS`` reads zero. The register files keep whatever the run left in them, and no word of them is read before it is written again.
+   * - ``trst_n`` during a run
+     - The run goes on, and its result can be read once the TAP is out of reset.
+   * - ``trst_n`` while the start request is high
+     - The request is cleared at once. Whether the run starts is free, since it depends on whether the core had already sampled the request.
+
+Resets in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset below is asserted alone, with the other two domains running. The edges are those of section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Ports
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - ``link0_req_ready``, ``link1_req_ready``, ``mem_cpl_ready``
+     - Low from the edge that loads the core's reset register. Requests and completions taken at the three edges up to it are discarded without a response.
+     - High after the third edge at which ``rst_n`` is sampled high. A request held through the reset and a request first offered then are both taken at the fourth.
+   * - ``rst_n``
+     - ``link0_rsp_valid``, ``link1_rsp_valid``, ``mem_req_valid``
+     - Low from the same edge. A response or memory request taken at the three edges up to it has left the tracker. Payload outputs carry no meaning while their valid is low.
+     - Nothing from before the reset is sent again.
+   * - ``rst_n``
+     - APB
+     - An access completes with ``pslverr``, reads zero and has no effect once the APB side has seen the core reset, two ``pclk`` edges after the core. An access whose handshake the core completed before the reset completes normally.
+     - Accesses are answered normally once the APB side has seen the core released. ``HASH`` and the counters read their reset values.
+   * - ``rst_n``
+     - TAP, ``tdo``
+     - Not affected. A BIST run ends.
+     - ``BIST_STATUS`` reads zero.
+   * - ``presetn``
+     - ``pready``, ``pslverr``, ``prdata``
+     - Low, low and zero from the second ``pclk`` edge at which ``presetn`` is sampled low. An access in progress is abandoned and never completes. A write that the slave had taken before then is still carried out in the core, which acts on it within a few core cycles at the specified clocks.
+     - The first access waits with ``pready`` low while the handshake with the core settles, and then completes normally.
+   * - ``presetn``
+     - ``clk`` ports, TAP
+     - Not affected. ``HASH`` and the counters keep their values.
+     - Not affected.
+   * - ``trst_n``
+     - ``tdo`` and the TAP
+     - Test-Logic-Reset, instruction ``IDCODE``, test mode off and ``tdo`` low, at once and without ``tck``. A shift in progress is abandoned.
+     - ``IDCODE`` can be read without an instruction scan.
+   * - ``trst_n``
+     - ``clk`` ports, APB
+     - Not affected, and a BIST run goes on.
+     - Not affected.
+
+Register updates
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A counter cleared by a write in the cycle in which its events arrive
+     - The counter is set to the number of events of that cycle, so none is lost.
+   * - The same event in several slices in one cycle
+     - Each is counted.
+   * - ``HASH`` written while requests are outstanding
+     - Not allowed. Each ingress takes the new shift only while it is empty, so the two links can send one line to different slices for a while, and the order of that line is then lost.
+
 Latency and throughput
 ----------------------
 
@@ -411,7 +554,7 @@ The APB3 slave answers every access after the register access has crossed into t
 TAP
 ---
 
-The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, reset to ``IDCODE``. It has no boundary register, so the boundary instructions are not implemented and their codes select ``BYPASS``, as does every unlisted code. ``tdo`` changes on the falling edge of ``tck``.
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, reset to ``IDCODE``. Capture-IR loads 0001. It has no boundary register, so the boundary instructions are not implemented and their codes select ``BYPASS``, as does every unlisted code. ``tdo`` changes on the falling edge of ``tck``.
 
 .. list-table::
    :header-rows: 1
