@@ -92,9 +92,9 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      - R6
      -
    * - ``bist``
-     - IDCODE, ``BYPASS`` and the unlisted instruction codes 0x0 and 0x8 (which select ``BYPASS``), with ``tdo`` low in Run-Test/Idle. In mid-workload, ``BIST_START`` is scanned with two bits, so that a 1 passes through the register and Update-DR loads 0, and then scanned with a 1 that is left in Pause-DR until ``trst_n``. Neither may start a run: 200 cycles later ``BIST_STATUS`` must read zero and memory requests must go on. Then ``BIST_START`` with a 1, capturing 0. Every port must be held within 16 cycles of Update-DR and stay held until ``rst_n``. ``BIST_STATUS`` must show running early, and done with pass at the deadline capture described below. An APB read and an APB write during the hold complete with ``pslverr``. After ``rst_n``, ``BIST_STATUS`` reads zero and traffic runs again.
-     - R5, S1
-     - hold delay, done bracket, ``FIGURE bist_done_capture_cycles``
+     - IDCODE, ``BYPASS`` and the unlisted instruction codes 0x0 and 0x8 (which select ``BYPASS``), with ``tdo`` low in Run-Test/Idle. In mid-workload, ``BIST_START`` is scanned with two bits, so that a 1 passes through the register and Update-DR loads 0, and then scanned with a 1 that is left in Pause-DR until ``trst_n``. Neither may start a run: 200 cycles later ``BIST_STATUS`` must read zero and memory requests must go on. Then ``BIST_START`` with a 1, capturing 0. Every port must be held within 16 cycles of Update-DR and stay held until ``rst_n``. ``BIST_STATUS`` must show running early, and done with pass at the deadline capture described below. An APB read and an APB write during the hold complete with ``pslverr``. After ``rst_n``, ``BIST_STATUS`` reads zero and traffic runs again. The traffic then drains, and from ``+fault_from_ns`` on the macro model holds one bit of one word of slice 0's reorder header register file stuck (planted fault, below). A second run of March C- must end with ``BIST_STATUS`` giving done, fail, the macro (``+fault_macro``) and the address (``+fault_address``), and read zero after ``rst_n``. No traffic is sent after the fault takes effect.
+     - R5, S1; slice mutants 7 and 104
+     - hold delay, done bracket, ``FIGURE bist_done_capture_cycles``, drain time, ``BIST_STATUS`` with the fault
    * - ``cpl_drop``
      - Unlisted addresses read zero with ``pslverr``, writes to read-only registers have no effect, four completions for free pending tags are dropped (and one beside a live request), ``CPL_DROP_COUNT`` counts and clears. A three-request sequence is completed last token first, so its ``last`` response returns first, and the line's next sequence sends tokens 4 and 3 while the other two responses are out, then 0 to 2. It must leave in order (``last_response_first``). Then the pending capacity of each slice (``pending_capacity``): with completions held back, 132 single requests of the slice are sent over both links. Exactly 128 memory requests must leave, their pending tags must use every index 0 to 127, and the rest must wait until the completions are released and then issue. ``HASH`` reads back its five bits, and with ``HASH`` = 9 the slice bits of every pending tag follow the shifted fold.
      - R7
@@ -107,10 +107,6 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      - The slot-age sweep described below, in every slice, for each young slot from 0 to 62, once with the chains in token order and once shuffled (504 events). Completion latency 4 to 8 cycles, ``mem_req_ready`` high.
      -
      - ``FIGURE slot_pairs_contested``, ``FIGURE slot_age_pairs_min``
-   * - ``bist_fault``
-     - March C- through the TAP with one bit of one word of slice 0's reorder header register file held stuck by the macro model (``+fault_path``, ``+fault_address``, ``+fault_bit``, ``+fault_value``), no traffic; ``BIST_STATUS`` must give done, fail, the macro (``+fault_macro``) and the address, and read 0 after ``rst_n``
-     - mutants 7 and 104 of the slice
-     - ``BIST_STATUS`` after the run
 
 Model cases
 ~~~~~~~~~~~
@@ -156,7 +152,42 @@ BIST run length
 
 The interface gives a run of fewer than 1,400 core cycles, but done is seen only through ``BIST_STATUS``. Its crossing into ``tck`` and the capture add up to three ``tck`` periods (54 core cycles), and the interface does not state the crossing. The shortest DR loop that shifts out done takes five ``tck`` cycles (90 core cycles), so polling alone brackets done no closer than that. The bench takes the run to start at the edge before the first held cycle and polls every five ``tck`` cycles from 1,000 cycles on, with the loop aligned so that one capture falls on the first ``tck`` edge at or after 1,400 core cycles plus three ``tck`` periods. Done must be captured there. A run that ends before 1,400 cycles always passes, and a pass proves a run shorter than 1,400 cycles plus two ``tck`` periods (1,436 cycles), since done can be captured as early as two ``tck`` edges after it rises. An exact figure needs the run's internal done, which the bench does not probe.
 
-The runs for sign-off are ``+test=workload``, ``+test=latency``, ``+test=order_busy``, ``+test=last_free``, ``+test=reserve``, ``+test=stale``, ``+test=reset_core``, ``+test=reset_apb_tap``, ``+test=bist``, ``+test=cpl_drop``, ``+test=random +seed=1`` and ``+test=slot_age``, the 12 that the sign-off allows. ``scripts/run_bench.sh`` also runs ``+test=bist_fault +fault_path=ght_tb.dut.u_slice0.u_store.u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1``. The parts of ``reset_apb_tap`` can also be run alone as ``reset_apb`` and ``reset_tap``.
+The runs for sign-off are ``+test=workload``, ``+test=latency``, ``+test=order_busy``, ``+test=last_free``, ``+test=reserve``, ``+test=stale``, ``+test=reset_core``, ``+test=reset_apb_tap``, ``+test=bist +fault_path=ght_tb.dut.u_slice0.u_store.u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1 +fault_from_ns=15000``, ``+test=cpl_drop``, ``+test=random +seed=1`` and ``+test=slot_age``, the 12 that the sign-off allows. They stand in ``design.json`` and ``designs/ght_slice.json``, and ``scripts/run_bench.sh`` runs the same list. The parts of ``reset_apb_tap`` can also be run alone as ``reset_apb`` and ``reset_tap``.
+
+Planted fault
+~~~~~~~~~~~~~
+
+With fault-free macros a March C- run passes whether the collars read or not, so the ``bist`` run also plants a fault. Our macro models (``rtl/macros``) can answer every read of one word of one instance with one bit stuck, which March C- sees as a stuck-at cell. The fault is off unless ``+fault_path`` names the instance by the full path that ``%m`` prints. The models read their settings at time 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Plusarg
+     - Read by
+     - In the ``bist`` run
+   * - ``+fault_path``
+     - models
+     - ``ght_tb.dut.u_slice0.u_store.u_header.u_mem``, slice 0's reorder header register file (macro 6)
+   * - ``+fault_address``
+     - models and bench
+     - 17
+   * - ``+fault_bit``
+     - models
+     - 3
+   * - ``+fault_value``
+     - models
+     - 1
+   * - ``+fault_from_ns``
+     - models and bench
+     - 15000 (without it the fault holds from time 0)
+   * - ``+fault_macro``
+     - bench
+     - 6
+
+The bench does not reach inside ``dut``, so the fault is armed by time alone. The models apply it to reads from ``+fault_from_ns`` on, and the bench starts the second March C- run only after that time. Its traffic must have drained before then, because the faulty word would corrupt a request held in that slot, and the run fails otherwise. The clean part drains at 12,153 ns on the RTL, which leaves about 2,500 cycles of margin. A netlist that matches the RTL cycle for cycle at its ports drains at the same time. Synthesis flattens the slice, and each register file keeps its RTL path as an escaped instance name (``\u_store.u_header.u_mem``), which ``%m`` prints as the same dotted path. ``scripts/bist_sim.sh`` relies on this too.
+
+``scripts/bist_sim.sh`` runs its own bench (``tb/ght_bist_tap_tb.sv``) with the fault from time 0 and covers other macros and addresses (macro 17, address 100 by default).
 
 Slot age order
 ~~~~~~~~~~~~~~
@@ -220,7 +251,7 @@ Negative test
 Results
 -------
 
-Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRACKED_LINES`` = 38. The build takes four to six minutes on two threads, and all runs together take about 17 seconds with ``+trace`` (``slot_age`` 9.4 seconds of it without). Every run also passes the model check.
+Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRACKED_LINES`` = 38. The build takes four to six minutes on two threads, and all runs together take about 17 seconds with ``+trace`` (``slot_age`` 9.4 seconds of it without). The build with the planted fault in ``bist`` took 15.3 seconds for the twelve runs with ``+trace``, 7.9 of them in ``slot_age``. Every run also passes the model check.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +295,8 @@ Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRAC
      - access started right after ``presetn`` answered without error
    * - ``bist``
      - pass
-     - 0.7
-     - no run from an update with 0 or from Pause-DR; hold from 13 cycles after Update-DR; done not yet captured at 1,274 cycles after the run started, captured at 1,364, deadline capture at 1,454
+     - 1.1
+     - no run from an update with 0 or from Pause-DR; hold from 13 cycles after Update-DR; done not yet captured at 1,274 cycles after the run started, captured at 1,364, deadline capture at 1,454; traffic drained at 12,153 ns; with the fault from 15,000 ns, ``BIST_STATUS`` 1133 (done, fail, macro 6, address 17), then 0 after ``rst_n``
    * - ``cpl_drop``
      - pass
      - 0.4
@@ -278,10 +309,6 @@ Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRAC
      - pass
      - 9.6
      - 504 events, 29,232 picks of a chain slot beside the young slot (58 per event on average); 3,941 to 3,947 ordered slot pairs met per slice
-   * - ``bist_fault``
-     - pass
-     - 0.2
-     - ``BIST_STATUS`` 1133: done, fail, macro 6, address 17; 0 after ``rst_n``
 
 The coverage figure below was measured before the model cases were added. All runs together covered 97.9% of the RTL's line and branch points as Verilator counts them (``--coverage-line``). The BIST controller (93%, its failure paths), the APB registers (94%) and the TAP (97%) were the least covered.
 

@@ -15,13 +15,12 @@ runs=(
   "+test=stale"
   "+test=reset_core"
   "+test=reset_apb_tap"
-  "+test=bist"
+  "+test=bist +fault_path=ght_tb.dut.u_slice0.u_store.u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1 +fault_from_ns=15000"
   "+test=cpl_drop"
   "+test=random +seed=1"
   "+test=slot_age"
-  "+test=bist_fault +fault_path=ght_tb.dut.u_slice0.u_store.u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1"
 )
-traced="workload latency order_busy last_free reserve stale reset_core reset_apb_tap bist cpl_drop random slot_age bist_fault"
+traced="workload latency order_busy last_free reserve stale reset_core reset_apb_tap bist cpl_drop random slot_age"
 period_ns=1.111
 
 if [ "${1:-}" != "--no-build" ]; then

@@ -2299,26 +2299,43 @@ module ght_tb;
     traffic_mix(100, 100, 100);
     gen_on = 1'b1;
     wait_cycles(400);
+
+    bist_planted_fault();
   endtask
 
   // BIST WITH A PLANTED FAULT
-  // The macro models hold one bit of one word of the instance named by +fault_path stuck (see
-  // rtl/macros). A run of March C- must then end in done and fail, with the macro number
-  // (+fault_macro) and address (+fault_address) of that word, and rst_n must clear the status.
-  // The faulty word would corrupt traffic too, so this run sends none.
-  task automatic test_bist_fault();
+  // From +fault_from_ns on, the macro models hold one bit of one word of the instance named by
+  // +fault_path stuck (see rtl/macros). A second run of March C- must then end in done and fail,
+  // with the macro number (+fault_macro) and address (+fault_address) of that word, and rst_n must
+  // clear the status. The faulty word would corrupt traffic, so the traffic must have drained
+  // before the fault takes effect, and none is sent after it.
+  task automatic bist_planted_fault();
     logic [63:0] value;
     logic [15:0] expected;
     int fault_macro;
     int fault_address;
+    real fault_from_ns;
     real run_start;
     real deadline;
     real busy_at;
     real done_at;
 
-    if (!$value$plusargs("fault_macro=%d", fault_macro) || !$value$plusargs("fault_address=%d", fault_address))
-      fail("bist_fault needs +fault_macro and +fault_address");
+    fault_macro = -1;
+    fault_address = -1;
+    fault_from_ns = -1.0;
+    if (!$value$plusargs("fault_macro=%d", fault_macro) || !$value$plusargs("fault_address=%d", fault_address) ||
+        !$value$plusargs("fault_from_ns=%f", fault_from_ns))
+      fail("bist needs +fault_macro, +fault_address and +fault_from_ns");
     expected = {8'(fault_address), 5'(fault_macro), 3'b011};
+
+    gen_on = 1'b0;
+    wait_idle(20000, "drain before the planted fault");
+    check_empty("before the planted fault");
+    $display("traffic drained at %0.1f ns, fault planted from %0.1f ns", $realtime, fault_from_ns);
+    if ($realtime >= fault_from_ns)
+      fail($sformatf("traffic drained at %0.1f ns, after the planted fault took effect at %0.1f ns", $realtime,
+                     fault_from_ns));
+    while ($realtime < fault_from_ns) wait_cycles(1);
 
     tap_ir(IR_BIST_START);
     tap_dr(1, 64'h1, value, 1'b1);
@@ -2608,7 +2625,6 @@ module ght_tb;
         test_reset_apb();
       end
       "bist": test_bist();
-      "bist_fault": test_bist_fault();
       "cpl_drop": test_cpl_drop();
       "random": test_random(8, cycles > 0 ? cycles : 1200);
       "slot_age": test_slot_age();

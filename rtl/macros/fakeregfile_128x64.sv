@@ -11,16 +11,22 @@ module fakeregfile_128x64 (
   input  logic wclk
 );
 
+  // The planted fault compares simulation time in ns, whatever timescale the files around it set.
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic [63:0] mem [128];
 
   // PLANTED FAULT
   // A bench can make one word of one instance answer every read with one bit stuck, which March C-
   // sees as a stuck-at cell: +fault_path=INSTANCE +fault_address=N +fault_bit=B +fault_value=V.
-  // Without +fault_path naming this instance the model reads as the kit's macro does.
+  // Without +fault_path naming this instance the model reads as the kit's macro does. The fault
+  // holds from time 0, or from +fault_from_ns=T on, so that one run can test the macro clean first.
   string fault_path;
   int fault_address;
   int fault_bit;
   int fault_value;
+  real fault_from_ns;
   bit planted;
 
   initial begin
@@ -28,10 +34,11 @@ module fakeregfile_128x64 (
     void'($value$plusargs("fault_address=%d", fault_address));
     void'($value$plusargs("fault_bit=%d", fault_bit));
     void'($value$plusargs("fault_value=%d", fault_value));
+    if (!$value$plusargs("fault_from_ns=%f", fault_from_ns)) fault_from_ns = 0.0;
   end
 
   function automatic logic [63:0] stuck(input logic [63:0] word, input int address);
-    if (planted && address == fault_address) word[fault_bit] = fault_value[0];
+    if (planted && address == fault_address && $realtime >= fault_from_ns) word[fault_bit] = fault_value[0];
     return word;
   endfunction
 
