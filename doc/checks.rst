@@ -143,22 +143,11 @@ The two-state netlist run first reported the wrong BIST address. On the synthesi
    ERROR failing address 102, expected 100
    FAIL bist_sim: synth faulty run, expected macro 17 address 100
 
-Two words are four cycles in a two-operation March element, which is what the controller's five-stage address pipeline (on the gated clock ``pipe_clk``) gives if data runs through all its stages on one edge. The kit's ``DFFHQN`` models are built on UDP tables, and with the platform's ``dff.v`` models read ahead of them the same netlist reports address 100 in Verilator. ``bist_sim.sh`` now does that for two-state runs, so this was a simulation race and not a fault of the netlist. The scan flip-flops (``SDFH``) of the placed netlist have no such replacement, so the placed netlist is run in four states.
+Two words are four cycles in a two-operation March element, which is what the controller's five-stage address pipeline (``address_pipe``, on the gated clock ``pipe_clk``) gives if data runs through its stages on one edge. The routed netlists of run 13 showed the same miss one word late (``BIST_STATUS`` 0x658b, address 101) in the two-state simulator only.
 
-On the routed netlists of run 13 the BIST check passes in the four-state simulator, clean and with
-the planted fault reported at macro 17 address 100 (``BIST_STATUS`` 0x648b, 2,765 core cycles, 8 s
-for both runs). In the two-state simulator the clean run passes, but the faulty run reports the
-planted fault one word late::
+We found the cause by printing the BIST controller's registers, slice 2's bus register, the collar flops and the macro pins at every falling clock edge in both simulators. Everything matched except ``address_pipe``. At the rising edge at 1,211.524 ns the value entering stage 2 also reached stages 3 and 4, and at the recording edge (1,578.484 ns) stage 4 held 0x65 where the four-state run held 0x64. The kit builds its flip-flops on UDP tables, which the two-state simulator turns into in-place updates, one flop after another in an order of its own. All 35 pipeline flops (``SDFHx1``) share one clock net, so where a stage was written before the next one read it, the data passed two flops on one edge. No delay and no clock-buffer depth is involved. The routed netlist of run 13 held 16 such pairs in the pipeline and one in the core reset synchronizer. The platform's ``dff.v`` had mended the synthesized netlist because it replaces the ``DFFHQN`` cells, but after the scan swap the flops are ``SDFH``.
 
-   BIST_STATUS 0x658b done 1 fail 1 running 0 macro 17 address 101 after 4 polls
-   ERROR failing address 101, expected 100
-   FAIL bist_sim: final faulty run, expected macro 17 address 100
-
-The routed netlists hold the clock tree's buffers and scan flops (``SDFH``), for which there is no
-replacement like ``dff.v``, and a zero-delay simulation of a buffered clock tree can let data pass
-a register on the same edge. We take the miss to be such a race, as the synthesized netlist's
-two-word shift was, but have not shown it. ``make own-checks`` runs both simulators and fails on
-the two-state run, which is listed in ``signoff/pending``.
+Two-state netlist runs of ``bist_sim.sh`` and ``scan_shift.sh`` now read ``tb/cells/asap7_flops_two_state.v`` ahead of the SEQ models. It holds nonblocking models of all 17 edge-triggered cells of the SEQ file, with set and reset of ``DFFASRHQN`` acting as levels, because ``trst_n`` is held low from time zero with no edge. Against the kit's models in the four-state simulator the new models agree on 26,896 sampled values, and the two simulators agree on all 75,121 probed values of the BIST run of run 13. Both simulators now report macro 17, address 100 on the routed netlists of runs 13 and 14, and the two-state build takes 270 s instead of 1,718 s.
 
 Negative runs
 -------------
@@ -189,7 +178,7 @@ Limits
 
 - The BIST bench checks the first failure only, which is all that ``BIST_STATUS`` keeps, and one planted fault at a time. The fault sits in the read path of the model, so it acts as a stuck-at cell and not as a coupling fault.
 - Netlist runs have no timing (no SDF), and LVT and SLVT cells are simulated with the RVT models.
-- A two-state run of the placed netlist can show the race described above, through its scan flip-flops.
+- The two-state runs rest on our models of the SEQ cells, which were compared with the kit's on sampled values only.
 - The placed netlist is the placement result, before clock tree and routing. The check takes a routed DEF in the same way (``--def TOP.def SLICE.def``).
 - The reset check judges control outputs only. Payload outputs and ``prdata`` may be X in reset.
 - The sweep runs the workload only, not the other bench runs.
@@ -266,7 +255,7 @@ Scan shift
 
 After ``n`` rising edges, ``scan_out`` of a chain of length ``L`` must show pattern bit ``n - L``, inverted where the chain report says the chain inverts. Every cycle from ``L`` on is compared, which is at least 200 bits for every chain. A chain that is one flop longer or shorter, or swapped with another, fails at the alternating bits or at the walking one.
 
-``scripts/scan_shift.sh`` runs the chain report on the same netlists to get the lengths and inversions (``--chains FILE`` gives them instead), maps LVT and SLVT cells to the kit's RVT models in a copy, and runs the bench with the kit's cell models in place and our macro models from ``rtl/macros``. It takes the final netlists of both levels, or with ``--placed`` (and by itself when a final netlist is missing) netlists written from the placed DEF files. ``--netlist TOP SLICE`` takes any pair. The four-state simulator is the default, and ``--two-state`` uses Verilator with the platform's ``dff.v`` ahead of the SEQ models, as the BIST check does.
+``scripts/scan_shift.sh`` runs the chain report on the same netlists to get the lengths and inversions (``--chains FILE`` gives them instead), maps LVT and SLVT cells to the kit's RVT models in a copy, and runs the bench with the kit's cell models in place and our macro models from ``rtl/macros``. It takes the final netlists of both levels, or with ``--placed`` (and by itself when a final netlist is missing) netlists written from the placed DEF files. ``--netlist TOP SLICE`` takes any pair. The four-state simulator is the default, and ``--two-state`` uses the two-state simulator with our nonblocking models of the SEQ cells ahead of the kit's, as the BIST check does.
 
 .. list-table::
    :header-rows: 1

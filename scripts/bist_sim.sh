@@ -22,6 +22,7 @@ expect_macro=""
 expect_addr=""
 run_clean=1
 simulator=two_state
+out=""
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -37,8 +38,10 @@ while [ $# -gt 0 ]; do
     --expect-addr) expect_addr=$2; shift 2 ;;
     --fault-only) run_clean=0; shift ;;
     --four-state) simulator=four_state; shift ;;
+    --out) out=$2; shift 2 ;;
     *) echo "usage: $0 [--rtl | --synth | --final | --placed | --netlist FILE... | --def FILE...]" \
-         "[--fault MACRO ADDRESS [BIT [VALUE]]] [--expect-macro N] [--expect-addr N] [--fault-only] [--four-state]"
+         "[--fault MACRO ADDRESS [BIT [VALUE]]] [--expect-macro N] [--expect-addr N] [--fault-only] [--four-state]" \
+         "[--out FOLDER]"
        exit 2 ;;
   esac
 done
@@ -67,7 +70,7 @@ if [ "$fault_addr" -ge "$words" ] || [ "$fault_bit" -ge 64 ]; then
   echo "address $fault_addr or bit $fault_bit is outside $fault_model"; exit 2
 fi
 
-out=build/checks/bist/${source_kind}_$simulator
+out=${out:-build/checks/bist/${source_kind}_$simulator}
 mkdir -p "$out"
 
 # DESIGN FILES
@@ -117,10 +120,10 @@ if [ ${#netlists[@]} -gt 0 ]; then
     design+=("$mapped")
   done
   design+=("$stdcell"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v)
-  # The two-state simulator lets data run through chains of the kit's table-based DFFHQN models on a
-  # gated clock, which moved every BIST failure two words late. The platform's dff.v models come
-  # first, so that they take the place of those in the SEQ file.
-  [ $simulator = two_state ] && design+=("$stdcell"/dff.v)
+  # The two-state simulator updates the kit's table-based flip-flops in place, in an order of its own,
+  # so data ran through two stages of the BIST address pipeline on one edge. Our models of every
+  # edge-triggered SEQ cell have nonblocking outputs and come first, so they replace those of the SEQ file.
+  [ $simulator = two_state ] && design+=(tb/cells/asap7_flops_two_state.v)
   design+=("$stdcell"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$stdcell"/empty.v)
   netlist_build=$SIM_TWOSTATE_NETLIST
   netlist_run=$SIM_TWOSTATE_NETLIST_RUN

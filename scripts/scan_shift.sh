@@ -95,7 +95,9 @@ for netlist in "$top_netlist" "$slice_netlist"; do
   design+=("$mapped")
 done
 design+=("$stdcell"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v)
-[ $simulator = two_state ] && design+=("$stdcell"/dff.v)
+# The kit's table-based flip-flops update in place in the two-state simulator, so our nonblocking
+# models of the edge-triggered SEQ cells come first and replace them.
+[ $simulator = two_state ] && design+=(tb/cells/asap7_flops_two_state.v)
 design+=("$stdcell"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$stdcell"/empty.v rtl/macros/*.sv tb/ght_scan_tb.sv)
 printf '%s\n' "${design[@]}" > "$out/files.f"
 
