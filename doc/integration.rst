@@ -210,7 +210,7 @@ The three clocks are asynchronous to each other, and the chip needs no phase or 
 
 The test-mode bit of the TAP is static once written and is held by case analysis in every sign-off mode. ``clk`` must be running when ``BIST_START`` is updated, because the start request is caught by a ``clk`` synchronizer. In scan shift the tester drives ``clk`` and ``pclk`` together at 10 ns, and ``tck`` is stopped.
 
-The block's clock tree starts at the ``clk`` pin. The port budgets below count from the mean arrival of the clock at the block's registers, not from the pin, so the chip's tree must clock the neighbours' port registers at the same time as this block's. The timing views carry the block's insertion delay in their arcs, and its figures are given in the floorplan note (Floorplan, section Clock tree).
+The block's clock tree starts at the ``clk`` pin. The port budgets below count from the mean arrival of the clock at the block's port registers, not from the pin, so the chip's tree must clock the neighbours' port registers at that time. The mean is 355.5 ps at SS and 201.4 ps at FF after the ``clk`` pin, with ``BUFx4_ASAP7_75t_R`` driving the pin (final stage report of run 14). The timing views carry the block's insertion delay in their arcs, and they also give clock-tree paths of 299 to 339 ps (minimum) and 422 to 463 ps (maximum) at SS, by input slew. The chip's tree must be balanced on the mean above and not on the maximum clock-tree path, which would clock the neighbours about 70 ps late. The structure of the tree is given in the floorplan note (Floorplan, section Clock tree).
 
 Port budgets
 ------------

@@ -534,7 +534,7 @@ def main():
              f"of the {SLICES} instances, so the design has {len(lengths)} chains with {scanned} scan flops. The "
              f"chains run from {shortest} to {longest} flops, a ratio of {ratio:.4f} against the limit of "
              f"{arguments.limit}. A chain inverts when its flops and inverters together invert an odd number "
-             f"of times. The full order of every chain is in ``scan_chain_order.tsv``.", "",
+             f"of times. The full order of every chain, in placement order, is in ``{output / 'scan_chain_order.tsv'}``.", "",
              f"Registers kept off the chains because they are clocked by ``tck``: {top_exempt} at the top, "
              f"{slice_exempt} in each slice. Registers on no chain otherwise: {top_missing + 4 * slice_missing}.",
              "", "Chains", "------", ""]
