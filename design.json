@@ -75,7 +75,7 @@
       "+test=stale",
       "+test=reset_core",
       "+test=reset_apb_tap",
-      "+test=bist +fault_path=ght_tb.dut.u_slice0.u_store.u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1 +fault_from_ns=15000",
+      "+test=bist +fault_path=ght_tb.dut.*u_slice0.*u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1 +fault_from_ns=15000",
       "+test=cpl_drop",
       "+test=random +seed=1",
       "+test=slot_age"

@@ -22,6 +22,8 @@ module fakeregfile_64x64 (
   // sees as a stuck-at cell: +fault_path=INSTANCE +fault_address=N +fault_bit=B +fault_value=V.
   // Without +fault_path naming this instance the model reads as the kit's macro does. The fault
   // holds from time 0, or from +fault_from_ns=T on, so that one run can test the macro clean first.
+  // INSTANCE may hold * for any run of characters, and escapes and spaces in the instance's name are
+  // ignored, because a flattened netlist renames the levels of the hierarchy.
   string fault_path;
   int fault_address;
   int fault_bit;
@@ -29,8 +31,41 @@ module fakeregfile_64x64 (
   real fault_from_ns;
   bit planted;
 
+  function automatic string plain(input string name);
+    string result = "";
+    for (int index = 0; index < name.len(); index++)
+      if (name[index] != "\\" && name[index] != " ") result = {result, name.substr(index, index)};
+    return result;
+  endfunction
+
+  // Glob match with * only, the first part anchored at the start and the last at the end.
+  function automatic bit name_matches(input string text, input string pattern);
+    int position = 0;
+    int start = 0;
+    bit first = 1'b1;
+    for (int index = 0; index <= pattern.len(); index++) begin
+      if (index == pattern.len() || pattern[index] == "*") begin
+        string part = pattern.substr(start, index - 1);
+        bit last = index == pattern.len();
+        bit found = 1'b0;
+        for (int at = position; at + part.len() <= text.len(); at++) begin
+          if ((first && at != 0) || (last && at + part.len() != text.len())) continue;
+          if (text.substr(at, at + part.len() - 1) == part || part.len() == 0) begin
+            position = at + part.len();
+            found = 1'b1;
+            break;
+          end
+        end
+        if (!found) return 1'b0;
+        first = 1'b0;
+        start = index + 1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   initial begin
-    planted = $value$plusargs("fault_path=%s", fault_path) && $sformatf("%m") == fault_path;
+    planted = $value$plusargs("fault_path=%s", fault_path) && name_matches(plain($sformatf("%m")), fault_path);
     void'($value$plusargs("fault_address=%d", fault_address));
     void'($value$plusargs("fault_bit=%d", fault_bit));
     void'($value$plusargs("fault_value=%d", fault_value));
