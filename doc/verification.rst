@@ -152,12 +152,12 @@ BIST run length
 
 The interface gives a run of fewer than 1,400 core cycles, but done is seen only through ``BIST_STATUS``. Its crossing into ``tck`` and the capture add up to three ``tck`` periods (54 core cycles), and the interface does not state the crossing. The shortest DR loop that shifts out done takes five ``tck`` cycles (90 core cycles), so polling alone brackets done no closer than that. The bench takes the run to start at the edge before the first held cycle and polls every five ``tck`` cycles from 1,000 cycles on, with the loop aligned so that one capture falls on the first ``tck`` edge at or after 1,400 core cycles plus three ``tck`` periods. Done must be captured there. A run that ends before 1,400 cycles always passes, and a pass proves a run shorter than 1,400 cycles plus two ``tck`` periods (1,436 cycles), since done can be captured as early as two ``tck`` edges after it rises. An exact figure needs the run's internal done, which the bench does not probe.
 
-The runs for sign-off are ``+test=workload``, ``+test=latency``, ``+test=order_busy``, ``+test=last_free``, ``+test=reserve``, ``+test=stale``, ``+test=reset_core``, ``+test=reset_apb_tap``, ``+test=bist +fault_path=ght_tb.dut.u_slice0.u_store.u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1 +fault_from_ns=15000``, ``+test=cpl_drop``, ``+test=random +seed=1`` and ``+test=slot_age``, the 12 that the sign-off allows. They stand in ``design.json`` and ``designs/ght_slice.json``, and ``scripts/run_bench.sh`` runs the same list. The parts of ``reset_apb_tap`` can also be run alone as ``reset_apb`` and ``reset_tap``.
+The runs for sign-off are ``+test=workload``, ``+test=latency``, ``+test=order_busy``, ``+test=last_free``, ``+test=reserve``, ``+test=stale``, ``+test=reset_core``, ``+test=reset_apb_tap``, ``+test=bist +fault_path=ght_tb.dut.*u_slice0.*u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1 +fault_from_ns=15000``, ``+test=cpl_drop``, ``+test=random +seed=1`` and ``+test=slot_age``, the 12 that the sign-off allows. They stand in ``design.json`` and ``designs/ght_slice.json``, and ``scripts/run_bench.sh`` runs the same list. The parts of ``reset_apb_tap`` can also be run alone as ``reset_apb`` and ``reset_tap``.
 
 Planted fault
 ~~~~~~~~~~~~~
 
-With fault-free macros a March C- run passes whether the collars read or not, so the ``bist`` run also plants a fault. Our macro models (``rtl/macros``) can answer every read of one word of one instance with one bit stuck, which March C- sees as a stuck-at cell. The fault is off unless ``+fault_path`` names the instance by the full path that ``%m`` prints. The models read their settings at time 0:
+With fault-free macros a March C- run passes whether the collars read or not, so the ``bist`` run also plants a fault. Our macro models (``rtl/macros``) can answer every read of one word of one instance with one bit stuck, which March C- sees as a stuck-at cell. The fault is off unless ``+fault_path`` matches the instance's whole path as ``%m`` prints it, with escapes and spaces removed and ``*`` standing for any run of characters. The models read their settings at time 0:
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +168,7 @@ With fault-free macros a March C- run passes whether the collars read or not, so
      - In the ``bist`` run
    * - ``+fault_path``
      - models
-     - ``ght_tb.dut.u_slice0.u_store.u_header.u_mem``, slice 0's reorder header register file (macro 6)
+     - ``ght_tb.dut.*u_slice0.*u_header.u_mem``, slice 0's reorder header register file (macro 6)
    * - ``+fault_address``
      - models and bench
      - 17
@@ -185,7 +185,7 @@ With fault-free macros a March C- run passes whether the collars read or not, so
      - bench
      - 6
 
-The bench does not reach inside ``dut``, so the fault is armed by time alone. The models apply it to reads from ``+fault_from_ns`` on, and the bench starts the second March C- run only after that time. Its traffic must have drained before then, because the faulty word would corrupt a request held in that slot, and the run fails otherwise. The clean part drains at 12,153 ns on the RTL, which leaves about 2,500 cycles of margin. A netlist that matches the RTL cycle for cycle at its ports drains at the same time. Synthesis flattens the slice, and each register file keeps its RTL path as an escaped instance name (``\u_store.u_header.u_mem``), which ``%m`` prints as the same dotted path. ``scripts/bist_sim.sh`` relies on this too.
+The bench does not reach inside ``dut``, so the fault is armed by time alone. The models apply it to reads from ``+fault_from_ns`` on, and the bench starts the second March C- run only after that time. Its traffic must have drained before then, because the faulty word would corrupt a request header stored there, and the run fails otherwise. The clean part drains at 12,153 ns on the RTL, which leaves about 2,500 cycles of margin. A netlist that matches the RTL cycle for cycle at its ports drains at the same time. Our netlists keep each register file's RTL path as an escaped instance name (``\u_store.u_header.u_mem``), but the sign-off's netlist simulations flatten each level again and rename its instances (``u_slice0`` becomes ``u_u_slice0``), which is why the path holds ``*``. Built on the routed netlists of run 13 in Verilator (kit cell models with the platform's ``dff.v`` read first), with the exact path used before the pattern, the ``bist`` run drains at the same 12,153.3 ns, reads ``BIST_STATUS`` 1133 and passes. With the exact path the sign-off's netlist simulations of the slice saw no fault (``BIST_STATUS`` 0001); with the pattern they pass on the synthesized and final netlists (whole sign-off of the slice, run 14).
 
 ``scripts/bist_sim.sh`` runs its own bench (``tb/ght_bist_tap_tb.sv``) with the fault from time 0 and covers other macros and addresses (macro 17, address 100 by default).
 
@@ -251,7 +251,7 @@ Negative test
 Results
 -------
 
-Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRACKED_LINES`` = 38. The build takes four to six minutes on two threads, and all runs together take about 17 seconds with ``+trace`` (``slot_age`` 9.4 seconds of it without). The build with the planted fault in ``bist`` took 15.3 seconds for the twelve runs with ``+trace``, 7.9 of them in ``slot_age``. Every run also passes the model check.
+Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRACKED_LINES`` = 38. The build takes four to six minutes on two threads, and all runs together take about 17 seconds with ``+trace`` (``slot_age`` 9.4 seconds of it without). The builds with the planted fault in ``bist`` took about 15 seconds for the twelve runs with ``+trace``, 8 of them in ``slot_age``. Every run also passes the model check.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +310,7 @@ Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRAC
      - 9.6
      - 504 events, 29,232 picks of a chain slot beside the young slot (58 per event on average); 3,941 to 3,947 ordered slot pairs met per slice
 
-The coverage figure below was measured before the model cases were added. All runs together covered 97.9% of the RTL's line and branch points as Verilator counts them (``--coverage-line``). The BIST controller (93%, its failure paths), the APB registers (94%) and the TAP (97%) were the least covered.
+The coverage figure below was measured before the model cases were added. All runs together covered 97.9% of the RTL's line and branch points as Verilator counts them (``--coverage-line``). The BIST controller (93%, its failure paths), the APB registers (94%) and the TAP (97%) were the least covered. The sign-off's coverage check on the bench with the planted fault gives 99.7% of lines (681 of 683) and 98.7% of branches (367 of 372) at the top, and 100% of both in the slice.
 
 Earlier failures
 ~~~~~~~~~~~~~~~~
@@ -390,14 +390,14 @@ The sign-off mutation check drew 30 mutants over all modules (26 must be caught)
      - survived
      - caught by ``latency`` (link 1 takes one request fewer when spaced)
 
-Each survivor was run again on a build of the new bench with the sign-off mutant netlist, and each of the seven is caught in the named run. The same build passes those runs with no mutant, and mutants 0, 9 and 99 are still caught. The counts are therefore 30 of 30 and 19 of 20. The whole check has not been run again on the new bench.
+Each survivor was run again on a build of the new bench with the sign-off mutant netlist, and each of the seven is caught in the named run. The same build passes those runs with no mutant, and mutants 0, 9 and 99 are still caught. The counts are therefore 30 of 30 and 19 of 20. The whole check on the bench with the planted fault in ``bist`` (``signoff run signoff/ght_top.toml --only lock,design,bench,coverage,mutants``) gives the same counts, with mutant 93 the one survivor. None of the top's mutants is caught by the planted fault.
 
 Mutant 93 cannot be seen at the ports. The collar's read enable in BIST only drives the macro read and the collar's compare. With it stuck at 1 the collar also reads in the write cycles of the march, from the address being written, and its fail flag can then rise in the cycle that lines up with that write. The controller records a failure only when its own compare pipeline marks the cycle as a read, and its registered fail vector is not sticky, so these flags are never recorded. In the read cycles the collar reads and loads its expected bit exactly as before. Reads do not change the macro contents, and after the run only ``rst_n`` releases the hold and empties the FIFO, whose every later word is read before it is used. ``BIST_STATUS`` and every port therefore keep their values.
 
 Slice-level mutation check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice-level check mutates the slice netlist of all four slices at once and runs it through this bench. Its first run caught 25 of 30 mutants over all modules (26 needed) and 18 of 20 in control logic. Two new checks catch two of the seven survivors, four cannot be seen at the ports, and one still survives:
+The slice-level check mutates the slice netlist of all four slices at once and runs it through this bench. Its first run caught 25 of 30 mutants over all modules (26 needed) and 18 of 20 in control logic. New checks catch four of the seven survivors (7 and 104 through the planted fault of ``bist``), two are equivalent at the ports, and one still survives:
 
 .. list-table::
    :header-rows: 1
@@ -426,11 +426,11 @@ The slice-level check mutates the slice netlist of all four slices at once and r
    * - 7
      - the slice collars never read during BIST
      - survived (also in the whole run of run 13)
-     - caught by ``bist_fault`` of ``scripts/run_bench.sh`` (``BIST_STATUS`` 0001, expected 1133), not in the sign-off's bench
+     - caught by ``bist`` with the planted fault (``BIST_STATUS`` 0001, expected 1133)
    * - 104
      - the reorder header collar never reads during BIST
      - survived (also in the whole run of run 13)
-     - caught by ``bist_fault`` of ``scripts/run_bench.sh`` (``BIST_STATUS`` 0001, expected 1133), not in the sign-off's bench
+     - caught by ``bist`` with the planted fault (``BIST_STATUS`` 0001, expected 1133)
    * - 95
      - the pick register loads in every cycle in which it is free, also when no slot is a candidate
      - survived
@@ -466,18 +466,39 @@ Each survivor was run again on a build of the new bench with the mutated slice n
      - ``younger ... left before older`` at cycle 7,719
      - 1.4
 
-The slice-level counts are therefore 27 of 30 over all modules and 18 of 20 in control logic, with 6, 7, 95 and 104 equivalent at the ports. The whole check has not been run again on the new bench.
+The slice-level counts were therefore 27 of 30 over all modules and 18 of 20 in control logic, as the whole run of run 13 then gave, with 7 and 104 among its survivors. With the planted fault in ``bist``, the whole check was run again (``signoff run signoff/ght_slice.toml --only lock,design,bench,coverage,mutants``), and every run passed with no mutant on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Needed
+     - Run 13
+     - ``bist`` with the planted fault
+   * - all modules
+     - 26 of 30
+     - 27 of 30 (survivors 6, 7, 13)
+     - 28 of 30 (survivors 6, 13)
+   * - control logic
+     - 14 of 20
+     - 18 of 20 (survivors 95, 104)
+     - 19 of 20 (survivor 95)
 
 Mutant 6 inverts the clock of the gate in front of the key register of tag entry 37, so the key loads half a cycle early, in the middle of the cycle in which the entry is captured. The gate's enable and the key's inputs come from slice registers, so both are settled by then and the register takes the same value as at the rising edge. The key is written only into the lowest free entry, and every lookup is qualified by the entry's valid flag, which still rises at the next rising edge. No lookup therefore sees the early key. The change is a half-cycle timing path, which static timing of the netlist checks and a zero-delay simulation cannot.
 
-Mutants 7 and 104 stop the reads of March C- in every slice collar (7) or in the reorder header collar (104). A collar raises its fail flag only on a read whose data differ from the expected bit, so with fault-free macros ``BIST_STATUS`` reads done and pass either way, and no port differs. The bench therefore gained the run ``bist_fault``: our macro models can hold one bit of one word of one named instance stuck (``+fault_path``, ``+fault_address``, ``+fault_bit``, ``+fault_value``; off unless the instance is named), and the run plants bit 3 of address 17 of slice 0's reorder header register file stuck at 1, runs March C- through the TAP with no traffic, and expects ``BIST_STATUS`` 1133 (done, fail, macro 6, address 17), then 0 after ``rst_n``. The RTL passes it. Built from the RTL with each mutant written in by hand (``bist_read_q`` loaded with 0 for 7, the collar's BIST read enable tied to 0 for 104), the run fails on both with ``BIST_STATUS`` 0001. The sign-off takes at most 12 bench runs, and the bench already has 12, so ``bist_fault`` runs in ``scripts/run_bench.sh`` and not in the sign-off's bench: the sign-off's mutation check still counts 7 and 104 as survivors. Folding the planted fault into the ``bist`` run, armed by the bench after its clean run, would bring it into the sign-off.
+Mutants 7 and 104 stop the reads of March C- in every slice collar (7) or in the reorder header collar (104). A collar raises its fail flag only on a read whose data differ from the expected bit, so with fault-free macros ``BIST_STATUS`` reads done and pass either way, and no port differs. The planted fault was first tried in a run of its own (``bist_fault``), which caught both mutants written into the RTL by hand. The sign-off takes at most 12 bench runs and the bench already had 12, so that run stood in ``scripts/run_bench.sh`` only and the sign-off still counted 7 and 104 as survivors. The fault is now the second half of ``bist`` (see Planted fault): bit 3 of address 17 of slice 0's reorder header register file stuck at 1 from 15,000 ns, with ``BIST_STATUS`` 1133 expected (done, fail, macro 6, address 17). In the sign-off's mutant runs both mutants fail there::
+
+   BIST_STATUS 0001 with the fault planted in macro 6 address 17
+   BENCH FAIL: cycle 15572: BIST_STATUS 0001 with a planted fault, expected 1133 (done, fail, macro 6, address 17)
+
+The separate run and its bench case were removed.
 
 Mutant 95 loads the pick register with slot 0 when no slot is a candidate, in a cycle in which the register is free. The pick valid flag is loaded under the same condition and falls in that cycle, and the pick slot is used only by the read stage and as the macros' read address, both enabled by the read load, which needs the valid flag. The next load with a candidate writes the right slot before it is used, so the mutant is equivalent.
 
 Limits
 ------
 
-- The BIST run cannot make a macro fail, so the fail flag, failing macro and failing address of ``BIST_STATUS`` are not exercised.
+- The sign-off's bench plants a single fault (macro 6, address 17, bit 3 stuck at 1). Other macro numbers and addresses in ``BIST_STATUS`` are checked only by ``scripts/bist_sim.sh``.
 - ``TEST_MODE`` is set and cleared while idle only, so its effect on the reset synchronizers is not exercised.
 - The interface says that a transfer at the two edges before the third edge of a reset is discarded. The RTL also takes transfers at the third edge, since its outputs fall after it, and the bench discards those too.
 - The BIST run length is bounded only to 1,436 cycles through the TAP (see BIST run length).
