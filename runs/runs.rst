@@ -226,3 +226,37 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 206 markers of M4.W.3
      - 45,292
      - 6,273
+   * - `14 <14_closure.rst>`_
+     - b3e128c
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - +31.5
+     - 0
+     - +9.0
+     - 0
+     - 0 in its sample
+     - 32,934
+     - 5,144
+   * - `14 <14_closure.rst>`_
+     - b3e128c
+     - top, one tree (rebuilt slice views)
+     - route
+     - +9.8 (flow, FF)
+     - 0
+     - -52.5 (flow)
+     - 8 edges, one track each
+     - 0 router violations
+     - 47,442
+     - n/a
+   * - `14 <14_closure.rst>`_
+     - 8714c42
+     - top, slice tree and three-buffer trunk
+     - whole sign-off, FAIL (two stale pending rows, netlist simulation from seed 1)
+     - +32.5 (``tdo`` at FF)
+     - 0
+     - +7.8
+     - 17 edges, one track each
+     - 0 judged markers in 143 windows
+     - 39,322
+     - 5,769
+

@@ -6,18 +6,18 @@ ght_slice,bench_mem_req_per_kcycle,997
 ght_slice,bench_oldest_first_checked,16
 ght_slice,bench_slot_age_pairs_min,3941
 ght_slice,bench_slot_pairs_contested,29232
-ght_slice,cell_area_um2,5138.28
+ght_slice,cell_area_um2,5144.49
 ght_slice,core_area_um2,9293.88
 ght_slice,die_area_um2,9293.88
 ght_slice,excepted_endpoints,0
 ght_slice,exceptions,6
-ght_slice,hold_slack_ns,0.007811
+ght_slice,hold_slack_ns,0.009012
 ght_slice,period_ns,1.111
-ght_slice,power_mw,32.6337
-ght_slice,setup_slack_ns,0.032765
+ght_slice,power_mw,32.5193
+ght_slice,setup_slack_ns,0.031533
 ght_slice,synth_cells,25029
 ght_slice,timed_endpoints,61596
-ght_slice,wire_length_um,174692
+ght_slice,wire_length_um,170108
 ght_top,bench_bist_done_capture_cycles,1364
 ght_top,bench_in_order_latency_cycles,10
 ght_top,bench_ingress_capacity,79
@@ -25,15 +25,16 @@ ght_top,bench_mem_req_per_kcycle,997
 ght_top,bench_oldest_first_checked,16
 ght_top,bench_slot_age_pairs_min,3941
 ght_top,bench_slot_pairs_contested,29232
-ght_top,cell_area_um2,6273.09
+ght_top,cell_area_um2,5769.38
 ght_top,core_area_um2,69065.8
 ght_top,die_area_um2,70237.8
-ght_top,excepted_endpoints,2794
+ght_top,excepted_endpoints,2774
 ght_top,exceptions,25
-ght_top,hold_slack_ns,0.00631
+ght_top,hold_slack_ns,0.007836
 ght_top,max_delays_ns,31.111
 ght_top,period_ns,1.111
-ght_top,setup_slack_ns,-0.117641
+ght_top,power_mw,182.932
+ght_top,setup_slack_ns,0.032454
 ght_top,synth_cells,24829
-ght_top,timed_endpoints,80824
-ght_top,wire_length_um,562971
+ght_top,timed_endpoints,80820
+ght_top,wire_length_um,541651
