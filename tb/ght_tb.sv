@@ -296,6 +296,7 @@ module ght_tb;
   longint reset_fall_cycle = -1;
   longint reset_check_from = 6;  // the reset at start is judged only once a random start has settled
   longint reset_rise_cycle = -1;
+  bit start_reset = 1'b1;          // the reset at start, until its release
   longint bist_hold_from = -1;
   longint bist_hold_seen = -1;
   int bist_quiet_run = 0;
@@ -696,6 +697,7 @@ module ght_tb;
         trace("RESET core assert");
       end else begin
         reset_rise_cycle = cycle;
+        start_reset = 1'b0;
         in_bist_hold = 1'b0;
         bist_armed = 1'b0;
         trace("RESET core release");
@@ -821,13 +823,18 @@ module ght_tb;
          (link_rsp_valid[0] && link_rsp_ready[0]) || (link_rsp_valid[1] && link_rsp_ready[1]) ||
          (mem_req_valid && mem_req_ready) || (mem_cpl_valid && mem_cpl_ready)))
       reset_edge_transfers++;
-    for (int link = 0; link < 2; link++) begin
-      if (link_rsp_valid[link] && link_rsp_ready[link]) on_response(link);
-    end
-    if (mem_req_valid && mem_req_ready) on_mem();
-    if (mem_cpl_valid && mem_cpl_ready) on_cpl();
-    for (int link = 0; link < 2; link++) begin
-      if (link_req_valid[link] && link_req_ready[link]) on_accept(link);
+    // Before the core has followed the power-on reset its state is arbitrary, so its handshakes there
+    // carry no traffic: they are counted above and not checked. In a later reset the queued traffic
+    // meets these edges and is checked.
+    if (!(start_reset && !rst_n && cycle < reset_check_from)) begin
+      for (int link = 0; link < 2; link++) begin
+        if (link_rsp_valid[link] && link_rsp_ready[link]) on_response(link);
+      end
+      if (mem_req_valid && mem_req_ready) on_mem();
+      if (mem_cpl_valid && mem_cpl_ready) on_cpl();
+      for (int link = 0; link < 2; link++) begin
+        if (link_req_valid[link] && link_req_ready[link]) on_accept(link);
+      end
     end
 
     // readies in the first cycle after a release
