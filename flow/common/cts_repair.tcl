@@ -93,4 +93,4 @@ report_worst_slack -max
 report_worst_slack -min
 
 source [file join [file dirname [info script]] port_skew.tcl]
-puts [join [port_skew_lines clk] "\n"]
+puts [join [port_skew_lines {clk pclk tck}] "\n"]

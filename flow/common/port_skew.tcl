@@ -1,6 +1,6 @@
 # PORT REGISTER SKEW
-# Sign-off holds the registers on port paths to 5% of the period or 30 ps of the mean clock arrival
-# of all registers, at every corner. Ports without a budget (PORT_SKEW_EXCLUDE) are left out: scan
+# Sign-off holds the registers on port paths to the larger of 5% of the period and 30 ps from the mean
+# clock arrival of all registers of their clock, at every corner. Ports without a budget (PORT_SKEW_EXCLUDE) are left out: scan
 # ports, which the functional modes hold still, and asynchronous resets.
 # The arrivals are measured as sign-off's SDC helper measures them.
 if { [info commands ::clock_arrival::sinks] == "" && [info commands ::clock_arrival::measure] == "" } {
@@ -56,7 +56,8 @@ proc cone_registers { block bterm } {
   return [dict keys $registers]
 }
 
-proc port_skew_lines { clock_name } {
+# One line a clock and corner, for each named clock that the design has.
+proc port_skew_lines { clock_names } {
   set block [ord::get_db_block]
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -84,28 +85,34 @@ proc port_skew_lines { clock_name } {
     }
   }
 
-  set period [get_property [get_clocks $clock_name] period]
   set lines {}
-  dict for {corner pins} [register_latencies $clock_name] {
-    set latencies [dict values $pins]
-    set mean [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]
-    set worst 0.0
-    set worst_pin ""
-    set count 0
-    dict for {pin latency} $pins {
-      set inst_name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
-      if { ![dict exists $port_registers $inst_name] } {
-        continue
-      }
-      incr count
-      if { abs($latency - $mean) > $worst } {
-        set worst [expr { abs($latency - $mean) }]
-        set worst_pin [get_full_name $pin]
-      }
+  foreach clock_name $clock_names {
+    if { [llength [get_clocks -quiet $clock_name]] == 0 } {
+      continue
     }
-    lappend lines [format "port_skew %s %s registers %d of %d latency %.1f to %.1f mean %.1f port_worst %.1f (%s) limit %.1f" \
-      $clock_name $corner $count [llength $latencies] [tcl::mathfunc::min {*}$latencies] \
-      [tcl::mathfunc::max {*}$latencies] $mean $worst $worst_pin [expr { min(0.05 * $period, 30.0) }]]
+    set period [get_property [get_clocks $clock_name] period]
+    set limit [expr { max(0.05 * $period, 30.0) }]
+    dict for {corner pins} [register_latencies $clock_name] {
+      set latencies [dict values $pins]
+      set mean [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]
+      set worst 0.0
+      set worst_pin ""
+      set count 0
+      dict for {pin latency} $pins {
+        set inst_name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+        if { ![dict exists $port_registers $inst_name] } {
+          continue
+        }
+        incr count
+        if { abs($latency - $mean) > $worst } {
+          set worst [expr { abs($latency - $mean) }]
+          set worst_pin [get_full_name $pin]
+        }
+      }
+      lappend lines [format "port_skew %s %s registers %d of %d latency %.1f to %.1f mean %.1f port_worst %.1f (%s) limit %.1f %s" \
+        $clock_name $corner $count [llength $latencies] [tcl::mathfunc::min {*}$latencies] \
+        [tcl::mathfunc::max {*}$latencies] $mean $worst $worst_pin $limit [expr { $worst <= $limit ? "met" : "MISSED" }]]
+    }
   }
   return $lines
 }

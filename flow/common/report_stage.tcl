@@ -62,7 +62,7 @@ if { $::clock_tree_built } {
   source [file join [file dirname [info script]] port_skew.tcl]
   set report [open $::env(STAGE_REPORT) a]
   puts $report "\nCLOCK TREE"
-  puts $report [join [port_skew_lines clk] "\n"]
+  puts $report [join [port_skew_lines {clk pclk tck}] "\n"]
   close $report
   report_clock_skew >> $::env(STAGE_REPORT)
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(STAGE_REPORT)

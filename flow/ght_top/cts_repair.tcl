@@ -49,9 +49,24 @@ foreach entry $::detached_block_pins {
   dict lappend by_net $net_name [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [$box yMin]]
 }
 
+# The trunk goes in ahead of the tree's root buffer, so that buffer must be the clock pin's only load.
+proc single_tree_root { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 } {
+    utl::error FLW 871 "clock net [$net getName] has [llength $loads] loads\
+      ([lmap iterm $loads { [$iterm getInst] getName }]); the trunk needs the tree's root buffer alone"
+  }
+  return $loads
+}
+
 dict for {net_name pins} $by_net {
   set root_net [$block findNet $net_name]
-  set loads [$root_net getITerms]
+  set loads [single_tree_root $root_net]
 
   # TRUNK
   set root [[lindex $loads 0] getInst]
