@@ -13,6 +13,8 @@ modes="func shift capture mbist"
 sdc_dir=constraints
 jobs=4
 name=final
+# The flow repairs the hold of core-clock inputs by this margin beyond the constraints.
+margin=$(sed -nE 's/^export FLOW_INPUT_HOLD_MARGIN *= *([0-9.]+).*/\1/p' flow/ght_top/config.mk)
 top_netlist=""
 slice_netlist=""
 top_spef=""
@@ -26,8 +28,9 @@ while [ $# -gt 0 ]; do
     --modes) modes=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --name) name=$2; shift 2 ;;
+    --margin) margin=$2; shift 2 ;;
     *) echo "usage: $0 [--netlist TOP.v SLICE.v] [--spef TOP.spef SLICE.spef] [--sdc-dir DIR] [--modes LIST]" \
-         "[--jobs N] [--name NAME]"
+         "[--jobs N] [--name NAME] [--margin PS]"
        exit 2 ;;
   esac
 done
@@ -57,7 +60,7 @@ rm -rf "$out"
 mkdir -p "$out" build/reports
 
 # SESSIONS
-# One session for each mode and corner, each on one thread.
+# One session for each mode and corner, each on one thread. Each session judges setup and hold.
 run_session() {
   local mode=$1 corner=$2
   FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_OUT=$root/$out FLAT_LIB_DIR=$FLOW_HOME/platforms/asap7/lib/NLDM \
@@ -70,7 +73,7 @@ run_session() {
 start=$(date +%s)
 running=0
 for mode in $modes; do
-  for corner in slow fast; do
+  for corner in slow typical fast; do
     run_session "$mode" "$corner" &
     running=$((running + 1))
     if [ $running -ge "$jobs" ]; then
@@ -86,7 +89,11 @@ echo "sessions took $(( $(date +%s) - start )) s"
 # The final run writes the shared report, and a named run keeps its report beside its logs.
 report=$out/flat_timing.rst
 [ "$name" = final ] && report=build/reports/flat_timing.rst
-python3 - "$out" "$modes" "$top_netlist" "$slice_netlist" "$top_spef" "$slice_spef" "$sdc_dir" "$report" <<'EOF'
+if [ -z "$margin" ]; then
+  echo "FAIL flat_timing: no FLOW_INPUT_HOLD_MARGIN in flow/ght_top/config.mk"
+  exit 1
+fi
+python3 - "$out" "$modes" "$top_netlist" "$slice_netlist" "$top_spef" "$slice_spef" "$sdc_dir" "$report" "$margin" <<'EOF'
 import re
 import sys
 from pathlib import Path
@@ -96,6 +103,7 @@ modes = sys.argv[2].split()
 inputs = sys.argv[3:7]
 sdc_dir = sys.argv[7]
 report = Path(sys.argv[8])
+margin = float(sys.argv[9])
 
 
 def paths(text):
@@ -141,6 +149,8 @@ def endpoints(text):
     return found
 
 
+CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
+CHECKS = ("setup", "hold")
 rows = []
 kinds_rows = []
 references = set()
@@ -148,97 +158,142 @@ boundary_rows = []
 problems = []
 tdo_rows = []
 for mode in modes:
-    row = [f"``{mode}``"]
-    for corner, check in (("slow", "setup"), ("fast", "hold")):
-        prefix = out / f"{mode}_{corner}"
+    for corner, tag in CORNERS:
         log = out / f"{mode}_{corner}.log"
-        if not Path(f"{prefix}.summary").exists():
+        summary = out / f"{mode}_{corner}.summary"
+        if not summary.exists() or not all(Path(f"{out}/{mode}_{corner}_{check}.boundary_end.rpt").exists()
+                                           for check in CHECKS):
             tail = log.read_text().splitlines()[-5:] if log.exists() else []
             problems.append(f"{mode} {corner}: the session did not finish ({'; '.join(tail)})")
-            row += ["", "", ""]
+            rows.append([f"``{mode}``", tag] + ["", "", ""] * 2)
             continue
-        violators = [item for item in paths(Path(f"{prefix}.violators.rpt").read_text()) if item[0] < 0]
-        others = [item for item in violators if item[2] != "port tdo"]
-        worst_paths = [item for item in paths(Path(f"{prefix}.worst.rpt").read_text()) if item[2] != "port tdo"]
-        worst = min([item[0] for item in others + worst_paths], default=None)
-        total = sum(item[0] for item in others)
-        row += [f"{worst:.1f}" if worst is not None else "none", f"{total:.1f}", str(len(others))]
-        groups = {}
-        for item in others:
-            groups.setdefault(kind(item[1], item[2]), []).append(item)
-        for where, items in sorted(groups.items()):
-            slack, start, end, latency = min(items)
-            note = f", reference latency {latency:.1f}" if latency is not None else ""
-            problems.append(f"{mode} {corner} {check}: {len(items)} paths ({where}), TNS {sum(i[0] for i in items):.1f}, "
-                            f"worst {slack:.1f} from {start} to {end}{note}")
-            kinds_rows.append([f"``{mode}``", check, where, str(len(items)), f"{sum(i[0] for i in items):.1f}",
-                               f"{slack:.1f}", f"``{start}``", f"``{end}``"])
-        reference = re.search(r"reference (\S+)", Path(f"{prefix}.summary").read_text())
+        row = [f"``{mode}``", tag]
+        for check in CHECKS:
+            prefix = out / f"{mode}_{corner}_{check}"
+            violators = [item for item in paths(Path(f"{prefix}.violators.rpt").read_text()) if item[0] < 0]
+            worst_paths = paths(Path(f"{prefix}.worst.rpt").read_text())
+            if not worst_paths:
+                problems.append(f"{mode} {corner} {check}: no path in the worst-path report")
+            worst = min([item[0] for item in violators + worst_paths], default=None)
+            total = sum(item[0] for item in violators)
+            row += [f"{worst:.1f}" if worst is not None else "none", f"{total:.1f}", str(len(violators))]
+            groups = {}
+            for item in violators:
+                groups.setdefault(kind(item[1], item[2]), []).append(item)
+            for where, items in sorted(groups.items()):
+                slack, start, end, latency = min(items)
+                note = f", reference latency {latency:.1f}" if latency is not None else ""
+                problems.append(f"{mode} {corner} {check}: {len(items)} paths ({where}), TNS "
+                                f"{sum(i[0] for i in items):.1f}, worst {slack:.1f} from {start} to {end}{note}")
+                kinds_rows.append([f"``{mode}``", tag, check, where, str(len(items)),
+                                   f"{sum(i[0] for i in items):.1f}", f"{slack:.1f}", f"``{start}``", f"``{end}``"])
+            tdo = endpoints(Path(f"{prefix}.tdo_end.rpt").read_text())
+            if tdo:
+                tdo_rows.append([f"``{mode}``", tag, check, f"{tdo[0][1]:.1f}"])
+            else:
+                problems.append(f"{mode} {corner} {check}: no tdo path in the report")
+            crossing = paths(Path(f"{prefix}.boundary.rpt").read_text())
+            if crossing:
+                slack, start, end, _ = min(crossing)
+                boundary_rows.append([f"``{mode}``", tag, check, f"``{start}``", f"``{end}``", f"{slack:.1f}"])
+        reference = re.search(r"reference (\S+)", summary.read_text())
         if reference:
             references.add(reference.group(1))
-        tdo = endpoints(Path(f"{prefix}.tdo_end.rpt").read_text())
-        if tdo:
-            tdo_rows.append([f"``{mode}``", check, f"{tdo[0][1]:.1f}"])
-        crossing = paths(Path(f"{prefix}.boundary.rpt").read_text())
-        if crossing:
-            slack, start, end, _ = min(crossing)
-            boundary_rows.append([f"``{mode}``", check, f"``{start}``", f"``{end}``", f"{slack:.1f}"])
-    rows.append(row)
+        rows.append(row)
+
+# CLOCK BALANCE
+# The flat port reference is the mean of every register; the top's own sign-off counts from the mean of
+# the top's registers. Where the flat mean comes earlier, input hold at the top loses the difference,
+# which the flow's input hold margin must cover.
+balance_rows = []
+arrival_rows = []
+for mode in modes:
+    for corner, tag in CORNERS:
+        path = out / f"{mode}_{corner}.balance"
+        if not path.exists():
+            continue
+        means = {}
+        for line in path.read_text().splitlines():
+            clock, group, count, mean = line.split()
+            means[(clock, group)] = (int(count), float(mean))
+        if not all((clock, "top") in means for clock in ("clk", "pclk", "tck")) or ("clk", "all") not in means \
+                or not any(clock == "clk" and group.startswith("u_slice") for clock, group in means):
+            problems.append(f"{mode} {corner}: the clock balance lacks a clock, the top's or the slices' registers")
+            continue
+        top = means[("clk", "top")]
+        offset = top[1] - means[("clk", "all")][1]
+        slices = [mean for (clock, group), (count, mean) in means.items() if clock == "clk" and group.startswith("u_slice")]
+        if offset > margin:
+            problems.append(f"{mode} {corner}: the top's registers' mean clock arrival is {offset:.1f} ps after "
+                            f"the flat mean, beyond the input hold margin of {margin:g} ps")
+        if mode == modes[0]:
+            balance_rows.append([tag, f"{top[1]:.1f} ({top[0]})", f"{min(slices):.1f} to {max(slices):.1f}",
+                                 f"{means[('clk', 'all')][1]:.1f}", f"{offset:+.1f}", f"{margin:g}"])
+            arrival_rows.append([tag] + [f"{means[(clock, 'top')][1]:.1f} ({means[(clock, 'top')][0]})"
+                                         for clock in ("clk", "pclk", "tck")])
+
+def table(header, body):
+    text = [".. list-table::", "   :header-rows: 1", ""]
+    text.append(f"   * - {header[0]}")
+    text += [f"     - {cell}" for cell in header[1:]]
+    for row in body:
+        text.append(f"   * - {row[0]}")
+        text += [f"     - {cell}" for cell in row[1:]]
+    return text
+
 
 lines = ["Flat timing", "===========", "",
          "The top and the four slices are timed flat, from the netlists and parasitics below, with clocks "
          "propagated. Each mode reads its mode SDC and then the common SDC of the top from "
-         f"``{sdc_dir}``, and each corner runs in a session of its own. Setup is taken at SS and hold at FF. "
-         "The register files take their typical view at both corners, with the 10% derate of the SDCs. "
-         "Slacks are in ps. The ``tdo`` output is left out of the figures below and given on its own.", ""]
+         f"``{sdc_dir}``, and each corner runs in a session of its own. Setup and hold are judged at SS, TT "
+         "and FF. The register files take their typical view at every corner, with the 10% derate of the "
+         "SDCs, so their paths are estimates. Slacks are in ps.", ""]
 lines += [f"- ``{item}``" for item in inputs]
-lines += ["", "Slack by mode", "-------------", "",
-          ".. list-table::", "   :header-rows: 1", "",
-          "   * - Mode", "     - Setup WNS (SS)", "     - Setup TNS (SS)", "     - Setup violators",
-          "     - Hold WNS (FF)", "     - Hold TNS (FF)", "     - Hold violators"]
-for row in rows:
-    lines.append(f"   * - {row[0]}")
-    lines += [f"     - {cell}" for cell in row[1:]]
+lines += ["", "Slack by mode and corner", "------------------------", ""]
+lines += table(["Mode", "Corner", "Setup WNS", "Setup TNS", "Setup violators", "Hold WNS", "Hold TNS",
+                "Hold violators"], rows)
 if kinds_rows:
     lines += ["", "Negative slack by kind of path", "------------------------------", "",
               "A port path starts or ends at a port of the top, a boundary path runs between a slice and the "
               "top or another slice, and the others stay within the top or one slice. Port budgets count from "
               "the register nearest the mean clock arrival, which is "
               + ", ".join(f"``{name}``" for name in sorted(references))
-              + " when the slices' registers are counted in.", "",
-              ".. list-table::", "   :header-rows: 1", "",
-              "   * - Mode", "     - Check", "     - Kind", "     - Paths", "     - TNS", "     - Worst",
-              "     - Startpoint", "     - Endpoint"]
-    for row in kinds_rows:
-        lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
-lines += ["", "Worst paths through a slice boundary", "------------------------------------", "",
-          ".. list-table::", "   :header-rows: 1", "",
-          "   * - Mode", "     - Check", "     - Startpoint", "     - Endpoint", "     - Slack"]
-for row in boundary_rows:
-    lines.append(f"   * - {row[0]}")
-    lines += [f"     - {cell}" for cell in row[1:]]
-lines += ["", "The full paths are in ``MODE_CORNER.boundary.rpt`` beside the session logs.", "",
+              + " when the slices' registers are counted in.", ""]
+    lines += table(["Mode", "Corner", "Check", "Kind", "Paths", "TNS", "Worst", "Startpoint", "Endpoint"],
+                   kinds_rows)
+lines += ["", "Clock balance", "-------------", "",
+          f"Mean arrival of ``clk`` at the registers in ``{modes[0]}`` mode, in ps, midway between early and late. "
+          "The offset is the top's mean less the flat mean, from which the flat port budgets count; it may not "
+          "exceed the input hold margin of the flow, in every mode.", ""]
+lines += table(["Corner", "Top (registers)", "Slices", "All", "Offset", "Limit"], balance_rows)
+lines += ["", "Mean arrival at the top's own registers, from which the top's port budgets count, in ps after the "
+          "clock pin (registers counted):", ""]
+lines += table(["Corner", "``clk``", "``pclk``", "``tck``"], arrival_rows)
+lines += ["", "Worst paths through a slice boundary", "------------------------------------", ""]
+lines += table(["Mode", "Corner", "Check", "Startpoint", "Endpoint", "Slack"], boundary_rows)
+lines += ["", "The full paths are in ``MODE_CORNER_CHECK.boundary.rpt`` beside the session logs.", "",
           "The tdo output", "--------------", "",
-          "``tdo`` is launched on the falling edge of ``tck`` and has the whole half period outside, so its "
-          "setup miss is the listed conflict of the constraints. It does not fail this check.", "",
-          ".. list-table::", "   :header-rows: 1", "", "   * - Mode", "     - Check", "     - Slack"]
-for row in tdo_rows:
-    lines.append(f"   * - {row[0]}")
-    lines += [f"     - {cell}" for cell in row[1:]]
+          "``tdo`` is launched on the falling edge of ``tck``. It is judged like every other output and "
+          "also given here on its own.", ""]
+lines += table(["Mode", "Corner", "Check", "Slack"], tdo_rows)
 lines += ["", "Result", "------", ""]
-lines += [f"- {problem}" for problem in problems] or ["No negative slack outside ``tdo`` in any mode."]
+lines += [f"- {problem}" for problem in problems] or ["No negative slack in any mode or corner."]
 report.write_text("\n".join(lines) + "\n")
 
 for row in rows:
-    print(f"  {row[0].strip('`'):8} setup wns {row[1]:>8} tns {row[2]:>9} violators {row[3]:>4}   "
-          f"hold wns {row[4]:>8} tns {row[5]:>9} violators {row[6]:>4}")
+    print(f"  {row[0].strip('`'):8} {row[1]}  setup wns {row[2]:>8} tns {row[3]:>9} violators {row[4]:>4}   "
+          f"hold wns {row[5]:>8} tns {row[6]:>9} violators {row[7]:>4}")
 for row in tdo_rows:
-    print(f"  tdo {row[0].strip('`')} {row[1]} slack {row[2]}")
+    print(f"  tdo {row[0].strip('`')} {row[1]} {row[2]} slack {row[3]}")
+for row in arrival_rows:
+    print(f"  top means {row[0]}: clk {row[1]}, pclk {row[2]}, tck {row[3]}")
+for row in balance_rows:
+    print(f"  clk mean {row[0]}: top {row[1]}, slices {row[2]}, all {row[3]}, offset {row[4]} (limit {row[5]})")
 for problem in problems:
     print(f"ERROR {problem}")
 if problems:
     print(f"FAIL flat_timing: {len(problems)} problem{'' if len(problems) == 1 else 's'}, report {report}")
     sys.exit(1)
-print(f"PASS flat_timing: no negative slack outside tdo in {len(rows)} modes, report {report}")
+print(f"PASS flat_timing: no negative slack in {len(modes)} modes at SS, TT and FF, tdo included, clock balance "
+      f"within {margin:g} ps, report {report}")
 EOF
