@@ -299,12 +299,15 @@ chain-report: final
 
 # SIGN-OFF
 # The slice is judged whole first, then the top, then the project's own checks. Every part runs even
-# after another has failed, and the target fails if any did.
+# after another has failed, and the target fails if any did. SIGNOFF_ARGS adds flags to both runs,
+# such as --release and --record for a release.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_ARGS ?=
 .PHONY: signoff own-checks
 signoff: final
 	status=0; \
-	signoff run signoff/ght_slice.toml -j $(THREADS) || status=1; \
-	signoff run signoff/ght_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ght_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ght_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
