@@ -291,65 +291,68 @@ The same bench with every length one more than the chain report (``--chains buil
 Flat timing
 -----------
 
-``scripts/flat_timing.sh`` times the top with its four slices flat, one session for each mode and corner, at most four at a time and each on one thread. ``scripts/flat_timing.tcl`` reads the kit's Liberty of one corner (RVT, LVT and SLVT, SS or FF) and the register files' typical view, the final netlists of both levels, links ``ght_top``, reads the top's SPEF and the slice's SPEF once for each instance with ``-path u_sliceK``, then the mode SDC and the common SDC of the top, and propagates the clocks. The timer command comes from ``tools/sta.env``. The top's SDC derates only the ingress register files, so the script also derates the slices' ``fakeregfile_128x64`` by 10% each way, as the slice's SDC does.
+``scripts/flat_timing.sh`` times the top with its four slices flat, one session for each mode and corner, at most four at a time (``--jobs``) and each on one thread. ``scripts/flat_timing.tcl`` reads the kit's Liberty of one corner (RVT, LVT and SLVT at SS, TT or FF) and the register files' typical view, the final netlists of both levels, links ``ght_top``, reads the top's SPEF and the slice's SPEF once for each instance with ``-path u_sliceK``, then the mode SDC and the common SDC of the top, and propagates the clocks. The timer command comes from ``tools/sta.env``. The top's SDC derates only the ingress register files, so the script also derates the slices' ``fakeregfile_128x64`` by 10% each way, as the slice's SDC does.
 
-Setup is judged at SS and hold at FF, in every mode. Negative slack anywhere fails the check, except on the ``tdo`` output, whose miss is the listed conflict in Timing constraints (The tdo conflict), and whose figure is reported on its own. The report ``build/reports/flat_timing.rst`` gives WNS, TNS and the number of failing endpoints per mode, the failing paths by kind (port, within the top, within a slice, across a slice boundary), and the worst paths through the slice pins. ``--netlist``, ``--spef``, ``--sdc-dir`` and ``--modes`` change the inputs, and ``--name`` keeps a run apart from the final one. The routed SPEF stands in where a level has no final one.
+Setup and hold are judged at SS, TT and FF in every mode, and ``tdo`` counts like every other output (design review finding T4). Negative slack anywhere fails the check. Each session also writes the mean arrival of ``clk``, ``pclk`` and ``tck`` at the top's registers, at each slice's and at all of them. The flat port budgets count from the mean of all registers, the top's own sign-off from the mean of the top's; where the top's mean comes later than the flat mean by more than the flow's input hold margin (``FLOW_INPUT_HOLD_MARGIN`` of ``flow/ght_top/config.mk``, or ``--margin``), the check fails, because input hold at the top would then lose more than the flow repaired for (finding T2). A missing session, report or clock fails too. The report ``build/reports/flat_timing.rst`` gives WNS, TNS and failing endpoints per mode and corner, the failing paths by kind (port, within the top, within a slice, across a slice boundary), the worst paths through the slice pins, the clock balance and the ``tdo`` slacks. ``--netlist``, ``--spef``, ``--sdc-dir`` and ``--modes`` change the inputs, and ``--name`` keeps a run apart from the final one. The routed SPEF stands in where a level has no final one.
 
-A session takes about 30 s in the place-and-route tool. The same session in OpenSTA took 4.5 min, and it gave ``tdo`` a setup slack 7 ps better (-116.4 against -123.4 ps on an earlier top layout).
+The twelve sessions take about 70 s on six jobs.
 
-Results on the final netlists and parasitics of the layouts of run 13, in ps:
+Results on the final netlists and parasitics of run 15 (the layouts of run 14, rebuilt), in ps. The four modes give the same figures: ``tdo`` is the worst setup path at SS and FF in each, and the worst hold path is the same core path.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - Setup WNS (SS)
-     - Setup TNS (SS)
-     - Hold WNS (FF)
-     - Hold TNS (FF)
-     - ``tdo`` setup (SS)
-   * - ``func``
-     - 111.0
-     - 0
-     - 6.4
-     - 0
-     - -126.9
-   * - ``shift``
-     - 269.1
-     - 0
-     - 6.4
-     - 0
-     - -126.9
-   * - ``capture``
-     - 111.0
-     - 0
-     - 6.4
-     - 0
-     - -126.9
-   * - ``mbist``
-     - 111.0
-     - 0
-     - 6.4
-     - 0
-     - -126.9
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+     - ``tdo`` setup
+   * - SS
+     - 65.6
+     - 22.0
+     - 65.6
+   * - TT
+     - 35.6
+     - 13.2
+     - 35.6
+   * - FF
+     - 18.2
+     - 7.4
+     - 18.2
 
-The check passes. The worst path across a slice boundary in ``func`` has 273.8 ps of setup slack
-(``u_slice2/u_issue.events[1]`` to ``u_apb_regs.g_counter[1].count[17]``) and 20.1 ps of hold
-slack (``u_slice2/u_store.used[0]`` to ``u_apb_regs.response_data[8]``).
+No endpoint has negative slack. The worst path across a slice boundary in ``func`` has 119.7 ps of setup slack at SS (``u_slice2/u_completion.drop_event`` to ``u_apb_regs.g_counter[3].count[21]``) and 21.9 ps of hold slack at FF (``u_slice0/u_issue.u_issue.out_data[122]`` to ``u_port0.u_mem_skid.spare_data[77]``).
 
-Two findings of earlier runs were settled:
+Mean arrival of ``clk`` in ps after the pin, with ``BUFx4_ASAP7_75t_R`` driving it:
 
-- Hold at the input ports. On the layouts of run 12, 229 paths from a die-link or channel input to
-  a port register of the top missed hold by up to 6.0 ps at FF. The port budgets count from the
-  register nearest the mean clock arrival. The top alone takes that mean over its own registers, but
-  flat it is taken over the slices' registers too, which are three quarters of the total and whose
-  clocks arrive earlier, so the reference moves about 27 ps earlier at FF. The flow now repairs the
-  core-clock inputs 35 ps beyond the constraints (Timing constraints, Input hold in the flow). With
-  15 ps, 16 paths still missed, the worst ``scan_in[35]`` by 14.3 ps.
-- Scan inputs into ``pclk`` registers in ``shift``. Chains 33 to 37 begin with ``pclk`` registers,
-  and the crossing bound from ``clk`` to ``pclk`` also covered the ``scan_in`` ports (-2370.8 ps
-  in ``shift`` on an earlier layout). The constraints now bound those scan inputs by the core period
-  of the mode, and the flat run meets them.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top (8,740 registers)
+     - Each slice
+     - All
+     - Top less all
+   * - SS
+     - 355.5
+     - 366.5 to 368.5
+     - 364.6
+     - -9.0
+   * - TT
+     - 256.8
+     - 266.7 to 268.3
+     - 264.9
+     - -8.1
+   * - FF
+     - 201.4
+     - 210.1 to 211.4
+     - 208.5
+     - -7.1
+
+The top's registers now come before the flat mean, so the flat budgets cost input hold nothing, and the input hold margin of 10 ps is not used up.
+
+Findings of earlier runs that were settled:
+
+- Hold at the input ports. On the layouts of run 12, 229 paths from a die-link or channel input to a port register of the top missed hold by up to 6.0 ps at FF, because flat the mean is taken over the slices' registers too, which then came about 27 ps earlier at FF. The rebuilt clock structure of run 14 (trunk and slice feed) moved the top's mean to 7 ps before the flat one, and the flow's input hold margin fell from 35 to 10 ps.
+- Scan inputs into ``pclk`` registers in ``shift``. Chains 33 to 37 begin with ``pclk`` registers, and the crossing bound from ``clk`` to ``pclk`` also covered the ``scan_in`` ports (-2370.8 ps in ``shift`` on an earlier layout). The constraints now bound those scan inputs by the core period of the mode, and the flat run meets them.
 
 Negative run
 ~~~~~~~~~~~~
@@ -361,6 +364,13 @@ Negative run
    func     setup wns    -59.1 tns   -1012.0 violators   56   hold wns     -6.0 tns    -402.2 violators  229
    ERROR func slow setup: 56 paths (slice), TNS -1012.0, worst -59.1 from u_slice0/u_pending.free_index[5]$_DFFE_PP_ to u_slice0/u_pending.free_index[0]$_DFFE_PP_
    FAIL flat_timing: 2 problems
+
+``scripts/flat_timing.sh --modes func --name margintest --margin -20`` sets the limit of the clock balance below the offset of run 15, and the check fails on it:
+
+.. code-block:: text
+
+   ERROR func slow: the top's registers' mean clock arrival is -9.0 ps after the flat mean, beyond the input hold margin of -20 ps
+   FAIL flat_timing: 3 problems
 
 Limits of the scan and timing checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -166,4 +166,12 @@ Some cases held up:
 
 Only the flow through its final stage and flat timing have run on the rebuilt layout. Sign-off of the top, TT timing, and the scan shift and BIST simulations on the new netlists have not.
 
-The fix of T1 followed in run 14: a trunk of three buffers puts the top's port registers at 201.4 ps at FF, the input hold margin fell from 25 to 10 ps, the top's hold buffers from 11,733 to 8,197, and flat timing met hold by 7.4 ps in all four modes. The Clock tree section of the floorplan note now describes the structure (T6, in part). T2 to T5 and the rest of T6 are open.
+The fix of T1 followed in run 14: a trunk of three buffers puts the top's port registers at 201.4 ps at FF, the input hold margin fell from 25 to 10 ps, the top's hold buffers from 11,733 to 8,197, and flat timing met hold by 7.4 ps in all four modes. The Clock tree section of the floorplan note now describes the structure (T6, in part).
+
+Run 15 settled the rest as follows, on the layouts of run 14 rebuilt from scratch with equal netlists and DEFs:
+
+- T2, in part. Flat timing gives the mean arrival of ``clk`` at the top's registers, at each slice's and at all of them, at SS, TT and FF, and fails where the top's mean comes later than the flat mean by more than the flow's input hold margin (top less flat: -9.0, -8.1 and -7.1 ps, limit 10 ps). The top's trunk step stops if the ``clk`` pin's net has a load other than the tree's root. The rebuild from scratch gave the same layout. Still open: the trunk, the slice feed and the ``tck`` chain are fixed cell lists, not sized by the flow from measured arrivals, and the stage reports do not give the slice offset (only flat timing does).
+- T3 stays as a condition on the chip: the integration notes give ``tdo``'s pin-to-pin times at each corner and the TAP registers' mean arrival (216.3, 150.9 and 113.6 ps at SS, TT and FF) from which its budget counts. The sign-off's ``tdo`` slack is +95.7, +55.7 and +32.5 ps at SS, TT and FF (run 14).
+- T4, fixed. Flat timing judges setup and hold at SS, TT and FF in every mode and counts ``tdo`` like any other output: setup +18.2 ps (``tdo`` at FF), hold +7.4 ps.
+- T5, fixed. The flow's ``port_skew`` lines take the sign-off's reading (the larger of 5% of the period and 30 ps) and cover ``clk``, ``pclk`` and ``tck``. Both the flow and the sign-off count rising-edge registers only, so the falling-edge ``tdo`` flop is held to no skew rule; its timing is judged by its output budget alone.
+- T6, fixed in the documents. The integration notes give the mean arrival of each clock at SS, TT and FF with the ``BUFx4_ASAP7_75t_R`` driver that it assumes, and state that the chip's tree balances on it and not on the views' clock-tree paths.

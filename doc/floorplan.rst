@@ -300,9 +300,17 @@ arrival, from which its output budget counts (review finding R12).
 Port delays count from the mean clock arrival of the registers (``at_mean_arrival`` in the SDC), so
 the SDC is read again once the tree is built, and only then is timing repaired. Sign-off holds the
 registers on port paths to the larger of 5% of the period and 30 ps from that mean at every corner.
-Each stage report from the clock tree on gives the worst of them for ``clk`` at the slow and fast
-corners (``port_skew``), against the tighter 30 ps. Scan ports and the top's asynchronous resets
-are left out of that figure, since they have no port budget.
+Each stage report from the clock tree on gives the worst of them for ``clk``, ``pclk`` and ``tck``
+at the slow and fast corners (``port_skew``), against that same limit (review finding T5). Scan
+ports and the top's asynchronous resets are left out of that figure, since they have no port
+budget. The mean counts rising-edge registers only, as the sign-off's does, so the falling-edge
+``tdo`` flop is in neither the mean nor the figure.
+
+The trunk, the slice feed and the ``tck`` chain are fixed cell lists in the top's flow settings,
+sized on the layouts of run 14. Two checks watch their balance (review finding T2): the trunk step
+stops if the ``clk`` pin's net has a load other than the tree's root, and flat timing fails if the
+top's registers come later than the flat mean of all registers by more than the flow's input hold
+margin. The flow does not size them itself.
 
 .. list-table::
    :header-rows: 1
@@ -317,14 +325,26 @@ are left out of that figure, since they have no port budget.
      - 228.8 ps
      - 128.9 ps
      - 7.0 / 5.4 ps
-   * - top
+   * - top, ``clk``
      - 343.6 to 433.5 ps
      - 355.5 ps
      - 201.4 ps
      - 12.9 / 7.2 ps
+   * - top, ``pclk``
+     - 181.6 to 188.2 ps
+     - 184.6 ps
+     - 103.4 ps
+     - 3.6 / 8.8 ps
+   * - top, ``tck``
+     - 215.5 to 217.0 ps
+     - 216.4 ps
+     - 113.6 ps
+     - 0.6 / 0.7 ps
 
-The figures are those of the final stage reports of run 14. The slice's are taken from its own
-clock pin. Flat timing of the same layouts met hold by 7.4 ps in every mode.
+The figures are those of the final stage reports of run 15, whose layouts equal those of run 14. The
+slice's are taken from its own clock pin. Flat timing of the same layouts met hold by 7.4 ps in
+every mode and corner, and put the top's ``clk`` mean 9.0 ps (SS) and 7.1 ps (FF) before the flat
+mean of all registers.
 
 Timing repair
 -------------
