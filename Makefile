@@ -5,6 +5,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 include tools/tools.mk
+include tools/flow_names.mk
 # include model/model.mk
 
 SHELL := /bin/bash
@@ -96,8 +97,8 @@ $$($(1)_STAMP)/floorplan-$$($(1)_FLOORPLAN_KEY): $$($(1)_STAMP)/synth-$$($(1)_SY
 	python3 floorplan/macros.py $(1) --outline $(BUILD)/$(1)/outline.json --netlist $(BUILD)/$(1)/synth.v \
 	  --lef $$(MACRO_LEFS) --output $(BUILD)/$(1)/macros.loc --regions $(BUILD)/$(1)/regions.loc
 	rm -rf $(BUILD)/$(1)/orfs && mkdir -p $$(call ORFS_RESULTS,$(1))
-	cp $(BUILD)/$(1)/synth.v $$(call ORFS_RESULTS,$(1))/1_2_yosys.v
-	cp $(BUILD)/$(1)/synth.sdc $$(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
+	cp $(BUILD)/$(1)/synth.v $$(call ORFS_RESULTS,$(1))/$(ORFS_SYNTH_STEM).v
+	cp $(BUILD)/$(1)/synth.sdc $$(call ORFS_RESULTS,$(1))/$(ORFS_SYNTH_STEM).sdc
 	$$(call ORFS,$(1)) do-1_synth do-floorplan
 	$$(call stage_views,$(1),floorplan,2_floorplan,none,0)
 	touch $$@
@@ -177,7 +178,7 @@ endef
 IMAGE_WIDTH_ght_slice := 330
 IMAGE_WIDTH_ght_top := 640
 define picture
-	$(call ORFS,$(1)) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(abspath flow/common/picture.tcl) \
+	$(call ORFS,$(1)) run $(PICTURE_TOOL_VARS) RUN_SCRIPT=$(abspath flow/common/picture.tcl) \
 	  RUN_LOG_NAME_STEM=picture STAGE_DEF=$(abspath $(BUILD)/$(1)/$(2).def) \
 	  STAGE_IMAGE=$(abspath doc/images/$(1)_$(3).png) STAGE_IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) QT_QPA_PLATFORM=offscreen
 endef

@@ -41,12 +41,12 @@ Memory BIST through the TAP
 
 The testbench ``tb/ght_bist_tap_tb.sv`` drives only the top ports. ``clk`` runs at 1.111 ns and ``tck`` at 20 ns, every other input is held low, and ``scan_en`` is low. After reset it reads ``IDCODE`` (0x14754001) without an IR scan, loads ``BIST_START`` and shifts in a 1, loads ``BIST_STATUS`` and captures it until ``done`` is set, then compares ``fail``, the failing macro and the failing address with the plusargs ``+expect_fail``, ``+expect_macro`` and ``+expect_addr``. A watchdog ends the run at 50,000 core cycles.
 
-``scripts/bist_sim.sh`` builds the bench once, on the RTL, the synthesized netlist (top and slice netlists together, since the top holds the slice as a black box), the routed netlists of both levels (``--final``) or the placed netlist (``--placed``, written from both DEF files by OpenROAD). Netlists use the kit's RVT cell models in place, and LVT and SLVT instances are renamed to their RVT twins in a copy under ``build/``, because the kit has no models for them. The macros use our own models from ``rtl/macros``, which can hold one bit of one word of one named instance stuck (off unless a run names the instance). The bench then runs twice:
+``scripts/bist_sim.sh`` builds the bench once, on the RTL, the synthesized netlist (top and slice netlists together, since the top holds the slice as a black box), the routed netlists of both levels (``--final``) or the placed netlist (``--placed``, written from both DEF files by the netlist writer of ``tools/sta.env``). Netlists use the kit's RVT cell models in place, and LVT and SLVT instances are renamed to their RVT twins in a copy under ``build/``, because the kit has no models for them. The macros use our own models from ``rtl/macros``, which can hold one bit of one word of one named instance stuck (off unless a run names the instance). The bench then runs twice:
 
 - clean, expecting a pass,
 - with the fault given by ``--fault MACRO ADDRESS [BIT [VALUE]]`` (default macro 17, the pending table of slice 2, address 100, bit 5 stuck at 1), expecting a fail at exactly that macro and address.
 
-The two-state simulator (Verilator) is the default. ``--four-state`` runs the same bench in the four-state simulator, from X and with no timing, which takes seconds instead of minutes. ``--expect-macro`` and ``--expect-addr`` override the expected failure, and ``--fault-only`` skips the clean run.
+The two-state simulator is the default. ``--four-state`` runs the same bench in the four-state simulator, from X and with no timing, which takes seconds instead of minutes. ``--expect-macro`` and ``--expect-addr`` override the expected failure, and ``--fault-only`` skips the clean run.
 
 Four-state reset
 ----------------
@@ -135,7 +135,7 @@ Self-gated reset registers stay X at gate level. The core reset register in ``gh
 
 The RTL passes only because our behavioural clock gate turns a rise from 0 to X into a clock edge. Silicon powers up at 0 or 1 and is reset either way, so this is a verification gap rather than a functional fault, but no four-state gate-level run can show the reset working. Opening the gate while the reset is asserted (enable ``!next || (next ^ current)``) would remove it. The BIST bench is not affected, because the BIST controller is reset from the synchronizer and not from the held core reset.
 
-The two-state netlist run first reported the wrong BIST address. On the synthesized netlist with the kit's cell models alone, Verilator reported every planted fault two words late (macro 17 address 100 as 102, address 0 as 2, macro 3 address 30 as 32, macro 6 address 10 as 12), while the four-state simulator on the same netlist and both simulators on the RTL reported the planted address:
+The two-state netlist run first reported the wrong BIST address. On the synthesized netlist with the kit's cell models alone, the two-state simulator reported every planted fault two words late (macro 17 address 100 as 102, address 0 as 2, macro 3 address 30 as 32, macro 6 address 10 as 12), while the four-state simulator on the same netlist and both simulators on the RTL reported the planted address:
 
 .. code-block:: text
 

@@ -110,7 +110,7 @@ The longest chain is the slice build followed by the slice's early run, 8.6 min.
 four modes at three corners and take most of their time there, so more threads per run shorten
 them. At the default 5 by 3 we expect the run to stay well within 20 minutes.
 
-A bench part spends about three minutes building the testbench in Verilator and a few seconds in its
+A bench part spends about three minutes building the testbench in the two-state simulator and a few seconds in its
 eleven runs. The slice's bench is the same testbench (``ght_tb``) with the same runs, built with the
 whole top and judged through ``dut.u_slice0`` to ``dut.u_slice3``. It repeats the top's bench and
 costs another 317 s of one job, which is hidden behind the early runs.

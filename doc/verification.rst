@@ -185,7 +185,7 @@ With fault-free macros a March C- run passes whether the collars read or not, so
      - bench
      - 6
 
-The bench does not reach inside ``dut``, so the fault is armed by time alone. The models apply it to reads from ``+fault_from_ns`` on, and the bench starts the second March C- run only after that time. Its traffic must have drained before then, because the faulty word would corrupt a request header stored there, and the run fails otherwise. The clean part drains at 12,153 ns on the RTL, which leaves about 2,500 cycles of margin. A netlist that matches the RTL cycle for cycle at its ports drains at the same time. Our netlists keep each register file's RTL path as an escaped instance name (``\u_store.u_header.u_mem``), but the sign-off's netlist simulations flatten each level again and rename its instances (``u_slice0`` becomes ``u_u_slice0``), which is why the path holds ``*``. Built on the routed netlists of run 13 in Verilator (kit cell models with the platform's ``dff.v`` read first), with the exact path used before the pattern, the ``bist`` run drains at the same 12,153.3 ns, reads ``BIST_STATUS`` 1133 and passes. With the exact path the sign-off's netlist simulations of the slice saw no fault (``BIST_STATUS`` 0001); with the pattern they pass on the synthesized and final netlists (whole sign-off of the slice, run 14).
+The bench does not reach inside ``dut``, so the fault is armed by time alone. The models apply it to reads from ``+fault_from_ns`` on, and the bench starts the second March C- run only after that time. Its traffic must have drained before then, because the faulty word would corrupt a request header stored there, and the run fails otherwise. The clean part drains at 12,153 ns on the RTL, which leaves about 2,500 cycles of margin. A netlist that matches the RTL cycle for cycle at its ports drains at the same time. Our netlists keep each register file's RTL path as an escaped instance name (``\u_store.u_header.u_mem``), but the sign-off's netlist simulations flatten each level again and rename its instances (``u_slice0`` becomes ``u_u_slice0``), which is why the path holds ``*``. Built on the routed netlists of run 13 in the two-state simulator (kit cell models with the platform's ``dff.v`` read first), with the exact path used before the pattern, the ``bist`` run drains at the same 12,153.3 ns, reads ``BIST_STATUS`` 1133 and passes. With the exact path the sign-off's netlist simulations of the slice saw no fault (``BIST_STATUS`` 0001); with the pattern they pass on the synthesized and final netlists (whole sign-off of the slice, run 14).
 
 ``scripts/bist_sim.sh`` runs its own bench (``tb/ght_bist_tap_tb.sv``) with the fault from time 0 and covers other macros and addresses (macro 17, address 100 by default).
 
@@ -209,7 +209,7 @@ The sweep also holds a ready slot through many picks, so it shows a slot that lo
 Running the bench
 -----------------
 
-``scripts/run_bench.sh`` builds the bench with Verilator (``--binary --timing``, two build jobs) into ``build/bench`` (or ``$BENCH_OUT``) and runs every run with ``+period_ns=1.111``, printing the verdict, run time and figures of each. A run passes when its last line other than Verilator's own closing lines is ``BENCH PASS`` and no ``BENCH FAIL`` or error was printed. ``--no-build`` reuses the last build, and further arguments replace the list of runs (for example ``scripts/run_bench.sh --no-build "+test=random +seed=7"``).
+``scripts/run_bench.sh`` builds the bench with the two-state simulator (two build jobs) into ``build/bench`` (or ``$BENCH_OUT``) and runs every run with ``+period_ns=1.111``, printing the verdict, run time and figures of each. A run passes when its last line other than the simulator's own closing lines is ``BENCH PASS`` and no ``BENCH FAIL`` or error was printed. ``--no-build`` reuses the last build, and further arguments replace the list of runs (for example ``scripts/run_bench.sh --no-build "+test=random +seed=7"``).
 
 Reference model
 ---------------
@@ -251,7 +251,7 @@ Negative test
 Results
 -------
 
-Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRACKED_LINES`` = 38. The build takes four to six minutes on two threads, and all runs together take about 17 seconds with ``+trace`` (``slot_age`` 9.4 seconds of it without). The builds with the planted fault in ``bist`` took about 15 seconds for the twelve runs with ``+trace``, 8 of them in ``slot_age``. Every run also passes the model check.
+Results against the RTL, with the two-state simulator (version in ``tools/README.rst``) at ``+period_ns=1.111`` and ``TRACKED_LINES`` = 38. The build takes four to six minutes on two threads, and all runs together take about 17 seconds with ``+trace`` (``slot_age`` 9.4 seconds of it without). The builds with the planted fault in ``bist`` took about 15 seconds for the twelve runs with ``+trace``, 8 of them in ``slot_age``. Every run also passes the model check.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +310,7 @@ Results against the RTL, with Verilator 5.046 at ``+period_ns=1.111`` and ``TRAC
      - 9.6
      - 504 events, 29,232 picks of a chain slot beside the young slot (58 per event on average); 3,941 to 3,947 ordered slot pairs met per slice
 
-The coverage figure below was measured before the model cases were added. All runs together covered 97.9% of the RTL's line and branch points as Verilator counts them (``--coverage-line``). The BIST controller (93%, its failure paths), the APB registers (94%) and the TAP (97%) were the least covered. The sign-off's coverage check on the bench with the planted fault gives 99.7% of lines (681 of 683) and 98.7% of branches (367 of 372) at the top, and 100% of both in the slice.
+The coverage figure below was measured before the model cases were added. All runs together covered 97.9% of the RTL's line and branch points as the two-state simulator counts line coverage. The BIST controller (93%, its failure paths), the APB registers (94%) and the TAP (97%) were the least covered. The sign-off's coverage check on the bench with the planted fault gives 99.7% of lines (681 of 683) and 98.7% of branches (367 of 372) at the top, and 100% of both in the slice.
 
 Earlier failures
 ~~~~~~~~~~~~~~~~
@@ -440,7 +440,7 @@ Mutant 29 leaves a slice 127 pending entries, and index 56 is never given out. N
 
 Mutant 13 needs slot 2 to be the older candidate and to have waited at least three issues when slot 31 is woken. The shuffled pass meets the pair, but slot 2 is then picked in the cycle after its wake, so the mutant only delays it by one pick, which the pins cannot tell from a normal pick. A catch needs an older slot that waits ready while younger slots are written and woken, for example P's token 2 written ready before a second fill of the chain slots. That event is not in the bench yet.
 
-Each survivor was run again on a build of the new bench with the mutated slice netlist (``+verilator+seed+1 +verilator+rand+reset+1 +period_ns=1.111``). The same build passes ``cpl_drop`` and ``slot_age`` with no mutant, and mutant 12 is still caught by ``slot_age``:
+Each survivor was run again on a build of the new bench with the mutated slice netlist (seed 1, registers started at random values, ``+period_ns=1.111``). The same build passes ``cpl_drop`` and ``slot_age`` with no mutant, and mutant 12 is still caught by ``slot_age``:
 
 .. list-table::
    :header-rows: 1

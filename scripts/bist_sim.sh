@@ -5,6 +5,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 # shellcheck source=../tools/sim.env
 source tools/sim.env
+# shellcheck source=../tools/sta.env
+source tools/sta.env
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 platform=$FLOW_HOME/platforms/asap7
@@ -89,7 +91,7 @@ case $source_kind in
     defs=(build/ght_top/place.def build/ght_slice/place.def) ;;
 esac
 
-# A DEF is written back to Verilog by OpenROAD, with the slice abstract standing in for the slice.
+# A DEF is written back to Verilog by the netlist writer, with the slice abstract standing in for the slice.
 if [ ${#defs[@]} -gt 0 ]; then
   netlists=()
   for def in "${defs[@]}"; do
@@ -103,7 +105,7 @@ foreach lef [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p
 read_def $root/$def
 write_verilog $root/$out/$name.v
 EOF
-    openroad -exit -no_init "$out/$name.tcl" > "$out/$name.log" 2>&1 || { tail -20 "$out/$name.log"; exit 1; }
+    $NETLIST_WRITER_EXE -exit -no_init "$out/$name.tcl" > "$out/$name.log" 2>&1 || { tail -20 "$out/$name.log"; exit 1; }
     netlists+=("$out/$name.v")
   done
 fi

@@ -3,6 +3,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+# shellcheck source=../tools/sim.env
+source tools/sim.env
 out=${BENCH_OUT:-build/bench}
 mkdir -p "$out/logs"
 
@@ -29,8 +31,9 @@ if [ "${1:-}" != "--no-build" ]; then
     [ "$f" = rtl/common/ght_pkg.sv ] || files+=("$f")
   done
   files+=(tb/cells/asap7_cells.sv tb/ght_tb.sv)
-  verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module ght_tb -Mdir "$out/obj" -o ght_tb "${files[@]}" > "$out/logs/build.log" 2>&1 \
+  # shellcheck disable=SC2086
+  $SIM_TWOSTATE $SIM_TWOSTATE_BENCH_THREADS $SIM_TWOSTATE_TOP ght_tb $SIM_TWOSTATE_OUT "$out/obj" \
+    $SIM_TWOSTATE_EXE ght_tb "${files[@]}" > "$out/logs/build.log" 2>&1 \
     || { tail -40 "$out/logs/build.log"; echo "build failed"; exit 1; }
 else
   shift
@@ -52,9 +55,9 @@ for run in "${runs[@]}"; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   verdict=FAIL
-  # Verilator's own closing lines start with "- "
-  if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
-     && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
+  # the simulator's own closing lines follow the bench's verdict
+  if [ "$(grep -v "^$SIM_TWOSTATE_CLOSING" "$log" | tail -n 1)" = "BENCH PASS" ] \
+     && ! grep -q -e "BENCH FAIL" -e "$SIM_TWOSTATE_ERROR" -e "Assertion failed" "$log"; then
     verdict=PASS
   fi
   if [ -n "$extra" ] && [ $verdict = PASS ]; then
