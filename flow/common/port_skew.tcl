@@ -1,7 +1,8 @@
 # PORT REGISTER SKEW
-# Sign-off holds the registers on port paths to the larger of 5% of the period and 30 ps from the mean
-# clock arrival of all registers of their clock, at every corner. Ports without a budget (PORT_SKEW_EXCLUDE) are left out: scan
-# ports, which the functional modes hold still, and asynchronous resets.
+# Sign-off holds the registers on port paths to the larger of 5% of the period and 30 ps from the
+# mean clock arrival of all registers of their clock, at every corner. Ports without a budget
+# (PORT_SKEW_EXCLUDE) are left out: scan ports, which the functional modes hold still, and
+# asynchronous resets.
 # The arrivals are measured as sign-off's SDC helper measures them.
 if { [info commands ::clock_arrival::sinks] == "" && [info commands ::clock_arrival::measure] == "" } {
   source /opt/signoff/sdc.tcl
