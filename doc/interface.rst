@@ -602,7 +602,7 @@ Resets
 
 Each clock domain has its own reset port, synchronized inside by two registers of its clock. A ready output is low in every cycle in which the logic behind it is in reset, so no transfer is taken then, and a transfer offered in the first cycle after release is taken.
 
-- ``rst_n`` is synchronized and then registered once more before it reaches the core logic. The core's reset register loads the reset at the third rising edge of ``clk`` at which ``rst_n`` is sampled low. Every ``clk`` ready and valid output is low after that edge, and a transfer at any of those three edges is discarded with the rest of the state. On release, the readies rise after the third rising edge at which ``rst_n`` is sampled high, so a transfer can be taken at the fourth.
+- ``rst_n`` is synchronized and then registered once more before it reaches the core logic. The core's reset register loads the reset at the third rising edge of ``clk`` at which ``rst_n`` is sampled low. Every ``clk`` ready and valid output is low after that edge, and a transfer at any of those three edges is discarded with the rest of the state. On release, the readies rise after the third rising edge at which ``rst_n`` is sampled high, so a transfer can be taken at the fourth. At power-up the state is unknown until the core's reset register has loaded the reset, so up to that third edge the ``clk`` outputs may show any value, a valid or a ready among them: the neighbours offer nothing before it and treat no handshake there as a transfer.
 - ``presetn`` reaches the APB logic after the second rising edge of ``pclk`` at which it is sampled low, and ``pready`` is low from that edge until the second rising edge at which ``presetn`` is sampled high. An access that starts after that is answered normally, with wait states while the register handshake settles.
 - ``trst_n`` resets the TAP asynchronously.
 
