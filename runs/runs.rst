@@ -259,4 +259,25 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 judged markers in 143 windows
      - 39,322
      - 5,769
-
+   * - `15 <15_release.rst>`_
+     - 5771747
+     - slice, layout of run 14 rebuilt unchanged
+     - whole sign-off with ``--record``, PASS
+     - +31.5
+     - 0
+     - +9.0
+     - 0
+     - 0 in its sample of 36 windows
+     - 32,934
+     - 5,144
+   * - `15 <15_release.rst>`_
+     - 5771747
+     - top, layout of run 14 rebuilt unchanged
+     - whole sign-off with ``--record``, PASS
+     - +32.5 (``tdo`` at FF)
+     - 0
+     - +7.8
+     - 17 edges, one track each
+     - 0 judged markers in 143 windows
+     - 39,322
+     - 5,769
