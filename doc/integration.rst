@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Gloxinia-HT (``ght_top``) is the per-line ordering home tracker of one HBM channel group on the memory die of a chiplet GPU, and the die carries 16 of them. It is delivered as one hardened block of 335.232 x 209.52 um in ASAP7, timed at 900 MHz at the slow corner, with its four slices (``ght_slice``) and 22 register files already placed inside it. Ports, headers, registers and the ordering rule are given in the interface note (Gloxinia-HT interface). This note gives what chip integration needs beyond them. The block is not signed off yet, and its open items are listed in Gloxinia-HT, section Status.
+Gloxinia-HT (``ght_top``) is the per-line ordering home tracker of one HBM channel group on the memory die of a chiplet GPU, and the die carries 16 of them. It is delivered as one hardened block of 335.232 x 209.52 um in ASAP7, timed at 900 MHz at the slow corner, with its four slices (``ght_slice``) and 22 register files already placed inside it. Ports, headers, registers and the ordering rule are given in the interface note (Gloxinia-HT interface). This note gives what chip integration needs beyond them. Both levels are signed off (run 15), and the open items are listed in Gloxinia-HT, section Status.
 
 Views
 -----
 
-``make handoff`` builds both levels if they are out of date and writes the top's views into ``build/handoff``. It also copies the slice's netlist and parasitics there. The slice's abstract, timing views and GDS stay in the slice's build folder, where the top's own build reads them. They are needed only by a flow that opens the block.
+``make handoff`` builds both levels if they are out of date and writes the views of both into ``build/handoff``. The slice's views are needed only by a flow that opens the block; the top's own build reads them from the slice's build folder.
 
 .. list-table::
    :header-rows: 1
@@ -17,31 +17,31 @@ Views
      - How it is made
    * - Layout
      - ``ght_top.gds``
-     - ``build/ght_slice/final.gds``
+     - ``ght_slice.gds``
      - streamed out by the finishing stage with the kit's cell layouts. The top's GDS holds the slice's GDS in its four instances. The register files are empty cells, because the kit has no layout for them.
    * - Abstract
      - ``ght_top.lef``
-     - ``build/ght_slice/abstract/ght_slice.lef``
+     - ``ght_slice.lef``
      - written from the routed database in the slow-corner session. Every signal layer is one obstruction over the whole block (M1 to M7 at the top, M1 to M6 in the slice), and the supply straps above stay as drawn (M8 and M9 at the top, M7 in the slice).
    * - Timing
      - ``ght_top_slow.lib``, ``ght_top_typical.lib``, ``ght_top_fast.lib``
-     - ``ght_slice_slow.lib``, ``ght_slice_typical.lib``, ``ght_slice_fast.lib`` beside the slice's LEF
+     - ``ght_slice_slow.lib``, ``ght_slice_typical.lib``, ``ght_slice_fast.lib``
      - timing models of the routed block with its clock tree and final parasitics, from the level's common constraints without their ``set_driving_cell`` line. Each corner is written in a session of its own, because with several corners loaded every view takes the slow corner's clock-to-output. The driving cell is left out because the model would count it into every arc.
    * - Netlist
      - ``ght_top.v``
-     - ``ght_slice.v``, also in ``build/handoff``
+     - ``ght_slice.v``
      - final netlists of the finishing stage. The top's holds the four slices as instances of ``ght_slice``, whose module is in ``ght_slice.v``, so the two are read together.
    * - Parasitics
      - ``ght_top.spef``
-     - ``ght_slice.spef``, also in ``build/handoff``
+     - ``ght_slice.spef``
      - extracted from the final layout. ASAP7 has one extraction rule set, so the flow writes one SPEF that serves every corner. The slice's SPEF serves each of its four instances.
    * - Constraints
      - ``ght_top_func.sdc``, ``ght_top_shift.sdc``, ``ght_top_capture.sdc``, ``ght_top_mbist.sdc``
-     - ``constraints/ght_slice_<mode>.sdc`` read ahead of ``constraints/ght_slice.sdc``
+     - ``ght_slice_func.sdc``, ``ght_slice_shift.sdc``, ``ght_slice_capture.sdc``, ``ght_slice_mbist.sdc``
      - the mode's case analysis followed by the level's common file, as sign-off reads them
    * - Pin list
      - ``ght_top.pins``
-     - ``floorplan/pins/ght_slice.pins``
+     - ``ght_slice.pins``
      - the committed pin order of each edge (see Pins)
 
 The three timing views follow the platform's corners.
