@@ -39,7 +39,7 @@ The scoreboard checks the following at every transfer:
 - An issued request is answered only after its completion, with the completion's status and data. A request that did not issue is answered RETRY or ERROR with zero data.
 - ERROR is given only for a stale or duplicate token sent on purpose. RETRY is never given to a request that is surely in order (its predecessor left before it arrived) unless the run holds no credit for it.
 - An output offered and not taken is offered again unchanged.
-- The core follows ``rst_n`` after the third rising edge of ``clk`` at which it is sampled low, and after the third at which it is sampled high. We take that edge as the one that loads the core's reset register, so the outputs are judged from the next edge. No ready and no valid output may be high from the fourth rising edge of a reset through the third after its release, nor through the whole BIST hold. Transfers at the first three edges of a reset are discarded with the bench's own state, and the links, the controller and the response readies keep their traffic up to that point, so that transfers do meet those edges.
+- The core follows ``rst_n`` after the third rising edge of ``clk`` at which it is sampled low, and after the third at which it is sampled high. We take that edge as the one that loads the core's reset register, so the outputs are judged from the next edge. No ready and no valid output may be high from the fourth rising edge of a reset through the third after its release, nor through the whole BIST hold. Transfers at the first three edges of a reset are discarded with the bench's own state, and the links, the controller and the response readies keep their traffic up to that point, so that transfers do meet those edges. The reset at start is the exception: until the core follows it the netlist's state is whatever the simulator's start gave it, so handshakes there are counted and not checked (run 15; the top's final netlist offered a response at cycle 0 from the start state of seed 1).
 - At the fourth rising edge after release, both request readies and ``mem_cpl_ready`` must be high. A request held through the reset on one link and a request first offered in that cycle on the other must both be taken there, and answered.
 - ``pready`` is low from the third rising edge of ``pclk`` at which ``presetn`` is sampled low through the second at which it is sampled high. An access whose setup phase falls on the next edge must complete normally.
 - At the end of every run, after every request is answered, ``STALE_COUNT`` equals the ERROR responses and ``CPL_DROP_COUNT`` the dropped completions since their last clear, ``RETRY_ENTRY_COUNT`` plus ``RETRY_SLOT_COUNT`` equals the RETRY responses, every ``SLICE_STATUS`` reads zero, and ``ID``, ``CAPACITY`` and ``HASH`` read their values.
