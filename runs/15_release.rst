@@ -163,3 +163,21 @@ Own checks on the final layouts, from the same ``make signoff``::
 ``make signoff`` took 152 min 47 s and ended with status 0. Compared with the README, one figure
 differed: the sweep gave 996 and 994 memory requests per 1,000 cycles at 24 and 40 entries, where
 the README still gave 994 and 995 from an earlier bench; the README now gives this run's figures.
+
+Release runs
+------------
+
+From a clean checkout of commit 08053ff (release 1.0), with the same build folder, one level after
+the other on 11 and 13 cores::
+
+   signoff run signoff/ght_slice.toml --release
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS ght_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/ght_top.toml --release
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS ght_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true`` and an empty list of checks not run. The figures equal those
+of the ``--record`` runs above. The slice took 53 minutes and the top 62, beside the last own
+checks of the ``make signoff`` run.

@@ -281,3 +281,14 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 judged markers in 143 windows
      - 39,322
      - 5,769
+   * - `15 <15_release.rst>`_
+     - 08053ff
+     - slice and top, release 1.0
+     - ``signoff run --release`` at both levels, PASS
+     - +31.5 (slice), +32.5 (top, ``tdo`` at FF)
+     - 0
+     - +9.0 (slice), +7.8 (top)
+     - 17 edges at the top, one track each
+     - 0 judged markers (36 and 143 windows)
+     - 32,934 and 39,322
+     - 5,144 and 5,769
