@@ -127,32 +127,32 @@ The top's clock was rebuilt after its first layouts. The slices' clock pins now 
      - Slice-to-top hold. The trunk was sized for the slices' port registers at 178 + 229 = 407 ps (SS) and 102 + 129 = 231 ps (FF), and both terms are late. Routed, the slice pins arrive at 168.9 ps (SS) against 178.4 ps at the clock-tree stage. The slice's register means of 228.8 and 128.9 ps are taken behind the BUFx4 driving cell of the slice's constraints (14.5 ps and a 42 ps slew at its root buffer at SS), which the top's leaf buffer does not repeat. Flat, the slices' port registers stand at about 374 ps (SS) and 205 ps (FF) without derate, against the top's mean of 402.0 and 229.0 ps, so they run 24 to 30 ps ahead of the top instead of 2 to 5 ps behind it. The two sides share only the ``clk`` pin's net (CRPR 0.0 on every crossing), so the offset adds in full to about 22 ps (FF) of derate. About 3,970 of the 11,733 hold buffers sit between a slice output and a top register or port. The same offset puts the flat port reference 28 ps ahead of the top's at FF, which is what the 25 ps of ``FLOW_INPUT_HOLD_MARGIN`` covers. The flow settings explain that offset by slice port registers later than the slice's mean, but the slice's final report puts them within 7.0 ps (SS) and 5.4 ps (FF) of it.
      - medium
      - The trunk is sized from the slices' register arrival as the top sees it, the routed pin arrival plus the slice view's clock-tree path, or the flat mean of the slices' registers, at SS and FF. The input hold margin is then derived again from the offset left between the flat reference and the top's.
-     - flat timing with the mean arrival of the top's and of each slice's port registers at SS and FF, and the hold buffers on slice-to-top paths counted before and after (not yet run)
+     - flat timing with the mean arrival of the top's and of each slice's port registers at SS and FF, and the hold buffers on slice-to-top paths counted before and after: flat timing gives the means of the top's and each slice's registers at SS, TT and FF (run 15), and the top's hold buffers fell from 11,733 to 8,197 (run 14); the slice-to-top share was not counted again
    * - T2
      - A rebuild moves the balance and no check notices. The trunk, the slice feed cell and the ``tck`` delay chain are fixed cell lists sized on one layout. On this layout the slice pins moved by about 9.5 ps between the clock-tree stage and routing, the top's tree came out at 284.0 to 304.2 ps, and the ``tck`` chain had to grow from four buffers to six after a rebuild left ``tdo`` 1.1 ps short at FF. The stage reports compare the top's registers with their own mean only, so a drift shows up as more hold buffers, or as a flat miss after routing. The figures in the flow settings (about 410 and 235 ps) already differ from the layout's 402.0 and 229.0 ps. The trunk is also placed at whichever load comes first on the ``clk`` pin's net, and every load of that net is moved behind it, which is right only while the tree's root buffer is that net's single load.
      - medium
      - The trunk and the ``tck`` chain are sized in the flow from the arrivals measured after the slice feed is built, at both corners. Each stage report gives the offset between the top's mean and the slices' port registers beside ``port_skew``, with a limit. The flow stops if the ``clk`` pin's net has a load other than the tree's root.
-     - stage reports of the clock tree, route and final stages; a rebuild from a clean checkout compared with this layout (not yet run)
+     - stage reports of the clock tree, route and final stages; a rebuild from a clean checkout compared with this layout: three rebuilds from empty folders equal to the layout of run 14 (run 15)
    * - T3
      - ``tdo`` at the pins. The flat setup slack of +65.3 ps (SS) comes mostly from moving the reference, not from the path. Against the layout of run 13, the TAP registers' mean moved from 96.4 ps to about 210 ps (SS) behind the six buffers (68.4 ps at FF), while the ``tdo`` flop moved from 104 ps to about 18 ps. From pin to pin, ``tdo`` still settles 89.0 ps (SS) after ``tck`` falls (Integration notes, section tdo timing). Where the next TAP is not clocked about 210 ps after this block's ``tck`` pin, the conflict of R12 stands as before, and ``signoff/pending`` still gives the figures of run 13.
      - medium
      - The early ``tdo`` flop stays, because it shortens the pin-to-pin path. R12 stays listed with the figure taken from the ``tck`` pin until the chip's ``tck`` distribution is known, and the integration notes give the TAP registers' mean arrival at each corner as the reference of the ``tms``, ``tdi`` and ``tdo`` budgets.
-     - sign-off of the rebuilt top, ``tdo`` output setup at SS, TT and FF, beside the pin-to-pin table of the integration notes (not yet run)
+     - sign-off of the rebuilt top, ``tdo`` output setup at SS, TT and FF, beside the pin-to-pin table of the integration notes: +95.7, +55.7 and +32.5 ps (runs 14 and 15)
    * - T4
      - ``tdo`` at the fast corner. FF is the binding corner of ``tdo``, where the top's final report gives +18.1 ps at FF against +65.3 ps at SS, and four buffers missed there by 1.1 ps. Flat timing judges setup at SS and hold at FF only, so it reports the easier corner, and it does not run TT, which sign-off also times. The flat report still calls ``tdo`` the listed miss and keeps it out of the result, although it now passes.
      - low
      - Flat timing judges setup and hold at SS, TT and FF in every mode, and counts ``tdo`` like any other output.
-     - flat timing at three corners (not yet run)
+     - flat timing at three corners (run 15)
    * - T5
      - The ``tdo`` flop as a port register. It now stands about 190 ps (SS) and 100 ps (FF) ahead of the TAP registers' mean. Sign-off takes the larger of 5% of the period and 30 ps (55.6 ps for ``clk``, 1 ns for ``tck``) and passes it. The flow's ``port_skew`` lines take the smaller, 30 ps, and cover ``clk`` alone, and the integration notes promise every port register within 5% of the period or 30 ps. By the flow's reading ``tdo`` fails, and no report shows it.
      - low
      - One reading of the rule, the sign-off's, in the flow's script and in the integration notes. The stage reports give ``pclk`` and ``tck`` as well as ``clk``.
-     - stage reports with all three clocks; sign-off port skew of ``tck`` on the rebuilt top (not yet run)
+     - stage reports with all three clocks; sign-off port skew of ``tck`` on the rebuilt top: 194.5 ps at SS against 1 ns (run 15)
    * - T6
      - The chip balances its tree on this block. The top's registers span 388.3 to 477.7 ps (mean 402.0 ps, SS), the slices' port registers stand near 374 ps without derate, and the flat mean of all registers lies 28 ps (FF) ahead of the top's mean. The port budgets count from the top's mean, but the integration notes take their figures from the Clock tree table of the floorplan note, which still shows the old tree (372 to 461 ps, mean 387 ps). The timing views carry clock-tree paths (the slice's view gives 189 to 233 ps and 294 to 338 ps at SS by input slew), and the top's hand-off views come from the same script. A tree builder that balances on the latest register, as the top's tree builder did against the slices, would clock the neighbours 75.7 ps (SS) and 43.0 ps (FF) after the mean, which the outputs' minimum delay of 0 does not cover. The figures also rest on the BUFx4 that the constraints put on ``clk``, which now drives 14.7 fF to both stems with a 67 ps slew (SS).
      - medium
      - The integration notes give the mean arrival that the budgets count from, for each clock at SS, TT and FF, with the driver on ``clk`` that it assumes, and state that the chip's tree balances on it and not on the views' clock-tree paths. The Clock tree section of the floorplan note describes the trunk, the slice feed and the ``tck`` chain with the figures of the rebuilt layout.
-     - hand-off views of the rebuilt top, their ``clk`` clock-tree paths read against the stage reports' means (not yet run); document review
+     - hand-off views of the rebuilt top, their ``clk`` clock-tree paths read against the stage reports' means: 298.8 to 339.0 ps (minimum) and 422.4 to 463.0 ps (maximum) at SS against a mean of 355.5 ps (run 15); document review
 
 The hold buffers of T1 were counted by tracing each one in the routed netlist back through buffers to its driver. Of the 11,733, about 3,430 stand behind input ports and about 4,330 between top cells.
 
@@ -171,7 +171,7 @@ The fix of T1 followed in run 14: a trunk of three buffers puts the top's port r
 Run 15 settled the rest as follows, on the layouts of run 14 rebuilt from scratch with equal netlists and DEFs:
 
 - T2, in part. Flat timing gives the mean arrival of ``clk`` at the top's registers, at each slice's and at all of them, at SS, TT and FF, and fails where the top's mean comes later than the flat mean by more than the flow's input hold margin (top less flat: -9.0, -8.1 and -7.1 ps, limit 10 ps). The top's trunk step stops if the ``clk`` pin's net has a load other than the tree's root. The rebuild from scratch gave the same layout. Still open: the trunk, the slice feed and the ``tck`` chain are fixed cell lists, not sized by the flow from measured arrivals, and the stage reports do not give the slice offset (only flat timing does).
-- T3 stays as a condition on the chip: the integration notes give ``tdo``'s pin-to-pin times at each corner and the TAP registers' mean arrival (216.3, 150.9 and 113.6 ps at SS, TT and FF) from which its budget counts. The sign-off's ``tdo`` slack is +95.7, +55.7 and +32.5 ps at SS, TT and FF (run 14).
+- T3 stays as a condition on the chip: the integration notes give ``tdo``'s pin-to-pin times at each corner and the TAP registers' mean arrival (210.9, 147.3 and 110.9 ps at SS, TT and FF, as the sign-off measures it) from which its budget counts. The sign-off's ``tdo`` slack is +95.7, +55.7 and +32.5 ps at SS, TT and FF (run 14).
 - T4, fixed. Flat timing judges setup and hold at SS, TT and FF in every mode and counts ``tdo`` like any other output: setup +18.2 ps (``tdo`` at FF), hold +7.4 ps.
-- T5, fixed. The flow's ``port_skew`` lines take the sign-off's reading (the larger of 5% of the period and 30 ps) and cover ``clk``, ``pclk`` and ``tck``. Both the flow and the sign-off count rising-edge registers only, so the falling-edge ``tdo`` flop is held to no skew rule; its timing is judged by its output budget alone.
+- T5, fixed in part. The flow's ``port_skew`` lines take the sign-off's reading (the larger of 5% of the period and 30 ps) and cover ``clk``, ``pclk`` and ``tck``. They count rising-edge registers only, while the sign-off also counts the falling-edge ``tdo`` flop: in the whole top sign-off of run 15 it stands 194.5 ps (SS), 135.9 ps (TT) and 102.5 ps (FF) ahead of the TAP mean, within the 1 ns limit for ``tck``, which the flow's lines do not show.
 - T6, fixed in the documents. The integration notes give the mean arrival of each clock at SS, TT and FF with the ``BUFx4_ASAP7_75t_R`` driver that it assumes, and state that the chip's tree balances on it and not on the views' clock-tree paths.

@@ -210,29 +210,29 @@ The three clocks are asynchronous to each other, and the chip needs no phase or 
 
 The test-mode bit of the TAP is static once written and is held by case analysis in every sign-off mode. ``clk`` must be running when ``BIST_START`` is updated, because the start request is caught by a ``clk`` synchronizer. In scan shift the tester drives ``clk`` and ``pclk`` together at 10 ns, and ``tck`` is stopped.
 
-The block's clock tree starts at the ``clk`` pin. The port budgets below count from the mean arrival of each clock at the top's own registers, not from the pin, so the chip's tree must clock the neighbours' port registers at that time. The means below assume ``BUFx4_ASAP7_75t_R`` driving each clock pin, as the constraints do, and come from flat timing of the final layouts of run 15 (``scripts/flat_timing.sh``, one session a corner), in ps after the pin:
+The block's clock tree starts at the ``clk`` pin. The port budgets below count from the mean arrival of each clock at the top's own registers, not from the pin, so the chip's tree must clock the neighbours' port registers at that time. The means below assume ``BUFx4_ASAP7_75t_R`` driving each clock pin, as the constraints do, and are those of the top's whole sign-off of run 15 (figures ``clock_arrival_*``), in ps after the pin:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk`` (8,740 registers)
-     - ``pclk`` (57)
-     - ``tck`` (50)
+     - ``clk``
+     - ``pclk``
+     - ``tck``
    * - slow (SS)
-     - 355.5
-     - 184.6
-     - 216.3
+     - 355.8
+     - 189.2
+     - 210.9
    * - typical (TT)
-     - 256.8
-     - 132.7
-     - 150.9
+     - 257.3
+     - 135.6
+     - 147.3
    * - fast (FF)
-     - 201.4
-     - 103.4
-     - 113.6
+     - 202.1
+     - 105.8
+     - 110.9
 
-The slices' own registers come 9 to 13 ps later than the top's ``clk`` mean; they have no ports of the block, so the budgets do not count from them. The chip's tree must be balanced on the means above and not on the clock-tree paths of the timing views, which give 299 to 339 ps (minimum) and 422 to 463 ps (maximum) for ``clk`` at SS by input slew: balanced on the maximum, the neighbours would be clocked about 70 ps late, which the outputs' minimum delay of 0 does not cover. The ``tdo`` flop is the exception, clocked ahead of the ``tck`` mean (section tdo timing). The structure of the tree is given in the floorplan note (Floorplan, section Clock tree).
+Flat timing of the same layout (``scripts/flat_timing.sh``), whose means count rising-edge registers only, gives ``clk`` 355.5, 256.8 and 201.4 ps, ``pclk`` 184.6, 132.7 and 103.4 ps and ``tck`` 216.3, 150.9 and 113.6 ps; the sign-off's ``tck`` mean also counts the falling-edge ``tdo`` flop. The slices' own registers come 9 to 13 ps later than the top's ``clk`` mean; they have no ports of the block, so the budgets do not count from them. The chip's tree must be balanced on the means above and not on the clock-tree paths of the timing views, which give 299 to 339 ps (minimum) and 422 to 463 ps (maximum) for ``clk`` at SS by input slew: balanced on the maximum, the neighbours would be clocked about 70 ps late, which the outputs' minimum delay of 0 does not cover. The ``tdo`` flop is the exception, clocked ahead of the ``tck`` mean (section tdo timing). The structure of the tree is given in the floorplan note (Floorplan, section Clock tree).
 
 Port budgets
 ------------

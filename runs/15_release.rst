@@ -58,7 +58,11 @@ Review findings T2 to T6
   the top's mean comes later than the flat mean by more than the input hold margin; with
   ``--margin -20`` it fails as it should.
 - T4: flat timing judges setup and hold at SS, TT and FF in all four modes and counts ``tdo``.
-- T3 and T6: the integration notes give the mean arrival of each clock at each corner.
+- T3 and T6: the integration notes give the mean arrival of each clock at each corner, as the
+  top's whole sign-off measures it (``clk`` 355.8, 257.3 and 202.1 ps, ``tck`` 210.9, 147.3 and
+  110.9 ps at SS, TT and FF). The sign-off's port skew of ``tck`` counts the falling-edge ``tdo``
+  flop too (194.5 ps ahead of the mean at SS, limit 1 ns), which the flow's lines do not, so T5
+  stays open in that part.
 
 Flat timing, on the final netlists and parasitics (twelve sessions, 70 s), in ps:
 
