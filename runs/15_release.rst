@@ -185,3 +185,10 @@ the other on 11 and 13 cores::
 Both reports carry ``"release": true`` and an empty list of checks not run. The figures equal those
 of the ``--record`` runs above. The slice took 53 minutes and the top 62, beside the last own
 checks of the ``make signoff`` run.
+
+CI
+--
+
+``.ci/run`` from a clean checkout of commit fe04354 with an empty build folder and an empty
+``HOME``: ``ci: 8 passed, 0 failed`` in 65 min 27 s on five jobs of three threads (the slice's
+bench part, with coverage and mutants, 3,671 s).
