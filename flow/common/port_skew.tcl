@@ -11,13 +11,37 @@ if { [info commands ::clock_arrival::sinks] == "" && [info commands ::clock_arri
 # {corner {pin latency}} of the registers of a clock, from whichever form of the helper is loaded.
 proc register_latencies { clock_name } {
   if { [info commands ::clock_arrival::sinks] != "" } {
-    return [::clock_arrival::sinks $clock_name]
+    return [falling_edge_latencies $clock_name [::clock_arrival::sinks $clock_name]]
   }
   lassign [::clock_arrival::measure $clock_name] name pins means
   set found [dict create]
   dict for {pin corners} $pins {
     dict for {corner time} $corners {
       dict set found $corner $pin [sta::time_sta_ui $time]
+    }
+  }
+  return $found
+}
+
+# The helper's sinks are the rising-edge registers only, while sign-off counts the falling-edge ones
+# too (the tdo flop). They are added here, midway between early and late, from the falling edge.
+proc falling_edge_latencies { clock_name found } {
+  if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {
+    return $found
+  }
+  set clock [lindex [get_clocks $clock_name] 0]
+  set fall [sta::time_sta_ui [lindex [$clock waveform] 1]]
+  foreach pin [all_registers -fall_clock $clock -edge_triggered -clock_pins] {
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      foreach head [list "([get_name $clock] v) r " "([get_name $clock] v) f "] {
+        set at [string first $head $text]
+        if { $at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2 } {
+          dict set found $corner $pin [expr { ($early + $late) / 2 - $fall }]
+          break
+        }
+      }
     }
   }
   return $found
