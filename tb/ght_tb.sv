@@ -1664,6 +1664,178 @@ module ght_tb;
     return slot - (young < slot ? 1 : 0) - (spare < slot ? 1 : 0);
   endfunction
 
+  // SLOT AGE AFTER LATER WRITES
+  // A pick sees at most two candidates, since a replay wins the issue register and a chain can start
+  // only in a gap of the wake loop. In the sweep these are P's token 2 and one chain slot, and no slot
+  // is written between P's token 2 and its picks, so an age bit that a later write of a third slot
+  // corrupts is never read. The third pass adds LATE_TOKENS tokens to each chain, which park while the
+  // chains run. The first goes right behind P's token 2, and the rest follow in random order into the
+  // slots that the chains leave, where each chain's first late token waits beside older chain slots.
+  localparam int LATE_TOKENS = 4;     // per chain
+  localparam int LATE_MET_MIN = 48;   // pairs met after a later write, per event
+  bit age_late_covered[SLICES][SLOTS][SLOTS];   // older slot, younger slot
+
+  typedef int int_list_t[$];
+
+  function automatic int_list_t shuffle_list(int_list_t items);
+    int j;
+    int held;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      j = urange(0, i);
+      held = items[i];
+      items[i] = items[j];
+      items[j] = held;
+    end
+    return items;
+  endfunction
+
+  task automatic slot_age_late_event(int slice, int young, int spare, inout int met, inout int events);
+    logic [LINE_W-1:0] chain_line[CHAINS];
+    logic [LINE_W-1:0] line_p;
+    logic [LINE_W-1:0] line_s;
+    int length[CHAINS];
+    int tokens[CHAINS][$];
+    int late_order[$];
+    int later[$];
+    int parked[$];
+    int occupant[SLOTS];
+    int slot_of[int];
+    int predecessor[int];
+    int ids[$];
+    int rank[int];
+    int sorted[$];
+    int p2;
+    int s1;
+    int last_chain;
+    int chain;
+    int token;
+    int id;
+    int older;
+    int younger;
+    int count;
+    int base;
+
+    base = next_id;
+    for (int c = 0; c < CHAINS; c++) begin
+      chain_line[c] = line_in_slice(slice, hash_shadow);
+      length[c] = 62 / CHAINS + (c < 62 % CHAINS ? 1 : 0);
+      for (int t = 1; t <= length[c]; t++) tokens[c].push_back(t);
+      tokens[c] = shuffle_list(tokens[c]);
+      for (int t = 1; t <= LATE_TOKENS; t++) late_order.push_back(c * 256 + length[c] + t);
+    end
+    late_order = shuffle_list(late_order);
+    line_p = line_in_slice(slice, hash_shadow);
+    line_s = line_in_slice(slice, hash_shadow);
+
+    // park in slot order
+    chain = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot == young) begin
+        id = send(0, 4'd13, line_p, 1, 1'b0, STATUS_OKAY);
+        parked.push_back(id);
+      end else if (slot == spare) begin
+        id = send(0, 4'd13, line_s, 1, 1'b1, STATUS_OKAY);
+        s1 = id;
+      end else begin
+        id = send(0, 4'd13, chain_line[chain], tokens[chain][token_index(slot, young, spare) / CHAINS], 1'b0,
+                  STATUS_OKAY);
+        parked.push_back(id);
+        chain = (chain + 1) % CHAINS;
+      end
+      occupant[slot] = id;
+      slot_of[id] = slot;
+    end
+    wait_cycles(SLOTS + 20);
+    void'(send(0, 4'd13, line_s, 0, 1'b0, STATUS_OKAY));
+    wait_issued(s1, 200);
+    wait_cycles(8);
+
+    // Start as in the sweep. The first late token goes between P's token 2 and the last chain's
+    // token 0, which still reaches the gap that P's token 2 leaves in the wake loop.
+    void'(send(0, 4'd13, line_p, 0, 1'b0, STATUS_OKAY));
+    for (int c = 0; c < CHAINS - 1; c++) void'(send(0, 4'd13, chain_line[c], 0, 1'b0, STATUS_OKAY));
+    repeat (age_gap) link_queue[0].push_back(LINK_GAP);
+    p2 = send(0, 4'd13, line_p, 2, 1'b1, STATUS_OKAY);
+    later.push_back(p2);
+    foreach (late_order[i]) begin
+      chain = late_order[i] / 256;
+      token = late_order[i] % 256;
+      id = send(0, 4'd13, chain_line[chain], token, token == length[chain] + LATE_TOKENS, STATUS_OKAY);
+      later.push_back(id);
+      // the rest one every other cycle, so that the chains free slots faster than they are taken
+      if (i == 0) begin
+        last_chain = send(0, 4'd13, chain_line[CHAINS - 1], 0, 1'b0, STATUS_OKAY);
+        wait_issued(last_chain, 200);
+      end else begin
+        link_queue[0].push_back(LINK_GAP);
+      end
+    end
+    parked = {parked, later};
+    wait_idle(3000, "slot age, late writes");
+
+    for (int i = base; i < next_id; i++) if (reqs[i].issue_cycle >= 0) ids.push_back(i);
+    sorted = ids;
+    sorted.sort() with (reqs[item].issue_cycle);
+    foreach (sorted[i]) rank[sorted[i]] = i;
+    foreach (parked[i]) begin
+      id = parked[i];
+      foreach (ids[j])
+        if (reqs[ids[j]].line == reqs[id].line && int'(reqs[ids[j]].token) == int'(reqs[id].token) - 1)
+          predecessor[id] = ids[j];
+    end
+
+    // A late token that arrives after its predecessor left is in order and does not park.
+    foreach (later[i])
+      if (reqs[later[i]].pred_issued)
+        fail($sformatf("slice %0d slot %0d: %s arrived after its predecessor left", slice, young,
+                       req_text(later[i])));
+
+    // A request parked after the fill is written 7 cycles after it is accepted, into the lowest slot
+    // whose request entered the issue register, 3 cycles before its memory request, by then.
+    foreach (later[i]) begin
+      slot_of[later[i]] = -1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (reqs[occupant[slot]].issue_cycle >= 0 &&
+            reqs[occupant[slot]].issue_cycle - 3 < reqs[later[i]].accept_cycle + 7) begin
+          slot_of[later[i]] = slot;
+          occupant[slot] = later[i];
+          break;
+        end
+      end
+    end
+
+    // same order check as in the sweep
+    foreach (parked[x]) begin
+      for (int a = x + 1; a < parked.size(); a++) begin
+        if (rank[parked[a]] < rank[parked[x]] && rank[parked[a]] - rank[predecessor[parked[x]]] - 1 >= 3)
+          fail($sformatf("slice %0d slot %0d, late writes: younger slot %0d %s left before older slot %0d %s",
+                         slice, young, slot_of[parked[a]], req_text(parked[a]), slot_of[parked[x]],
+                         req_text(parked[x])));
+      end
+    end
+
+    // A pair is met after a later write when a request parked after both was written before the
+    // older slot's pick, which is made 6 cycles before its memory request.
+    count = 0;
+    foreach (parked[x]) begin
+      for (int a = x + 1; a + 1 < parked.size(); a++) begin
+        older = parked[x];
+        younger = parked[a];
+        if (rank[older] < rank[younger] && rank[older] - rank[predecessor[younger]] - 1 >= 3 &&
+            reqs[parked[a + 1]].accept_cycle + 7 < reqs[older].issue_cycle - 6) begin
+          count++;
+          if (slot_of[older] >= 0 && slot_of[younger] >= 0)
+            age_late_covered[slice][slot_of[older]][slot_of[younger]] = 1'b1;
+        end
+      end
+    end
+    if (count < LATE_MET_MIN)
+      fail($sformatf("slice %0d slot %0d: %0d pairs met after a later write, %0d needed", slice, young, count,
+                     LATE_MET_MIN));
+    met += count;
+    events++;
+  endtask
+
   task automatic test_slot_age();
     int contested;
     int events;
@@ -1707,6 +1879,60 @@ module ght_tb;
     $display("slot age: ordered slot pairs contested per slice%s of %0d", counts, SLOTS * (SLOTS - 1));
     $display("FIGURE slot_pairs_contested %0d", contested);
     $display("FIGURE slot_age_pairs_min %0d", fewest);
+
+    // third pass, last so that the sweep keeps its random stream
+    late_first_young = first_young;
+    late_last_young = last_young;
+    ->slot_age_late_start;
+    @(slot_age_late_done);
+  endtask
+
+  // The third pass runs in a process of its own. The simulator builds each process into one
+  // function, and inside the main process the pass made that function take three times as long to
+  // compile.
+  event slot_age_late_start;
+  event slot_age_late_done;
+  int late_first_young;
+  int late_last_young;
+
+  initial begin
+    @(slot_age_late_start);
+    slot_age_late_pass(late_first_young, late_last_young);
+    ->slot_age_late_done;
+  end
+
+  task automatic slot_age_late_pass(int first_young, int last_young);
+    int spare;
+    int covered;
+    int fewest;
+    int late_met;
+    int late_events;
+    string counts;
+    late_met = 0;
+    late_events = 0;
+    // Each young slot is taken in two slices, the even ones in slices 0 and 2 and the odd ones in
+    // slices 1 and 3.
+    for (int k = 0; k < SLICES; k++) begin
+      for (int young = first_young; young <= last_young; young++) begin
+        if (young % 2 != k % 2 && first_young != last_young) continue;
+        spare = (young % 2 == 1 || young == SLOTS - 2) ? SLOTS - 1 : young + 1;
+        slot_age_late_event(k, young, spare, late_met, late_events);
+      end
+      check_empty("slot age, late writes");
+    end
+    $display("slot age, late writes: %0d events, %0d pairs met after a later write", late_events, late_met);
+
+    fewest = SLOTS * (SLOTS - 1);
+    counts = "";
+    for (int k = 0; k < SLICES; k++) begin
+      covered = 0;
+      for (int x = 0; x < SLOTS; x++) for (int a = 0; a < SLOTS; a++) if (age_late_covered[k][x][a]) covered++;
+      counts = {counts, $sformatf(" %0d", covered)};
+      if (covered < fewest) fewest = covered;
+    end
+    $display("slot age, late writes: ordered slot pairs met after a later write per slice%s of %0d", counts,
+             SLOTS * (SLOTS - 1));
+    $display("FIGURE slot_age_late_pairs_min %0d", fewest);
   endtask
 
   // ENTRY RELEASE ON LAST
