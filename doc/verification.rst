@@ -104,9 +104,9 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      -
      - phase settings
    * - ``slot_age``
-     - The slot-age sweep described below, in every slice, for each young slot from 0 to 62, once with the chains in token order and once shuffled (504 events). Completion latency 4 to 8 cycles, ``mem_req_ready`` high.
-     -
-     - ``FIGURE slot_pairs_contested``, ``FIGURE slot_age_pairs_min``
+     - The slot-age sweep described below, in every slice, for each young slot from 0 to 62, once with the chains in token order and once shuffled (504 events), then the pass with later writes, each young slot in two slices (126 events). Completion latency 4 to 8 cycles, ``mem_req_ready`` high.
+     - slice mutant 13
+     - ``FIGURE slot_pairs_contested``, ``FIGURE slot_age_pairs_min``, ``FIGURE slot_age_late_pairs_min``
 
 Model cases
 ~~~~~~~~~~~
@@ -205,6 +205,21 @@ The pins show the order of the issue register, not the picks. With one slice bus
 A pair (older X, younger A) counts as met when X left first and A was already a candidate at X's pick, that is, three or more issues fall between the issue of A's predecessor and the issue of X. P's token 2 counts as woken by its token 1. ``slot_age_pairs_min`` is the lowest count of met ordered pairs over the four slices, out of 4,032. A pair that is met is not always checked in both directions. An age bit that wrongly favours the younger slot A is seen only when X had waited three issues before A left, and chain slots are mostly picked in the cycle after their wake. The long wait is that of P's token 2, which is always the younger slot.
 
 The sweep also holds a ready slot through many picks, so it shows a slot that loses its ready flag when another slot is picked.
+
+Later writes
+~~~~~~~~~~~~
+
+A pick sees at most two candidates in these events. A replay wins the issue register over an arrival, and each issue wakes at most one slot, so the wake loop keeps four lines running. A further line starts only in a gap of the loop, such as the one that P's token 2 leaves by becoming ready one cycle late. We tried events of 16 chains of four tokens, parked in slot order with the tokens shuffled over the slots and all started together, on a scratch build that printed the store's picks. Each of the 1,024 picks of 16 such events had exactly one candidate. In the sweep, P's token 2 is also the last request written before every pick that it meets. An age bit that is right after the write of either of its slots but goes wrong at a later write of a third slot is therefore never read at a pick, which is how slice mutant 13 survived.
+
+The third pass of ``slot_age`` repeats the shuffled event with four more tokens on each chain (late tokens), which park while the chains run:
+
+- The first late token is sent between P's token 2 and the last chain's token 0. It is written one cycle after P's token 2, and the chain's token 0 still reaches the gap that P's token 2 leaves. Every later pick therefore meets P's token 2 after a later write.
+- The other 15 are sent in random order, one every other cycle, once the last chain's token 0 has issued. They take the slots that the chains have left, which free up faster, so none is retried.
+- Each chain's first late token meets P's token 2 as the younger slot and then waits beside older chain slots.
+
+Each young slot from 0 to 62 is taken in two slices, the even ones in slices 0 and 2 and the odd ones in slices 1 and 3 (126 events). The pass applies the sweep's order check to every pair of parked requests, in parking order, and fails when a late token arrives after its predecessor has left. A request parked after the fill is written 7 cycles after it is accepted, into the lowest slot whose request entered the issue register (3 cycles before its memory request) by then. The bench takes the slots of these requests from that rule, and in the scratch build it gave the slot that the store wrote for all 2,142 of them in the 126 events. A pair counts as met after a later write when it is met as in the sweep and a request parked after both was written before the older slot's pick, which is made 6 cycles before the older slot's memory request. Every event must meet at least 48 such pairs, and the RTL meets 57 to 61. ``slot_age_late_pairs_min`` is the lowest count of ordered slot pairs met after a later write over the four slices (1,820 of 4,032 with seed 1).
+
+With the pass (commit 3749006), all 12 runs of ``scripts/run_bench.sh`` pass. ``slot_age`` also passes with the simulator's seeds 1 to 5 and registers started at all ones, and with ``+seed=2`` to ``+seed=4``. The sweep's figures are unchanged (29,232 and 3,941), because the pass runs after it. The pass adds about 2.5 seconds to ``slot_age``. Over five alternating runs on a shared machine the fastest took 8.7 seconds before the pass and 11.3 seconds with it. The pass runs in a process of its own, because the simulator compiles each process as one function, and within the main process the pass made the longest compile step of the build about three times as long. Built side by side on the same machine, the bench took about 20 minutes to build both before the pass and with it.
 
 Running the bench
 -----------------
@@ -414,7 +429,7 @@ The slice-level check mutates the slice netlist of all four slices at once and r
    * - 13
      - age bit of slots 2 and 31 reads "2 older" only after a write of slot 31, and "31 older" after any other write
      - survived
-     - survives (below)
+     - caught by ``slot_age`` in an RTL copy (pass with later writes, younger slot 31 left before older slot 2)
    * - 27
      - slot 59 always counts as older than slot 3 at slot 3's pick
      - survived
@@ -438,7 +453,7 @@ The slice-level check mutates the slice netlist of all four slices at once and r
 
 Mutant 29 leaves a slice 127 pending entries, and index 56 is never given out. Normal traffic keeps about ten requests pending per slice, so only ``pending_capacity`` reaches the full table. Mutant 27 needs slots 3 and 59 to be candidates at one pick with slot 3 older. In token order they hold tokens of different ranks and never wake together, and slot 3 holds a first token that leaves before P's token 2 is ready. The shuffled pass of ``slot_age`` meets the pair, and since slot 3 then blocks slot 59 while slot 59 blocks slot 3, the pick takes no valid slot and replays a stale one.
 
-Mutant 13 needs slot 2 to be the older candidate and to have waited at least three issues when slot 31 is woken. The shuffled pass meets the pair, but slot 2 is then picked in the cycle after its wake, so the mutant only delays it by one pick, which the pins cannot tell from a normal pick. A catch needs an older slot that waits ready while younger slots are written and woken, for example P's token 2 written ready before a second fill of the chain slots. That event is not in the bench yet.
+Mutant 13 needs slots 2 and 31 at one pick, with slot 2 the older and a third slot written after the last write of slot 31. The sweep never reads the bit in that state. Slot 31 meets chain slot 2 there only as the young slot, which is the last slot written, and as chain slots the two are seldom candidates together (see Later writes). The pass with later writes writes a late token right after P's token 2. With slot 31 young, the pick then takes slot 31 ahead of chain slot 2 when slot 2 is woken while P's token 2 waits, and since the wake loop is full, three issues lie between slot 2's predecessor and slot 31.
 
 Each survivor was run again on a build of the new bench with the mutated slice netlist (seed 1, registers started at random values, ``+period_ns=1.111``). The same build passes ``cpl_drop`` and ``slot_age`` with no mutant, and mutant 12 is still caught by ``slot_age``:
 
@@ -484,6 +499,30 @@ The slice-level counts were therefore 27 of 30 over all modules and 18 of 20 in 
      - 18 of 20 (survivors 95, 104)
      - 19 of 20 (survivor 95)
 
+These counts come from the sign-off's mutant netlists, which have not been run again since the pass with later writes was added, so mutant 13 still counts as a survivor there. We wrote mutant 13 into a copy of the RTL outside the repository, changing the age update of pair (2, 31) alone (``first_older <= write_slot[second]`` under a generate condition on the pair), and three more age faults in the same way. Each copy was built with the bench before the pass (c394bdb) and with it (3749006), and run as ``scripts/run_bench.sh --no-build +test=slot_age`` (seed 1, ``+period_ns=1.111``, with ``+trace``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Fault
+     - Before the pass
+     - With the pass
+   * - 13, pair (2, 31) takes the write of slot 31 at every write
+     - pass, with the figures of the fault-free bench (11.0 s)
+     - ``slice 1 slot 31, late writes: younger slot 31 ... token 2 ... left before older slot 2 ... token 14`` at cycle 115,989
+   * - pair (27, 35) stuck at 0 (slot 35 older)
+     - ``slice 0 slot 35: younger ... token 2 ... left before older ... token 7`` at cycle 7,719
+     - the same, in the sweep
+   * - pair (16, 35) inverted at its output
+     - ``slice 0 slot 16: younger ... token 2 ... left before older ... token 9`` at cycle 3,808
+     - the same, in the sweep
+   * - pair (7, 20) inverted at its output
+     - ``slice 0 slot 7: younger ... token 2 ... left before older ... token 5`` at cycle 1,954
+     - the same, in the sweep
+
+With the pass, mutant 13 also fails with ``+seed=2``, ``+seed=3`` and ``+seed=4`` (cycles 115,954, 115,963 and 115,975, each in slice 1). The other three faults fail in the sweep, which runs first. On a scratch build that skipped the sweep, the pass alone caught mutant 13 and the fault of pair (27, 35) in both of its events with young slot 31 or 35 (slices 1 and 3), and the faults of pairs (16, 35) and (7, 20) in all four slices. There, with young slot 31 in all four slices, it caught mutant 13 in 46 of 48 events over seeds 2 to 13.
+
 Mutant 6 inverts the clock of the gate in front of the key register of tag entry 37, so the key loads half a cycle early, in the middle of the cycle in which the entry is captured. The gate's enable and the key's inputs come from slice registers, so both are settled by then and the register takes the same value as at the rising edge. The key is written only into the lowest free entry, and every lookup is qualified by the entry's valid flag, which still rises at the next rising edge. No lookup therefore sees the early key. The change is a half-cycle timing path, which static timing of the netlist checks and a zero-delay simulation cannot.
 
 Mutants 7 and 104 stop the reads of March C- in every slice collar (7) or in the reorder header collar (104). A collar raises its fail flag only on a read whose data differ from the expected bit, so with fault-free macros ``BIST_STATUS`` reads done and pass either way, and no port differs. The planted fault was first tried in a run of its own (``bist_fault``), which caught both mutants written into the RTL by hand. The sign-off takes at most 12 bench runs and the bench already had 12, so that run stood in ``scripts/run_bench.sh`` only and the sign-off still counted 7 and 104 as survivors. The fault is now the second half of ``bist`` (see Planted fault): bit 3 of address 17 of slice 0's reorder header register file stuck at 1 from 15,000 ns, with ``BIST_STATUS`` 1133 expected (done, fail, macro 6, address 17). In the sign-off's mutant runs both mutants fail there::
@@ -503,7 +542,7 @@ Limits
 - The interface says that a transfer at the two edges before the third edge of a reset is discarded. The RTL also takes transfers at the third edge, since its outputs fall after it, and the bench discards those too.
 - The BIST run length is bounded only to 1,436 cycles through the TAP (see BIST run length).
 - The pins cannot tell whether a pair in the oldest-first sweep was ordered by age at the pick or by the replay going ahead of an in-order request. The check holds under both rules and fails for a pick by index or wake order.
-- ``slot_age`` never makes slot 63 the young slot, and slot 62 never meets slot 63 as the younger slot, since slot 63 is then always the spare. Within one event the young slot does not meet the spare slot, the first chain slots woken before P's token 2 is ready, or the chain slots that leave after the first chain ends. Pairs of chain slots are met only with the lower slot older, and an age fault that favours the younger of two chain slots is seen only when the older one had waited (mutant 13). 3,941 to 3,947 of the 4,032 ordered pairs are met per slice.
+- ``slot_age`` never makes slot 63 the young slot, and slot 62 never meets slot 63 as the younger slot, since slot 63 is then always the spare. Within one event the young slot does not meet the spare slot, the first chain slots woken before P's token 2 is ready, or the chain slots that leave after the first chain ends. Pairs of chain slots are met only with the lower slot older, and an age fault that favours the younger of two chain slots is seen only when the older one had waited. 3,941 to 3,947 of the 4,032 ordered pairs are met per slice. The pass with later writes takes each young slot in two slices only and meets 1,814 to 1,887 ordered pairs per slice after a later write (seeds 1 to 4), so a fault like mutant 13 in one slice is caught only for the young slots of that slice, and no pick ever has more than two candidates.
 - The ingress capacity is checked for equality between links and spacings and against the 64 requests of the buffer. The interface does not state the full count (79 here).
 - The sustained figure depends on the spread of lines over the slices. With uniformly random lines instead of lines visiting the slices in turn (``+spread=0``), the link FIFOs block behind a busy slice more often and the figure falls to 989 to 993 over seeds 1 to 3 (994 to 996 with the spread).
 - Counter saturation at 0xFFFFFFFF is not reached.
