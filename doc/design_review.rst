@@ -173,5 +173,5 @@ Run 15 settled the rest as follows, on the layouts of run 14 rebuilt from scratc
 - T2, in part. Flat timing gives the mean arrival of ``clk`` at the top's registers, at each slice's and at all of them, at SS, TT and FF, and fails where the top's mean comes later than the flat mean by more than the flow's input hold margin (top less flat: -9.0, -8.1 and -7.1 ps, limit 10 ps). The top's trunk step stops if the ``clk`` pin's net has a load other than the tree's root. The rebuild from scratch gave the same layout. Still open: the trunk, the slice feed and the ``tck`` chain are fixed cell lists, not sized by the flow from measured arrivals, and the stage reports do not give the slice offset (only flat timing does).
 - T3 stays as a condition on the chip: the integration notes give ``tdo``'s pin-to-pin times at each corner and the TAP registers' mean arrival (210.9, 147.3 and 110.9 ps at SS, TT and FF, as the sign-off measures it) from which its budget counts. The sign-off's ``tdo`` slack is +95.7, +55.7 and +32.5 ps at SS, TT and FF (run 14).
 - T4, fixed. Flat timing judges setup and hold at SS, TT and FF in every mode and counts ``tdo`` like any other output: setup +18.2 ps (``tdo`` at FF), hold +7.4 ps.
-- T5, fixed in part. The flow's ``port_skew`` lines take the sign-off's reading (the larger of 5% of the period and 30 ps) and cover ``clk``, ``pclk`` and ``tck``. They count rising-edge registers only, while the sign-off also counts the falling-edge ``tdo`` flop: in the whole top sign-off of run 15 it stands 194.5 ps (SS), 135.9 ps (TT) and 102.5 ps (FF) ahead of the TAP mean, within the 1 ns limit for ``tck``, which the flow's lines do not show.
+- T5, fixed. The flow's ``port_skew`` lines take the sign-off's reading (the larger of 5% of the period and 30 ps) and cover ``clk``, ``pclk`` and ``tck``. In run 15 they counted rising-edge registers only, while the sign-off also counts the falling-edge ``tdo`` flop (194.5 ps at SS, 135.9 ps at TT and 102.5 ps at FF ahead of the TAP mean, within the 1 ns limit for ``tck``). Since run 16 the lines count falling-edge registers too, from the falling edge, and the top's final report gives ``tck`` 10 of 51 registers with ``tdo`` 195.7 ps (SS) and 102.9 ps (FF) ahead of a mean of 212.4 and 111.5 ps. The layout is unchanged.
 - T6, fixed in the documents. The integration notes give the mean arrival of each clock at SS, TT and FF with the ``BUFx4_ASAP7_75t_R`` driver that it assumes, and state that the chip's tree balances on it and not on the views' clock-tree paths.

@@ -303,9 +303,9 @@ registers on port paths to the larger of 5% of the period and 30 ps from that me
 Each stage report from the clock tree on gives the worst of them for ``clk``, ``pclk`` and ``tck``
 at the slow and fast corners (``port_skew``), against that same limit (review finding T5). Scan
 ports and the top's asynchronous resets are left out of that figure, since they have no port
-budget. The flow's mean and figure count rising-edge registers only. The sign-off also counts the
-falling-edge ``tdo`` flop, which stands 194.5 ps (SS) ahead of its TAP mean of 210.9 ps, within the
-limit of 1 ns for ``tck`` (run 15).
+budget. Falling-edge registers count from the falling edge, so the ``tdo`` flop joins the ``tck``
+figure: it stands 195.7 ps (SS) ahead of the TAP mean of 212.4 ps in the top's final report, within
+the limit of 1 ns for ``tck`` (the sign-off gives 194.5 ps against 210.9 ps, run 15).
 
 The trunk, the slice feed and the ``tck`` chain are fixed cell lists in the top's flow settings,
 sized on the layouts of run 14. Two checks watch their balance (review finding T2): the trunk step
