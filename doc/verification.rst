@@ -219,7 +219,7 @@ The third pass of ``slot_age`` repeats the shuffled event with four more tokens 
 
 Each young slot from 0 to 62 is taken in two slices, the even ones in slices 0 and 2 and the odd ones in slices 1 and 3 (126 events). The pass applies the sweep's order check to every pair of parked requests, in parking order, and fails when a late token arrives after its predecessor has left. A request parked after the fill is written 7 cycles after it is accepted, into the lowest slot whose request entered the issue register (3 cycles before its memory request) by then. The bench takes the slots of these requests from that rule, and in the scratch build it gave the slot that the store wrote for all 2,142 of them in the 126 events. A pair counts as met after a later write when it is met as in the sweep and a request parked after both was written before the older slot's pick, which is made 6 cycles before the older slot's memory request. Every event must meet at least 48 such pairs, and the RTL meets 57 to 61. ``slot_age_late_pairs_min`` is the lowest count of ordered slot pairs met after a later write over the four slices (1,820 of 4,032 with seed 1).
 
-With the pass (commit 3749006), all 12 runs of ``scripts/run_bench.sh`` pass. ``slot_age`` also passes with the simulator's seeds 1 to 5 and registers started at all ones, and with ``+seed=2`` to ``+seed=4``. The sweep's figures are unchanged (29,232 and 3,941), because the pass runs after it. The pass adds about 2.5 seconds to ``slot_age``. Over five alternating runs on a shared machine the fastest took 8.7 seconds before the pass and 11.3 seconds with it. The pass runs in a process of its own, because the simulator compiles each process as one function, and within the main process the pass made the longest compile step of the build about three times as long. Built side by side on the same machine, the bench took about 20 minutes to build both before the pass and with it.
+With the pass (commit 1927b9b), all 12 runs of ``scripts/run_bench.sh`` pass. ``slot_age`` also passes with the simulator's seeds 1 to 5 and registers started at all ones, and with ``+seed=2`` to ``+seed=4``. The sweep's figures are unchanged (29,232 and 3,941), because the pass runs after it. The pass adds about 2.5 seconds to ``slot_age``. Over five alternating runs on a shared machine the fastest took 8.7 seconds before the pass and 11.3 seconds with it. The pass runs in a process of its own, because the simulator compiles each process as one function, and within the main process the pass made the longest compile step of the build about three times as long. Built side by side on the same machine, the bench took about 20 minutes to build both before the pass and with it.
 
 Running the bench
 -----------------
@@ -429,7 +429,7 @@ The slice-level check mutates the slice netlist of all four slices at once and r
    * - 13
      - age bit of slots 2 and 31 reads "2 older" only after a write of slot 31, and "31 older" after any other write
      - survived
-     - caught by ``slot_age`` in an RTL copy (pass with later writes, younger slot 31 left before older slot 2)
+     - caught by ``slot_age`` (pass with later writes, younger slot 31 left before older slot 2), in an RTL copy and in the sign-off of run 16
    * - 27
      - slot 59 always counts as older than slot 3 at slot 3's pick
      - survived
@@ -490,16 +490,19 @@ The slice-level counts were therefore 27 of 30 over all modules and 18 of 20 in 
      - Needed
      - Run 13
      - ``bist`` with the planted fault
+     - ``slot_age`` with later writes (run 16)
    * - all modules
      - 26 of 30
      - 27 of 30 (survivors 6, 7, 13)
      - 28 of 30 (survivors 6, 13)
+     - 29 of 30 (survivor 6)
    * - control logic
      - 14 of 20
      - 18 of 20 (survivors 95, 104)
      - 19 of 20 (survivor 95)
+     - 19 of 20 (survivor 95)
 
-These counts come from the sign-off's mutant netlists, which have not been run again since the pass with later writes was added, so mutant 13 still counts as a survivor there. We wrote mutant 13 into a copy of the RTL outside the repository, changing the age update of pair (2, 31) alone (``first_older <= write_slot[second]`` under a generate condition on the pair), and three more age faults in the same way. Each copy was built with the bench before the pass (c394bdb) and with it (3749006), and run as ``scripts/run_bench.sh --no-build +test=slot_age`` (seed 1, ``+period_ns=1.111``, with ``+trace``):
+The whole slice sign-off of run 16, with the pass with later writes, catches mutant 13 in ``slot_age`` and counts 29 of 30 over all modules (survivor 6) and 19 of 20 in control logic (survivor 95). Before that run we wrote mutant 13 into a copy of the RTL outside the repository, changing the age update of pair (2, 31) alone (``first_older <= write_slot[second]`` under a generate condition on the pair), and three more age faults in the same way. Each copy was built with the bench before the pass (c394bdb) and with it (1927b9b), and run as ``scripts/run_bench.sh --no-build +test=slot_age`` (seed 1, ``+period_ns=1.111``, with ``+trace``):
 
 .. list-table::
    :header-rows: 1

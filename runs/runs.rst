@@ -292,3 +292,25 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 judged markers (36 and 143 windows)
      - 32,934 and 39,322
      - 5,144 and 5,769
+   * - `16 <16_age_bench.rst>`_
+     - 1927b9b
+     - slice, layout of run 14 rebuilt unchanged
+     - whole sign-off with ``--record``, PASS; mutant 13 caught
+     - +31.5
+     - 0
+     - +9.0
+     - 0
+     - 0 in its sample of 36 windows
+     - 32,934
+     - 5,144
+   * - `16 <16_age_bench.rst>`_
+     - 1927b9b
+     - top, layout of run 14 rebuilt unchanged
+     - whole sign-off with ``--record``, PASS
+     - +32.5 (``tdo`` at FF)
+     - 0
+     - +7.8
+     - 17 edges, one track each
+     - 0 judged markers in 143 windows, and in two more draws (about 252 windows)
+     - 39,322
+     - 5,769

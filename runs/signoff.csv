@@ -4,6 +4,7 @@ ght_slice,bench_in_order_latency_cycles,10
 ght_slice,bench_ingress_capacity,79
 ght_slice,bench_mem_req_per_kcycle,997
 ght_slice,bench_oldest_first_checked,16
+ght_slice,bench_slot_age_late_pairs_min,1820
 ght_slice,bench_slot_age_pairs_min,3941
 ght_slice,bench_slot_pairs_contested,29232
 ght_slice,cell_area_um2,5144.49
@@ -23,6 +24,7 @@ ght_top,bench_in_order_latency_cycles,10
 ght_top,bench_ingress_capacity,79
 ght_top,bench_mem_req_per_kcycle,997
 ght_top,bench_oldest_first_checked,16
+ght_top,bench_slot_age_late_pairs_min,1820
 ght_top,bench_slot_age_pairs_min,3941
 ght_top,bench_slot_pairs_contested,29232
 ght_top,cell_area_um2,5769.38
