@@ -257,10 +257,10 @@ cts: cts-ght_slice cts-ght_top
 route: route-ght_slice route-ght_top
 final: final-ght_slice views-ght_slice final-ght_top
 
-# HAND-OFF VIEWS
+# HAND-OFF VIEWS OF RELEASE 1.0
 # The routed top's views for chip integration. Each timing view is written in a session of its own,
 # from the top's constraints without driving cells, like the slice's.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff_1.0
 
 define top_view
 	$(call ORFS,ght_top) run RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=handoff_$(1) \
@@ -269,8 +269,8 @@ define top_view
 	  VIEWS_DIR=$(abspath $(HANDOFF)) VIEWS_BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6 M7" > /dev/null
 endef
 
-.PHONY: handoff
-handoff: final
+.PHONY: handoff-1.0
+handoff-1.0: final
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' $(BUILD)/ght_top/synth.sdc > $(call ORFS_RESULTS,ght_top)/views.sdc
 	$(call top_view,slow,WC)
@@ -325,7 +325,7 @@ ECO1_STAMP = $(ECO1)/stamp/eco-$(ECO1_KEY)
 ECO1_RESULTS = $(BUILD)/ght_top/orfs/results/asap7/ght_top/$(ECO1_VARIANT)
 ECO1_ORFS = $(call ORFS,ght_top) FLOW_VARIANT=$(ECO1_VARIANT)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-handoff own-checks-eco1 eco1-arcs
+.PHONY: eco1-source eco1-synth eco1 handoff own-checks-eco1 eco1-arcs
 eco1-source: $(ECO1_SOURCE_STAMP)
 eco1-synth: $(ECO1_SYNTH_STAMP)
 eco1: $(ECO1_STAMP)
@@ -414,7 +414,7 @@ own-checks-eco1: eco1
 	exit $$status
 
 # The hand-off views of release 1.1, written as release 1.0's are, one corner a session.
-HANDOFF_ECO1 := $(BUILD)/handoff_eco1
+HANDOFF_ECO1 := $(BUILD)/handoff
 
 define eco1_view
 	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=handoff_$(1) \
@@ -423,7 +423,7 @@ define eco1_view
 	  VIEWS_DIR=$(abspath $(HANDOFF_ECO1)) VIEWS_BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6 M7" > /dev/null
 endef
 
-eco1-handoff: eco1 views-ght_slice
+handoff: eco1 views-ght_slice
 	rm -rf $(HANDOFF_ECO1) && mkdir -p $(HANDOFF_ECO1)
 	grep -v '^set_driving_cell' $(SDC_eco1) > $(ECO1_RESULTS)/views.sdc
 	$(call eco1_view,slow,WC)
