@@ -71,6 +71,8 @@ Four-state reset
 
 ``scripts/four_state.sh`` runs it on the RTL, or with ``--synth`` or ``--netlist`` on a netlist with the kit's cell models. The placed netlist is run from the Verilog files that ``bist_sim.sh --placed`` writes under ``build/checks/bist/placed_*``. ``--replace RTL_FILE COPY`` runs the RTL with one file replaced, which is how the negative run below was made. ``+report_limit=N`` on the simulator command prints more than the first ten errors.
 
+Release 1.1 adds a condition (``eco/eco1/four_state.patch``). The six ``clk`` handshake outputs must be known and 0 whenever ``rst_n`` is low, and ``pready`` whenever ``presetn`` is low, with no clock edge needed. Each output is sampled 10 ps after its reset port falls and 10 ps after every edge of its clock while the port stays low, from the first fall 0.1 ns after time zero. The run prints the number of such samples (``gate_samples``) and fails if either reset was never sampled low. The earlier conditions stay, so the outputs must still be known once the domain's logic has followed its reset, after the port rises.
+
 SLVT share
 ----------
 
@@ -172,6 +174,23 @@ Each check was made to fail once on a bad input:
    * - sweep
      - ``scripts/sweep_tracked_lines.sh --sizes 24 --min-rate 995``, a limit above what the design reaches
      - ``24 994 0 0 FAIL (rate)``, ``FAIL sweep: see build/checks/sweep``, exit 1
+   * - four-state reset, release 1.1 condition
+     - ``scripts/four_state.sh --netlist build/ght_top/final.v build/ght_slice/final.v`` in the ECO's patched copy, on release 1.0's routed netlists
+     - ``ERROR 0.110 ns link0_req_ready is x with rst_n low`` and 50 more, ``FAIL four_state: netlist``, exit 1
+   * - reset arcs
+     - ``eco/eco1/reset_arcs.tcl`` on release 1.0's routed top at SS
+     - ``slow rst_n link0_req_ready no path FAIL`` for each of the six ``clk`` outputs, ``6 reset arcs fail at slow``, exit 2
+   * - ECO routing check
+     - ``route_faults`` of ``tools/route_check.tcl`` on release 1.0's routed top with the wire of ``rst_n`` removed
+     - ``route check: 1 rule violations, 1 wiring faults``, a count of 2, which stops the ECO stage
+
+Release 1.1
+-----------
+
+``make own-checks-eco1`` runs the checks above on the ECO layout. They run unchanged in the ECO's patched copy of the sources (``build/eco1/src``), whose ``build`` folder links the slice and release 1.0's top stages, with the ECO top's final netlist, DEF, SPEF and GDS in place of the top's. The chains are not changed by the ECO, so the chain report written there must equal ``doc/scan_chains.rst``. Two checks are added:
+
+- ``make eco1-arcs`` times the fall of each reset port to its gated outputs on the extracted ECO layout at SS, TT and FF, one corner a session, and fails where an arc is missing or misses the bound of the constraints (``eco/eco1/reset_arcs.tcl``).
+- The ECO stage itself stops unless the routing check of ``tools/route_check.tcl`` finds no rule violation and no open on the routed and filled top.
 
 Limits
 ------

@@ -26,10 +26,13 @@ Parts
        placed database written as DEF and Verilog
      -
    * - ``bench-ght_top``
-     - ``signoff run signoff/ght_top.toml --only lock,design,bench,coverage,mutants``
+     - ``signoff run signoff/ght_top.toml --only lock,design,bench``
      -
    * - ``bench-ght_slice``
      - the same for ``signoff/ght_slice.toml``
+     -
+   * - ``bench-eco1``
+     - ``make eco1-source``, which copies the sources to ``build/eco1/src`` and applies the patches of ``eco/eco1`` (it fails if one does not apply), then ``signoff run signoff/ght_top_eco1.toml --only lock,design,bench`` on the patched copy
      -
    * - ``early-ght_top``
      - top synthesis (the slice is a black box), timing views of the placed slice at three corners,
@@ -49,7 +52,7 @@ Parts
      - the flow's detailed placement steps, then ``scripts/check_floorplan.py``
      - ``gplace-ght_slice``
 
-The checks run by the bench parts are set by ``CI_FUNCTION_CHECKS``. Mutants have run since the first landing whose testbench passed, and coverage since the RTL freeze, so it is ``lock,design,bench,coverage,mutants``. The mutation check repeats the bench about fifty times at each level and makes CI longer than the 20 minutes it aims at. A miss that stands in ``signoff/pending`` leaves the run OPEN, which passes.
+The checks run by the bench parts are set by ``CI_FUNCTION_CHECKS``, which is ``lock,design,bench``. Mutants and coverage ran in CI from the RTL freeze to release 1.0, but the mutation check repeats the bench about fifty times at each level, and with it CI took about an hour (3,720 s for the landing after run 16). They now run in every whole sign-off run of each level, where they are recorded, and CI aims at about 20 minutes. A miss that stands in ``signoff/pending`` leaves the run OPEN, which passes.
 
 Each sign-off run writes to its own folder (``build/ci/signoff_top_bench``,
 ``signoff_slice_bench``, ``signoff_top_early``, ``signoff_slice_early``), and every part keeps its

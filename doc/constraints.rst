@@ -188,6 +188,37 @@ Every exception below has its reason in a comment right above it in the SDC. Non
 
 The crossings between clocks are bounded by one core period, the shortest period on the die. A held bus that settles within one core period is stable well before the two synchronizer stages of the slower side let it be used. Each reset port is bounded by one period of the clock that it resets. Each bound goes with a ``set_false_path -hold`` on the same paths, because a synchronized or held signal has no hold relation to the other clock.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 gates the six ``clk`` handshake outputs with ``rst_n`` and ``pready`` with ``presetn`` (Functional ECO 1). Its constraints are the top's with ``eco/eco1/constraints.patch`` applied. The reset lines above then end at registers, and each new arc has a bound of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound
+     - Reason
+   * - ``rst_n``
+     - registers
+     - 1111 ps
+     - As above.
+   * - ``rst_n``
+     - ``link0_req_ready``, ``link1_req_ready``, ``mem_cpl_ready``, ``link0_rsp_valid``, ``link1_rsp_valid``, ``mem_req_valid``
+     - 1111 ps less the output budget: 666 ps for the links, 556 ps for the controller
+     - The fall is asynchronous to ``clk``, so a neighbour may see the old value at the one edge that follows it closely, and every later edge must see the outputs low. The release changes none of these outputs, so the arc has no hold check.
+   * - ``presetn``
+     - registers
+     - 10000 ps
+     - As above.
+   * - ``presetn``
+     - ``pready``, ``pslverr``
+     - 10000 ps less the output budget: 5000 ps
+     - The same reasoning on the APB side. In test mode the arc to ``pslverr`` also passes the synchronizer's bypass.
+
+``signoff/ght_top_eco1.toml`` keeps the crossing entries of the top, and its reset entry in ``func`` says that the gates reach ports only.
+
 The ``[[crossing]]`` entries of ``signoff/ght_top.toml`` name the same synchronizers, qualified buses and reset ports with their schemes. The reset ports take the reset scheme in ``func``. They have an entry of their own in ``shift`` and ``capture``, where test mode bypasses the synchronizers, and in ``mbist``, where the BIST hold keeps the core in reset until ``rst_n`` ends it.
 
 Checks

@@ -175,3 +175,123 @@ Run 15 settled the rest as follows, on the layouts of run 14 rebuilt from scratc
 - T4, fixed. Flat timing judges setup and hold at SS, TT and FF in every mode and counts ``tdo`` like any other output: setup +18.2 ps (``tdo`` at FF), hold +7.4 ps.
 - T5, fixed. The flow's ``port_skew`` lines take the sign-off's reading (the larger of 5% of the period and 30 ps) and cover ``clk``, ``pclk`` and ``tck``. In run 15 they counted rising-edge registers only, while the sign-off also counts the falling-edge ``tdo`` flop (194.5 ps at SS, 135.9 ps at TT and 102.5 ps at FF ahead of the TAP mean, within the 1 ns limit for ``tck``). Since run 16 the lines count falling-edge registers too, from the falling edge, and the top's final report gives ``tck`` 10 of 51 registers with ``tdo`` 195.7 ps (SS) and 102.9 ps (FF) ahead of a mean of 212.4 and 111.5 ps. The layout is unchanged.
 - T6, fixed in the documents. The integration notes give the mean arrival of each clock at SS, TT and FF with the ``BUFx4_ASAP7_75t_R`` driver that it assumes, and state that the chip's tree balances on it and not on the views' clock-tree paths.
+
+Review of ECO 1
+---------------
+
+Functional ECO 1 changes the interface, so it had a review of its own (Functional ECO 1). The reviewer had the requirements, the interface's section Resets, the patched RTL and the ECO plan, with the AND gate then planned after each port's driver. They worked the cases through the RTL, the constraints, the notes and release 1.0's routed netlist and hand-off Liberty, and ran a short simulation of the patched RTL without delays and a three-cell timing experiment with the top's reset constraints. Each row gives what was done and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A ``rst_n`` pulse over one ``clk`` edge takes the outputs low, then reopens the gates onto a core that has not followed the reset. In the simulation two requests were transferred with ``rst_n`` high, and valid and ready dropped and came back without a transfer.
+     - gap
+     - The interface and integration notes require ``rst_n`` low over at least four ``clk`` edges, since the first edge may sample the fall either way.
+     - interface note, section Resets; integration notes, section Reset arcs
+   * - E2
+     - The same for ``presetn``: a pulse that the APB synchronizer has not seen reopens the gate onto a live ``pready`` register.
+     - gap
+     - At least three ``pclk`` edges with ``presetn`` low.
+     - the same sections
+   * - E3
+     - At power-up the outputs are low from time 0, but a release after one ``clk`` edge opens the gates onto unknown state.
+     - gap
+     - ``clk`` must run for the four edges before ``rst_n`` is released, and ``pclk`` for three before ``presetn``.
+     - the same sections; four-state check from time 0
+   * - E4
+     - "Low from the falling edge" has no number, and a neighbour that samples soon after the fall may see either value.
+     - gap
+     - Each arc is bounded by one period less the output's budget, so every edge one period or more after the fall sees the outputs low; the edge before may see either value, and the tracker then acts as it would have without the reset.
+     - ``make eco1-arcs`` at SS, TT and FF; sign-off ``slack``, ``constrained`` and ``exceptions``
+   * - E5
+     - Inside, the tracker still takes and sends at up to three edges after the fall, with the port signals low, and the mid-traffic rows still described release 1.0.
+     - gap
+     - The interface note describes what the logic behind the gates does and that the reset discards it.
+     - interface note; bench ``reset_core`` counts the refused offers at the first edges
+   * - E6
+     - A controller or link that is not reset with the tracker keeps what it offered while ready was low and offers it again after release.
+     - note
+     - The integration notes ask each neighbour's reset to drop what it holds on its own outputs.
+     - integration notes, section Reset arcs
+   * - E7
+     - With ``presetn`` alone, a ``HASH`` write whose access phase meets the first ``pclk`` edge after the fall is carried out in the core while ``pready`` stays low.
+     - defect against the restated rule
+     - Written down as the exception: the slave follows ``presetn`` at the second edge, the master is reset by the same port and abandons the access. Gating the access with the raw port would put ``presetn`` into ``pclk`` register logic, which the reset crossing scheme does not allow.
+     - interface note, sections Resets and Resets in mid-traffic
+   * - E8
+     - ``pslverr`` comes from the ungated ``pready`` inside the slave, so it can be high while ``pready`` is low, and unknown at power-up until the second ``pclk`` edge.
+     - minor
+     - Not changed: the ECO changes ``pready`` alone, and ``pslverr`` carries meaning only with ``pready`` high.
+     - interface note, section Resets in mid-traffic
+   * - E9
+     - The APB side learns of a ``rst_n`` reset about two ``pclk`` edges after the core, and can miss a reset of minimum length.
+     - gap
+     - Unchanged from release 1.0 and already in the integration notes.
+     - integration notes, section Resets
+   * - E10
+     - During a BIST hold only the inner gating with the core reset register keeps the ports low.
+     - note
+     - Kept: the bench checks every port through the hold and the release as before.
+     - bench ``bist``
+   * - E11
+     - "A transfer offered in the first cycle after release" read as counted from the pin.
+     - wording
+     - Counted from the cycle in which the logic behind the port has left its reset.
+     - interface note; bench ``reset_core`` and ``reset_apb_tap``
+   * - E12
+     - The lines of release 1.0 bounding every path from ``rst_n`` and ``presetn`` would also have bounded the new arcs, on reasons written for the synchronizers.
+     - defect
+     - Those lines now end at registers, and each arc has its own bound and reason.
+     - ``eco/eco1/constraints.patch``; sign-off ``exceptions`` and ``constrained``
+   * - E13
+     - The split of the period between the reset's source, the arc and the output budget was not stated.
+     - gap
+     - The fall is taken as asynchronous; the arc is bounded by one period less the output budget, and the measured arcs are given for a neighbour that asserts ``rst_n`` from a register.
+     - integration notes, section Reset arcs; ``make eco1-arcs``
+   * - E14
+     - A gate after the port buffer becomes the port's driver and may fail the rule that every port has a buffer.
+     - defect in the plan
+     - The gate goes ahead of the port buffer, and for ``pready`` ahead of the buffer and inverter pair.
+     - ``eco/eco1/eco.tcl``; sign-off ``electrical``
+   * - E15
+     - The hand-off Liberty merges the modes, and the notes did not say which reset arcs are functional.
+     - gap
+     - The integration notes list the functional arcs, their bounds and delays, and the test-only arcs.
+     - integration notes, section Reset arcs; the views of ``make eco1-handoff``
+   * - E16
+     - The level of the reset ports during scan shift, and what the tester sees at the gated outputs, were not stated.
+     - gap
+     - The tester holds both high while shifting, and the outputs then show the shifted values as in release 1.0.
+     - integration notes, section Reset arcs; ``scripts/scan_shift.sh`` on the ECO netlists
+   * - E17
+     - The project runs no capture patterns, and the ``presetn`` input of the ``pready`` gate cannot be tested by scan, because test mode already gates with ``presetn``.
+     - note
+     - Written down.
+     - Functional ECO 1, section Cases
+   * - E18
+     - The reset crossing entry described the raw ports as reaching only synchronizers.
+     - note
+     - The ECO's configuration says that the gates reach ports only.
+     - sign-off ``crossings`` on the ECO netlist
+   * - E19
+     - An ungated output is seen only if its value is high when its reset falls, and ``pready`` is high for one ``pclk`` cycle of each access.
+     - note
+     - The bench holds every ``clk`` handshake output high before one reset, and drops ``presetn`` while ``pready`` is high.
+     - bench ``reset_core`` and ``reset_apb_tap``; a planted ungated output fails the bench
+   * - E20
+     - While a reset port is low the gates drive 0 from an unknown input, so the new four-state condition alone says nothing about the core's reset.
+     - note
+     - The four-state check keeps its condition after release and adds the new one.
+     - ``scripts/four_state.sh`` on the ECO netlists
+   * - E21
+     - The interface, integration and verification notes and the constraints' comments described release 1.0.
+     - gap
+     - Rewritten for release 1.1, with release 1.0's behaviour kept where it differs.
+     - this section's documents

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Gloxinia-HT (``ght_top``) is the per-line ordering home tracker of one HBM channel group on the memory die of a chiplet GPU, and the die carries 16 of them. It is delivered as one hardened block of 335.232 x 209.52 um in ASAP7, timed at 900 MHz at the slow corner, with its four slices (``ght_slice``) and 22 register files already placed inside it. Ports, headers, registers and the ordering rule are given in the interface note (Gloxinia-HT interface). This note gives what chip integration needs beyond them. Both levels are signed off (run 15), and the open items are listed in Gloxinia-HT, section Status.
+Gloxinia-HT (``ght_top``) is the per-line ordering home tracker of one HBM channel group on the memory die of a chiplet GPU, and the die carries 16 of them. It is delivered as one hardened block of 335.232 x 209.52 um in ASAP7, timed at 900 MHz at the slow corner, with its four slices (``ght_slice``) and 22 register files already placed inside it. Ports, headers, registers and the ordering rule are given in the interface note (Gloxinia-HT interface). This note gives what chip integration needs beyond them, for release 1.1, whose top is release 1.0's with the handshake outputs gated by their reset ports (Functional ECO 1). The sign-off state and the open items are listed in Gloxinia-HT, section Status.
 
 Views
 -----
 
-``make handoff`` builds both levels if they are out of date and writes the views of both into ``build/handoff``. The slice's views are needed only by a flow that opens the block; the top's own build reads them from the slice's build folder.
+``make handoff`` builds both levels and the ECO top of release 1.1 if they are out of date, and writes the views of the ECO top and of the slice into ``build/handoff``. The top's constraints there are the ECO's. ``make handoff-1.0`` writes those of release 1.0 into ``build/handoff_1.0``. The slice's views are needed only by a flow that opens the block; the top's own build reads them from the slice's build folder.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Views
    * - Layout
      - ``ght_top.gds``
      - ``ght_slice.gds``
-     - streamed out by the finishing stage with the kit's cell layouts. The top's GDS holds the slice's GDS in its four instances. The register files are empty cells, because the kit has no layout for them.
+     - streamed out by the finishing stage with the kit's cell layouts (for the ECO top, by the same stage after the ECO). The top's GDS holds the slice's GDS in its four instances. The register files are empty cells, because the kit has no layout for them.
    * - Abstract
      - ``ght_top.lef``
      - ``ght_slice.lef``
@@ -320,13 +320,72 @@ Resets
 Each domain has its own active-low reset. The core and APB resets act synchronously inside the block, because the ASAP7 scan flops have no asynchronous reset. ``clk`` must therefore run while ``rst_n`` is low, and ``pclk`` while ``presetn`` is low. The edges at which each port follows its reset are given in the interface note (Gloxinia-HT interface, sections Resets and Conflicts).
 
 ``rst_n``
-   Resets the tracker's ``clk`` logic: the ingress FIFOs, the slices' tag, slot and pending tables, every skid buffer and arbiter, ``HASH`` and the counters, and the BIST controller with its hold and status. The register files keep their contents, which nothing reads before it is written again. While the reset holds the core, both request readies, ``mem_cpl_ready``, both response valids and ``mem_req_valid`` are low, and the payload outputs carry no meaning. APB accesses complete with ``pslverr`` and read zero once the APB side has seen the reset, two ``pclk`` edges after the core. ``tdo`` and the TAP are not affected. After release the readies rise, the tables are empty, ``BIST_STATUS`` reads zero and the arbiters start with link 0 and slice 0.
+   Resets the tracker's ``clk`` logic: the ingress FIFOs, the slices' tag, slot and pending tables, every skid buffer and arbiter, ``HASH`` and the counters, and the BIST controller with its hold and status. The register files keep their contents, which nothing reads before it is written again. While ``rst_n`` is low, and while the reset holds the core after its release, both request readies, ``mem_cpl_ready``, both response valids and ``mem_req_valid`` are low, and the payload outputs carry no meaning. APB accesses complete with ``pslverr`` and read zero once the APB side has seen the reset, two ``pclk`` edges after the core. ``tdo`` and the TAP are not affected. After release the readies rise, the tables are empty, ``BIST_STATUS`` reads zero and the arbiters start with link 0 and slice 0.
 
 ``presetn``
-   Clears the APB slave's handshake, ``pready``, ``pslverr`` and its read data register. ``pready`` and ``pslverr`` are low and ``prdata`` reads zero while the reset holds the APB side, and an access in progress is abandoned without a completion. The core, its registers and the TAP go on. After release the first access waits with ``pready`` low while the handshake with the core settles, and is then answered normally.
+   Clears the APB slave's handshake, ``pready``, ``pslverr`` and its read data register. ``pready`` is low while ``presetn`` is low, and ``pready`` and ``pslverr`` are low and ``prdata`` reads zero while the reset holds the APB side, and an access in progress is abandoned without a completion. The core, its registers and the TAP go on. After release the first access waits with ``pready`` low while the handshake with the core settles, and is then answered normally.
 
 ``trst_n``
    Puts the TAP into Test-Logic-Reset at once, with the instruction ``IDCODE``, test mode off, the BIST start request cleared and ``tdo`` low. It must be released while ``tck`` is stopped, so that no TAP register sees the release near an edge. The core, the APB slave and a BIST run in progress are not affected.
+
+Reset arcs
+~~~~~~~~~~
+
+From release 1.1 the six ``clk`` handshake outputs are low whenever ``rst_n`` is low, and ``pready`` whenever ``presetn`` is low, through a gate at each output (Functional ECO 1). The arcs from the reset ports to these outputs appear in the timing views as combinational arcs. Only the falling arc carries meaning: when the reset is long enough, the gates open onto low registers at release and the outputs do not change.
+
+``rst_n`` must be low over at least four rising edges of a running ``clk``, and ``presetn`` over at least three rising edges of a running ``pclk``, at power-up too. The first edge after the fall may sample it either way, and with a shorter reset the outputs can return to the values from before it.
+
+The fall of a reset port is taken as asynchronous to the clocks. The constraints bound each arc by one period of its clock less the output's budget, so a neighbour sees the outputs low at every edge one period or more after the fall, wherever the fall lies in the cycle. At the one edge that may follow the fall sooner, it may see the value from before the reset, and the tracker then takes or sends as it would have without the reset, before the reset discards it. A neighbour that asserts ``rst_n`` from a ``clk`` register of its own may instead count on the arc's delay below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc (fall)
+     - Bound
+     - SS
+     - TT
+     - FF
+   * - ``rst_n`` to ``link0_req_ready``
+     - 666
+     - 276.6
+     - 189.4
+     - 141.7
+   * - ``rst_n`` to ``link1_req_ready``
+     - 666
+     - 193.0
+     - 129.7
+     - 95.1
+   * - ``rst_n`` to ``mem_cpl_ready``
+     - 556
+     - 124.6
+     - 81.6
+     - 58.2
+   * - ``rst_n`` to ``link0_rsp_valid``
+     - 666
+     - 223.7
+     - 152.8
+     - 114.0
+   * - ``rst_n`` to ``link1_rsp_valid``
+     - 666
+     - 194.3
+     - 128.7
+     - 92.9
+   * - ``rst_n`` to ``mem_req_valid``
+     - 556
+     - 144.8
+     - 99.5
+     - 74.3
+   * - ``presetn`` to ``pready``
+     - 5000
+     - 404.2
+     - 274.3
+     - 200.5
+
+The delays are in ps, from the port with the constraints' driving cell to the port with 5 fF, on the extracted layout of the ECO top (``make eco1-arcs``, run 17). In test mode ``presetn`` also reaches ``pslverr``, and ``tck`` reaches ``pready`` and ``pslverr``, through the reset synchronizers' bypass. The timing views merge the modes, so these test-only arcs appear in them too, as they did in release 1.0.
+
+While the tester shifts the scan chains it holds ``rst_n`` and ``presetn`` high, and the gated outputs then show the shifted values, as in release 1.0. With a reset port low they are low.
+
+The logic behind the gates goes on until it has followed the reset. A channel controller or a die link that is not reset together with the tracker keeps the completion or request that it offered while the tracker's ready was low, and offers it again after the release, where it can meet a new request's tag. Each neighbour's reset must therefore drop what it holds on its own outputs.
 
 ``rst_n`` must be asserted together with the channel controller's and the die-link layer's resets, and the requesting dies' ordering points for this tracker must restart with it (Gloxinia-HT specification, section Clocks, resets and modes). A reset of the tracker alone can answer a new request with an old completion, because a pending tag cannot tell the two apart.
 

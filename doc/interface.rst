@@ -442,11 +442,11 @@ Each reset below is asserted alone, with the other two domains running. The edge
      - After release
    * - ``rst_n``
      - ``link0_req_ready``, ``link1_req_ready``, ``mem_cpl_ready``
-     - Low from the edge that loads the core's reset register. Requests and completions taken at the three edges up to it are discarded without a response.
+     - Low from the fall of ``rst_n`` (section Resets). No request or completion is taken while ``rst_n`` is low.
      - High after the third edge at which ``rst_n`` is sampled high. A request held through the reset and a request first offered then are both taken at the fourth.
    * - ``rst_n``
      - ``link0_rsp_valid``, ``link1_rsp_valid``, ``mem_req_valid``
-     - Low from the same edge. A response or memory request taken at the three edges up to it has left the tracker. Payload outputs carry no meaning while their valid is low.
+     - Low from the fall of ``rst_n``. No response or memory request leaves while ``rst_n`` is low. Payload outputs carry no meaning while their valid is low.
      - Nothing from before the reset is sent again.
    * - ``rst_n``
      - APB
@@ -458,7 +458,7 @@ Each reset below is asserted alone, with the other two domains running. The edge
      - ``BIST_STATUS`` reads zero.
    * - ``presetn``
      - ``pready``, ``pslverr``, ``prdata``
-     - Low, low and zero from the second ``pclk`` edge at which ``presetn`` is sampled low. An access in progress is abandoned and never completes. A write that the slave had taken before then is still carried out in the core, which acts on it within a few core cycles at the specified clocks.
+     - ``pready`` low from the fall of ``presetn``; ``pslverr`` and ``prdata`` low and zero from the second ``pclk`` edge at which ``presetn`` is sampled low. An access in progress is abandoned and never completes. A write that the slave had taken before then, or at the edges before it (section Resets), is still carried out in the core, which acts on it within a few core cycles at the specified clocks.
      - The first access waits with ``pready`` low while the handshake with the core settles, and then completes normally.
    * - ``presetn``
      - ``clk`` ports, TAP
@@ -600,11 +600,19 @@ A BIST run tests all 22 macros together with March C- at the core clock, over ad
 Resets
 ------
 
-Each clock domain has its own reset port, synchronized inside by two registers of its clock. A ready output is low in every cycle in which the logic behind it is in reset, so no transfer is taken then, and a transfer offered in the first cycle after release is taken.
+Each clock domain has its own reset port, synchronized inside by two registers of its clock. A ready output is low in every cycle in which the logic behind it is in reset, so no transfer is taken then, and a transfer offered in the first cycle after the logic has left its reset is taken.
 
-- ``rst_n`` is synchronized and then registered once more before it reaches the core logic. The core's reset register loads the reset at the third rising edge of ``clk`` at which ``rst_n`` is sampled low. Every ``clk`` ready and valid output is low after that edge, and a transfer at any of those three edges is discarded with the rest of the state. On release, the readies rise after the third rising edge at which ``rst_n`` is sampled high, so a transfer can be taken at the fourth. At power-up the state is unknown until the core's reset register has loaded the reset, so up to that third edge the ``clk`` outputs may show any value, a valid or a ready among them: the neighbours offer nothing before it and treat no handshake there as a transfer.
-- ``presetn`` reaches the APB logic after the second rising edge of ``pclk`` at which it is sampled low, and ``pready`` is low from that edge until the second rising edge at which ``presetn`` is sampled high. An access that starts after that is answered normally, with wait states while the register handshake settles.
+- ``rst_n`` is synchronized and then registered once more before it reaches the core logic. The core's reset register loads the reset at the third rising edge of ``clk`` at which ``rst_n`` is sampled low. ``link0_req_ready``, ``link1_req_ready``, ``mem_cpl_ready``, ``link0_rsp_valid``, ``link1_rsp_valid`` and ``mem_req_valid`` are low whenever ``rst_n`` is low, from its falling edge and without a ``clk`` edge, at power-up too, and stay low after the release until the core leaves its reset. On release, the readies rise after the third rising edge at which ``rst_n`` is sampled high, so a transfer can be taken at the fourth.
+- ``pready`` is low whenever ``presetn`` is low, in the same way. ``presetn`` reaches the rest of the APB logic after the second rising edge of ``pclk`` at which it is sampled low, and ``pready`` stays low until the second rising edge at which ``presetn`` is sampled high. An access that starts after that is answered normally, with wait states while the register handshake settles.
 - ``trst_n`` resets the TAP asynchronously.
+
+A reset must be long enough for the logic behind the gated outputs to follow it, so that the outputs return from a reset onto registers that are low. ``rst_n`` must stay low over at least four rising edges of ``clk``, and ``presetn`` over at least three rising edges of ``pclk``, with the clock running; the first edge may sample the falling port either way. At power-up ``clk`` must run for those four edges before ``rst_n`` is released.
+
+The gates act on the ports only. Until the core's reset register has loaded the reset, the logic behind the outputs goes on for up to three ``clk`` edges: it may take a request or a completion that the port shows as not ready, or let a response or memory request go that the port shows as not valid. Each of these is discarded by the reset at the third edge and never seen outside. On the APB side, an access whose ``penable`` phase meets a ``pclk`` edge before the slave has followed ``presetn`` may still be carried out in the core, although ``pready`` stays low and the master sees no completion. The master is reset by the same port and abandons the access.
+
+The fall of a reset port is asynchronous to the clocks. A neighbour may see either value at the one clock edge that follows the fall within the gates' delay, and sees every output low at each edge one period or more after it (section Reset arcs of the integration notes). A transfer at that one edge is taken by the tracker as before the reset, and then discarded with it.
+
+Release 1.0 had no gates at the ports. There the ``clk`` handshake outputs went low only after the third edge at which ``rst_n`` was sampled low, a transfer at those edges was discarded with the rest of the state, and at power-up the outputs could show any value up to that edge. ``pready`` went low after the second ``pclk`` edge at which ``presetn`` was sampled low.
 
 .. list-table::
    :header-rows: 1

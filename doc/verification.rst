@@ -537,6 +537,34 @@ The separate run and its bench case were removed.
 
 Mutant 95 loads the pick register with slot 0 when no slot is a candidate, in a cycle in which the register is free. The pick valid flag is loaded under the same condition and falls in that cycle, and the pick slot is used only by the read stage and as the macros' read address, both enabled by the read load, which needs the valid flag. The next load with a candidate writes the right slot before it is used, so the mutant is equivalent.
 
+Release 1.1
+-----------
+
+Release 1.1 gates the six ``clk`` handshake outputs with ``rst_n`` and ``pready`` with ``presetn`` (Functional ECO 1). The bench for it is the committed bench with ``eco/eco1/bench.patch`` applied, in the ECO's copy of the sources. The list of runs is unchanged. The changes:
+
+- While ``rst_n`` is low, every core sample checks that no transfer takes place at the ports and that the six outputs are low, and reports the ``clk`` edges since the fall. While ``presetn`` is low, every APB sample checks that ``pready`` is low. Both are also checked once at 0.1 ns, before the first clock edge. Handshakes at power-up are now checked like those of any other reset, where the committed bench only counts them.
+- ``reset_core`` keeps its first reset in mid-traffic. Before the second, it drains the tracker and holds a response on each link and one memory request, with no completion on offer, until all six outputs are high. ``rst_n`` then falls, two requests are offered at the first edges of the reset, and the run counts the cycles in which an offer was refused (``reset_edge_offers``). It fails if there were none, because with the ports gated no transfer can meet those edges.
+- ``reset_apb_tap`` adds a second ``presetn`` pulse that falls while ``pready`` is high, one edge before the access would complete. The access must be abandoned. After each pulse the first access after the APB logic has left its reset must complete normally.
+- The release checks and the BIST hold checks are unchanged.
+
+With the patched RTL, all 12 runs passed from a start at zero and from random register states with the simulator's seeds 1, 2 and 3, in the two-state simulator. The random starts come from run-time options of the simulator, which ``design.json`` does not carry, so the sign-off's bench check runs from zero and its netlist runs (``gatesim``) from its own random starts. On release 1.0's RTL the patched bench fails ``reset_core`` and ``reset_apb_tap`` from a zero start, and all 12 runs at cycle 0 from each of the three random starts:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 840: transfer with rst_n low, 0 clk edges after it fell: link 0 request link 0 response link 1 request memory request completion
+   BENCH FAIL: cycle 5353: pready high with presetn low, 0 pclk edges after it fell
+   BENCH FAIL: cycle 0: high with rst_n low, 0 clk edges after it fell: link0_req_ready link1_req_ready link0_rsp_valid
+
+The sign-off's mutants are drawn from the patched copy as a whole, so they may not include an ungated output. We therefore planted one by hand (``eco/eco1/faults/ungated_link1_rsp_valid.patch``, applied after ``rtl.patch``). ``reset_core`` fails on it and the other 11 runs pass:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 841: transfer with rst_n low, 1 clk edges after it fell: link 1 response
+
+With ``+seed=3`` the first reset does not see it, and the second, with every output held high, does (``high with rst_n low, 0 clk edges after it fell: link1_rsp_valid`` at cycle 2,652). The committed bench passes on release 1.0 and fails on the patched RTL with ``no transfer met the first edges of a reset``, which is why that check became the count of refused offers.
+
+Not simulated: a reset port falling just before or just after a rising clock edge or rising in mid-cycle (the bench drives on falling edges), short reset pulses, a ``rst_n`` fall during a BIST hold, and scan. These cases are worked through in the ECO note (Functional ECO 1, section Cases), and the timing of the arcs is checked by ``make eco1-arcs``. Each output is held high at a reset fall in one place only: the second reset of ``reset_core`` for the six ``clk`` outputs and the second pulse of ``reset_apb_tap`` for ``pready``.
+
 Limits
 ------
 
