@@ -38,7 +38,7 @@ Each gated output gets a two-input AND gate ahead of the buffers that drive its 
      - ``presetn``
      - port buffer ``output1125`` and the inverter pair behind it
 
-All six ``clk`` outputs leave by the south edge, between 25 and 276 um from the west corner, and ``rst_n`` enters at 170 um. One chain of three ``BUFx4`` repeaters runs west of ``rst_n`` and one of two runs east, with a stop at each port buffer. ``presetn`` and the buffer ahead of ``pready``'s inverter pair are 16 um apart on the north edge, and one repeater beside ``presetn`` feeds the gate.
+All six ``clk`` outputs leave by the south edge, between 2 and 276 um from the west corner, and ``rst_n`` enters at 170 um. One chain of three ``BUFx4`` repeaters runs west of ``rst_n`` and one of two runs east, with a stop at each port buffer. ``presetn`` and the buffer ahead of ``pready``'s inverter pair are 16 um apart on the north edge, and one repeater beside ``presetn`` feeds the gate.
 
 In the RTL the change is seven assignments in ``ght_top`` (``eco/eco1/rtl.patch``). The registers and the inner gating by the synchronized resets stay as they were.
 

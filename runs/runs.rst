@@ -314,3 +314,25 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 judged markers in 143 windows, and in two more draws (about 252 windows)
      - 39,322
      - 5,769
+   * - `17 <17_eco1.rst>`_
+     - 3fefdb8
+     - slice, layout of run 14 rebuilt unchanged
+     - whole sign-off with ``--release``, PASS
+     - +31.5
+     - 0
+     - +9.0
+     - 0
+     - 0 in its sample of 36 windows
+     - 32,934
+     - 5,144
+   * - `17 <17_eco1.rst>`_
+     - 3fefdb8
+     - top, functional ECO 1 on release 1.0's routed top (release 1.1)
+     - whole sign-off with ``--record``, PASS; 13 cells added, 22 nets rerouted
+     - +32.5 (``tdo`` at FF)
+     - 0
+     - +7.8
+     - 17 edges, one track each (release 1.0's global route)
+     - 0 judged markers in 143 windows
+     - 39,335
+     - 5,771

@@ -40,3 +40,24 @@ ght_top,setup_slack_ns,0.032454
 ght_top,synth_cells,24829
 ght_top,timed_endpoints,80820
 ght_top,wire_length_um,541651
+ght_top_eco1,bench_bist_done_capture_cycles,1364
+ght_top_eco1,bench_in_order_latency_cycles,10
+ght_top_eco1,bench_ingress_capacity,79
+ght_top_eco1,bench_mem_req_per_kcycle,997
+ght_top_eco1,bench_oldest_first_checked,16
+ght_top_eco1,bench_slot_age_late_pairs_min,1820
+ght_top_eco1,bench_slot_age_pairs_min,3941
+ght_top_eco1,bench_slot_pairs_contested,29232
+ght_top_eco1,cell_area_um2,5770.6
+ght_top_eco1,core_area_um2,69065.8
+ght_top_eco1,die_area_um2,70237.8
+ght_top_eco1,excepted_endpoints,2806
+ght_top_eco1,exceptions,29
+ght_top_eco1,hold_slack_ns,0.007836
+ght_top_eco1,max_delays_ns,31.111
+ght_top_eco1,period_ns,1.111
+ght_top_eco1,power_mw,182.933
+ght_top_eco1,setup_slack_ns,0.032454
+ght_top_eco1,synth_cells,25187
+ght_top_eco1,timed_endpoints,80816
+ght_top_eco1,wire_length_um,541943
