@@ -131,6 +131,21 @@ Equivalence (``equiv``) proved the ECO netlist equal to the resynthesized patche
 
    BENCH FAIL: cycle 841: transfer with rst_n low, 1 clk edges after it fell: link 1 response
 
+Release run
+-----------
+
+The record above was committed as 35435f4. The same build folder, checked out at that commit, was
+judged again with the release bars (``make eco1`` first remade only the patched copy of the sources;
+the ECO top's ``final.v`` and ``final.def`` kept their digests)::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ght_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+It took 3,196 s at 14 jobs. The slice passed its release run in the same folder at 3fefdb8, whose
+slice files are those of 35435f4, so release 1.1 is 35435f4.
+
 Own checks
 ----------
 
@@ -154,7 +169,7 @@ The four-state run sampled the gated outputs 54 times with a reset port low. On 
 Not checked
 -----------
 
-- No ``signoff run --release`` of the ECO top was made. It needs this run's record in ``runs/signoff.csv``, which this commit adds.
+- ``make signoff`` was not run as one command. Its parts ran one after another in one build folder.
 - The floorplan check reads the placed DEF, which is release 1.0's. The ECO's cells stand in fill sites, which the placement check of the sign-off judged.
 - The bench drives its resets on falling clock edges, so a fall just before or after a rising edge, a rise in mid-cycle and short pulses are worked through on paper (Functional ECO 1, section Cases) and not simulated. So are scan with a reset port low and a ``rst_n`` fall during a BIST hold.
 - The sign-off's DRC judged its usual sample of windows.

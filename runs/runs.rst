@@ -336,3 +336,14 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 judged markers in 143 windows
      - 39,335
      - 5,771
+   * - `17 <17_eco1.rst>`_
+     - 35435f4
+     - top, functional ECO 1, the layout above
+     - whole sign-off with ``--release``, PASS (release 1.1)
+     - +32.5 (``tdo`` at FF)
+     - 0
+     - +7.8
+     - 17 edges, one track each (release 1.0's global route)
+     - 0 judged markers in 143 windows
+     - 39,335
+     - 5,771
