@@ -179,7 +179,7 @@ Run 15 settled the rest as follows, on the layouts of run 14 rebuilt from scratc
 Review of ECO 1
 ---------------
 
-Functional ECO 1 changes the interface, so it had a review of its own (Functional ECO 1). The reviewer had the requirements, the interface's section Resets, the patched RTL and the ECO plan, with the AND gate then planned after each port's driver. They worked the cases through the RTL, the constraints, the notes and release 1.0's routed netlist and hand-off Liberty, and ran a short simulation of the patched RTL without delays and a three-cell timing experiment with the top's reset constraints. Each row gives what was done and what covers it.
+Functional ECO 1 changes the interface, so it had a review of its own (Functional ECO 1). The review was given the requirements, the interface's section Resets, the patched RTL and the ECO plan, with the AND gate then planned after each port's driver. The cases were worked through the RTL, the constraints, the notes and release 1.0's routed netlist and hand-off Liberty, with a short simulation of the patched RTL without delays and a three-cell timing experiment with the top's reset constraints. Each row gives what was done and what covers it.
 
 .. list-table::
    :header-rows: 1
