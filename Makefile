@@ -257,10 +257,10 @@ cts: cts-ght_slice cts-ght_top
 route: route-ght_slice route-ght_top
 final: final-ght_slice views-ght_slice final-ght_top
 
-# HAND-OFF VIEWS OF RELEASE 1.0
+# HAND-OFF VIEWS
 # The routed top's views for chip integration. Each timing view is written in a session of its own,
 # from the top's constraints without driving cells, like the slice's.
-HANDOFF := $(BUILD)/handoff_1.0
+HANDOFF := $(BUILD)/handoff
 
 define top_view
 	$(call ORFS,ght_top) run RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=handoff_$(1) \
@@ -269,8 +269,8 @@ define top_view
 	  VIEWS_DIR=$(abspath $(HANDOFF)) VIEWS_BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6 M7" > /dev/null
 endef
 
-.PHONY: handoff-1.0
-handoff-1.0: final
+.PHONY: handoff
+handoff: final
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' $(BUILD)/ght_top/synth.sdc > $(call ORFS_RESULTS,ght_top)/views.sdc
 	$(call top_view,slow,WC)
@@ -298,168 +298,57 @@ chain-report: final
 	python3 scripts/chain_report.py
 	cp $(BUILD)/reports/scan_chains.rst doc/scan_chains.rst
 
-# ECO 1
-# Release 1.1 gates the handshake outputs with their reset ports. The frozen design above stays as it
-# is: the RTL, bench and constraint changes are patches in eco/eco1, applied to a copy of the sources,
-# and the ECO stage edits release 1.0's routed top. The copy is a project root of its own, whose build
-# folder links the slice and release 1.0's top stages, with the ECO top's final files in place of the
-# top's, so that the own checks run on it unchanged.
-ECO1 := $(BUILD)/eco1
-ECO1_ROOT := $(ECO1)/src
-ECO1_TOP := $(BUILD)/ght_top_eco1
-ECO1_VARIANT := eco1
-ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/constraints.patch eco/eco1/bench.patch eco/eco1/four_state.patch
-ECO1_SOURCES := rtl tb constraints scripts tools flow floorplan model signoff design.json Makefile
-ECO1_ROUTE_CHECK := tools/route_check.tcl
-ECO1_GATE_CELL := AND2x2_ASAP7_75t_R
-ECO1_REPEATER_CELL := BUFx4_ASAP7_75t_R
-ECO1_SOURCE_KEY = $(call hash_text,$(call hash_files,$(ECO1_PATCHES) $(shell find $(ECO1_SOURCES) -type f | sort)))
-ECO1_SOURCE_STAMP = $(ECO1)/stamp/source-$(ECO1_SOURCE_KEY)
-RTL_eco1 = $(addprefix $(ECO1_ROOT)/,$(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL))
-SDC_eco1 = $(ECO1_ROOT)/constraints/ght_top.sdc
-ECO1_DESIGN_KEY = $(call hash_text,$(ght_top_SYNTH_KEY) $(call hash_files,$(ECO1_PATCHES) $(wildcard constraints/*.sdc)))
-ECO1_SYNTH_STAMP = $(ECO1)/stamp/synth-$(ECO1_DESIGN_KEY)
-ECO1_KEY = $(call hash_text,$(ECO1_DESIGN_KEY) $(ght_top_FINAL_KEY) $(ECO1_GATE_CELL) $(ECO1_REPEATER_CELL) \
-  $(call hash_files,eco/eco1/eco.tcl $(ECO1_ROUTE_CHECK) $(FINAL_SCRIPTS)))
-ECO1_STAMP = $(ECO1)/stamp/eco-$(ECO1_KEY)
-ECO1_RESULTS = $(BUILD)/ght_top/orfs/results/asap7/ght_top/$(ECO1_VARIANT)
-ECO1_ORFS = $(call ORFS,ght_top) FLOW_VARIANT=$(ECO1_VARIANT)
-
-.PHONY: eco1-source eco1-synth eco1 handoff own-checks-eco1 eco1-arcs
-eco1-source: $(ECO1_SOURCE_STAMP)
-eco1-synth: $(ECO1_SYNTH_STAMP)
-eco1: $(ECO1_STAMP)
-
-# A patch that does not apply stops the build.
-$(ECO1_SOURCE_STAMP):
-	rm -rf $(ECO1)/stamp/source-* $(ECO1_ROOT) && mkdir -p $(ECO1)/stamp $(ECO1_ROOT)
-	cp -r $(ECO1_SOURCES) $(ECO1_ROOT)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1_ROOT) -p1 --batch --forward --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	sed -E 's#"(rtl|tb|constraints)/#"$(ECO1_ROOT)/\1/#' design.json > $(ECO1)/design.json
-	touch $@
-
-# The patched RTL is synthesized as the top was, for the equivalence of the ECO netlist. The top's
-# source lists point at the copy for this recipe alone.
-$(ECO1_SYNTH_STAMP): private RTL_ght_top = $(RTL_eco1)
-$(ECO1_SYNTH_STAMP): private SDC_ght_top = $(SDC_eco1)
-$(ECO1_SYNTH_STAMP): | $(ECO1_SOURCE_STAMP)
-	rm -rf $(ECO1)/stamp/synth-* $(ECO1)/synth && mkdir -p $(ECO1)/synth
-	$(call synth_run,ght_top,$(abspath $(ECO1)/synth))
-	cp $(ECO1)/synth/synth.v $(ECO1)/synth.v
-	touch $@
-
-# The ECO starts from release 1.0's routed top with the patched constraints, and the flow's final
-# report and GDS merge finish it in a variant of its own.
-$(ECO1_STAMP): $(ECO1_SYNTH_STAMP) $(ght_top_STAMP)/final-$(ght_top_FINAL_KEY) | $(ECO1_SOURCE_STAMP)
-	rm -rf $(ECO1)/stamp/eco-* $(ECO1_RESULTS) $(ECO1_TOP) && mkdir -p $(ECO1_RESULTS) $(ECO1_TOP)
-	cp $(call ORFS_RESULTS,ght_top)/6_final.odb $(ECO1_RESULTS)/6_0_start.odb
-	cp $(SDC_eco1) $(ECO1_RESULTS)/6_0_start.sdc
-	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1/eco.tcl) RUN_LOG_NAME_STEM=eco1 \
-	  ECO_GATE_CELL=$(ECO1_GATE_CELL) ECO_REPEATER_CELL=$(ECO1_REPEATER_CELL) \
-	  ROUTE_CHECK_TCL=$(abspath $(ECO1_ROUTE_CHECK)) > $(ECO1_TOP)/eco.log 2>&1 \
-	  || { tail -30 $(ECO1_TOP)/eco.log; exit 1; }
-	grep -E '^(eco|route check): ' $(ECO1_TOP)/eco.log | tee $(ECO1_TOP)/eco.rpt
-	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
-	$(ECO1_ORFS) do-6_report do-gds
-	for kind in gds def v spef odb sdc; do cp $(ECO1_RESULTS)/6_final.$$kind $(ECO1_TOP)/final.$$kind; done
-	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/common/report_stage.tcl) RUN_LOG_NAME_STEM=final_report_eco1 \
-	  STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc STAGE_NAME=final STAGE_PARASITICS=spef STAGE_TREE=1 \
-	  STAGE_SPEF=$(abspath $(ECO1_TOP)/final.spef) STAGE_REPORT=$(abspath $(ECO1_TOP)/final_timing.rpt) \
-	  STAGE_DEF= > /dev/null
-	grep -E '^(wns|corner|port_skew|cells)' $(ECO1_TOP)/final_timing.rpt
-	$(call ORFS,ght_top) run $(PICTURE_TOOL_VARS) RUN_SCRIPT=$(abspath flow/common/picture.tcl) \
-	  RUN_LOG_NAME_STEM=picture_eco1 STAGE_DEF=$(abspath $(ECO1_TOP)/final.def) \
-	  STAGE_IMAGE=$(abspath doc/images/ght_top_eco1_route.png) STAGE_IMAGE_WIDTH=$(IMAGE_WIDTH_ght_top) \
-	  QT_QPA_PLATFORM=offscreen
-	touch $@
-
-# The reset arcs of the ECO top at each corner, one corner a session, from the port with the
-# constraints' driving cell to the port with its load.
-define eco1_arcs
-	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1/reset_arcs.tcl) RUN_LOG_NAME_STEM=reset_arcs_$(1) \
-	  CORNERS= CORNER=$(2) ARCS_CORNER=$(1) ARCS_SPEF=$(abspath $(3)) \
-	  ARCS_REPORT=$(abspath $(4))/reset_arcs_$(1).rpt > $(4)/reset_arcs_$(1).log 2>&1 \
-	  || { tail -5 $(4)/reset_arcs_$(1).log; exit 1; }
+# RESET ARCS
+# The reset arcs of the top at each corner, one corner a session, from the port with the constraints'
+# driving cell to the port with its load (ECO 1, doc/eco1.rst).
+define reset_arcs
+	$(call ORFS,ght_top) run RUN_SCRIPT=$(abspath flow/common/reset_arcs.tcl) RUN_LOG_NAME_STEM=reset_arcs_$(1) \
+	  CORNERS= CORNER=$(2) ARCS_CORNER=$(1) ARCS_SPEF=$(abspath $(BUILD)/ght_top/final.spef) \
+	  ARCS_REPORT=$(abspath $(BUILD)/ght_top)/reset_arcs_$(1).rpt > $(BUILD)/ght_top/reset_arcs_$(1).log 2>&1 \
+	  || { tail -5 $(BUILD)/ght_top/reset_arcs_$(1).log; exit 1; }
 endef
 
-.PHONY: eco1-arcs
-eco1-arcs: eco1
-	grep -v '^set_driving_cell' $(ECO1_RESULTS)/6_final.sdc > $(ECO1_RESULTS)/arcs.sdc
-	$(call eco1_arcs,slow,WC,$(ECO1_TOP)/final.spef,$(ECO1_TOP))
-	$(call eco1_arcs,typical,TC,$(ECO1_TOP)/final.spef,$(ECO1_TOP))
-	$(call eco1_arcs,fast,BC,$(ECO1_TOP)/final.spef,$(ECO1_TOP))
-	cat $(ECO1_TOP)/reset_arcs_*.rpt | tee $(ECO1_TOP)/reset_arcs.rpt
+.PHONY: reset-arcs
+reset-arcs: final
+	grep -v '^set_driving_cell' $(call ORFS_RESULTS,ght_top)/6_final.sdc > $(call ORFS_RESULTS,ght_top)/arcs.sdc
+	$(call reset_arcs,slow,WC)
+	$(call reset_arcs,typical,TC)
+	$(call reset_arcs,fast,BC)
+	cat $(BUILD)/ght_top/reset_arcs_*.rpt | tee $(BUILD)/ght_top/reset_arcs.rpt
 
-# The copy's build folder: release 1.0's top stages and the slice, with the ECO top's final files.
-define eco1_build_links
-	rm -rf $(ECO1_ROOT)/build && mkdir -p $(ECO1_ROOT)/build/ght_top
-	ln -s $(abspath $(BUILD)/ght_slice) $(ECO1_ROOT)/build/ght_slice
-	for file in $(abspath $(BUILD)/ght_top)/*; do ln -s $$file $(ECO1_ROOT)/build/ght_top/; done
-	for kind in gds def v spef odb sdc; do \
-	  ln -sfn $(abspath $(ECO1_TOP))/final.$$kind $(ECO1_ROOT)/build/ght_top/final.$$kind; \
-	done
-endef
+# EARLIER RELEASES
+# Each release is rebuilt from its own commit's sources, in a folder of its own below BUILD, and its
+# final netlists and DEF files must have the digests that its run record gives. Release 1.1 is
+# release 1.0's layout with ECO 1, whose patches and script are kept in eco/eco1 and applied there.
+RELEASE_COMMIT_1.0 := 08053ff
+RELEASE_COMMIT_1.1 := 35435f4
+RELEASE_TARGETS_1.0 := final
+RELEASE_TARGETS_1.1 := final eco1
+RELEASE_DIGESTS_1.0 := ght_slice/final.v:84b91b9877a7 ght_slice/final.def:d978330a6a25 \
+  ght_top/final.v:353a9eccf8d9 ght_top/final.def:d88375add2cb
+RELEASE_DIGESTS_1.1 := $(RELEASE_DIGESTS_1.0) ght_top_eco1/final.v:91ad7567647b ght_top_eco1/final.def:0c4562c758eb
 
-# The ECO leaves the scan chains as they were, so the chain report must equal the committed one.
-own-checks-eco1: eco1
-	$(eco1_build_links)
-	status=0; \
-	$(MAKE) --no-print-directory -C $(ECO1_ROOT) own-checks BUILD=build THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco1-arcs || status=1; \
-	if diff $(ECO1_ROOT)/build/reports/scan_chains.rst doc/scan_chains.rst; then \
-	  echo "PASS chain report equals doc/scan_chains.rst"; \
-	else echo "FAIL chain report differs from doc/scan_chains.rst"; status=1; fi; \
-	exit $$status
-
-# The hand-off views of release 1.1, written as release 1.0's are, one corner a session.
-HANDOFF_ECO1 := $(BUILD)/handoff
-
-define eco1_view
-	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=handoff_$(1) \
-	  CORNERS= CORNER=$(2) VIEWS_CORNER=$(1) VIEWS_LEF=$(if $(filter slow,$(1)),1,0) VIEWS_ODB=6_final.odb \
-	  VIEWS_SDC=views.sdc VIEWS_SPEF=$(abspath $(ECO1_TOP)/final.spef) VIEWS_TREE=1 \
-	  VIEWS_DIR=$(abspath $(HANDOFF_ECO1)) VIEWS_BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6 M7" > /dev/null
-endef
-
-handoff: eco1 views-ght_slice
-	rm -rf $(HANDOFF_ECO1) && mkdir -p $(HANDOFF_ECO1)
-	grep -v '^set_driving_cell' $(SDC_eco1) > $(ECO1_RESULTS)/views.sdc
-	$(call eco1_view,slow,WC)
-	$(call eco1_view,typical,TC)
-	$(call eco1_view,fast,BC)
-	rm -f $(HANDOFF_ECO1)/ght_top.raw.lef
-	cp $(ECO1_TOP)/final.gds $(HANDOFF_ECO1)/ght_top.gds
-	cp $(ECO1_TOP)/final.v $(HANDOFF_ECO1)/ght_top.v
-	cp $(ECO1_TOP)/final.spef $(HANDOFF_ECO1)/ght_top.spef
-	cp $(BUILD)/ght_slice/final.v $(HANDOFF_ECO1)/ght_slice.v
-	cp $(BUILD)/ght_slice/final.spef $(HANDOFF_ECO1)/ght_slice.spef
-	cp $(BUILD)/ght_slice/final.gds $(HANDOFF_ECO1)/ght_slice.gds
-	cp $(SLICE_VIEWS_DIR_final)/ght_slice.lef $(SLICE_VIEWS_DIR_final)/ght_slice_*.lib $(HANDOFF_ECO1)/
-	for mode in func shift capture mbist; do \
-	  cat $(ECO1_ROOT)/constraints/ght_top_$$mode.sdc $(SDC_eco1) > $(HANDOFF_ECO1)/ght_top_$$mode.sdc; \
-	  cat constraints/ght_slice_$$mode.sdc constraints/ght_slice.sdc > $(HANDOFF_ECO1)/ght_slice_$$mode.sdc; \
-	done
-	cp floorplan/pins/ght_top.pins floorplan/pins/ght_slice.pins $(HANDOFF_ECO1)/
-	ls $(HANDOFF_ECO1)
+.PHONY: release-1.0 release-1.1
+release-1.0 release-1.1: release-%:
+	rm -rf $(BUILD)/release-$*/src && mkdir -p $(BUILD)/release-$*/src $(BUILD)/release-$*/build
+	git archive $(RELEASE_COMMIT_$*) | tar -x -C $(BUILD)/release-$*/src
+	ln -sfn $(abspath $(BUILD)/release-$*/build) $(BUILD)/release-$*/src/build
+	$(MAKE) --no-print-directory -C $(BUILD)/release-$*/src $(RELEASE_TARGETS_$*) BUILD=build THREADS=$(THREADS)
+	status=0; for entry in $(RELEASE_DIGESTS_$*); do \
+	  file=$${entry%%:*}; want=$${entry##*:}; \
+	  got=$$(sha256sum $(BUILD)/release-$*/build/$$file | cut -c1-12); \
+	  if [ "$$got" = "$$want" ]; then echo "release $* $$file $$got PASS"; \
+	  else echo "release $* $$file $$got, expected $$want FAIL"; status=1; fi; \
+	done; exit $$status
 
 # SIGN-OFF
-# The slice is judged whole first, then the ECO top of release 1.1, then the project's own checks on
-# the ECO layout. Every part runs even after another has failed, and the target fails if any did.
-# SIGNOFF_ARGS adds flags to both runs, such as --release or --record.
+# The slice is judged whole first, then the top, then the project's own checks on the same layouts.
+# Every part runs even after another has failed, and the target fails if any did. SIGNOFF_ARGS adds
+# flags to both runs, such as --release or --record.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-1.0 own-checks
-signoff: final eco1
-	status=0; \
-	signoff run signoff/ght_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/ght_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
-	exit $$status
-
-# Release 1.0 alone: the slice, the frozen top and the own checks on its layout.
-signoff-1.0: final
+.PHONY: signoff own-checks
+signoff: final
 	status=0; \
 	signoff run signoff/ght_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/ght_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
@@ -479,6 +368,7 @@ own-checks:
 	scripts/sweep_tracked_lines.sh || status=1; \
 	python3 scripts/check_floorplan.py ght_slice --build $(BUILD)/ght_slice --config flow/ght_slice/config.mk $(SCAN_ARGS_ght_slice) || status=1; \
 	python3 scripts/check_floorplan.py ght_top --build $(BUILD)/ght_top --config flow/ght_top/config.mk $(SCAN_ARGS_ght_top) || status=1; \
+	$(MAKE) --no-print-directory reset-arcs || status=1; \
 	exit $$status
 
 # CI
@@ -487,10 +377,14 @@ own-checks:
 # The flow's own steps are independent targets of its makefile, so they are always made with -j 1.
 include tools/equiv.mk
 
-CI_FUNCTION_CHECKS = lock,design,bench
-CI_JOBS ?= 5
-CI_THREADS ?= 3
-CI_PARTS := bench-ght_top bench-ght_slice bench-eco1 early-ght_top early-ght_slice equiv-ght_slice \
+# The bench parts run the bench and coverage; the mutation check, which repeats the bench about fifty
+# times at each level, runs in parts of its own with more threads.
+CI_FUNCTION_CHECKS = lock,design,bench,coverage
+CI_MUTANT_CHECKS = mutants
+CI_JOBS ?= 6
+CI_THREADS ?= 2
+CI_MUTANT_THREADS ?= 4
+CI_PARTS := bench-ght_top bench-ght_slice mutants-ght_top mutants-ght_slice early-ght_top early-ght_slice equiv-ght_slice \
   checks-ght_slice floorplan-ght_slice
 CI_RESULTS = $(BUILD)/results
 CI_ORFS_RESULTS = $(call ORFS_RESULTS,ght_slice)
@@ -498,7 +392,7 @@ CI_ORFS_RESULTS = $(call ORFS_RESULTS,ght_slice)
 .PHONY: ci $(addprefix ci-,$(CI_PARTS)) ci-gplace-ght_slice
 ci:
 	rm -rf $(BUILD)/ci/results && mkdir -p $(BUILD)/ci/results
-	@echo "ci: $(CI_JOBS) jobs of $(CI_THREADS) threads, function checks $(CI_FUNCTION_CHECKS)"
+	@echo "ci: $(CI_JOBS) jobs of $(CI_THREADS) threads ($(CI_MUTANT_THREADS) for mutants), function checks $(CI_FUNCTION_CHECKS),$(CI_MUTANT_CHECKS)"
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target BUILD=$(BUILD)/ci THREADS=$(CI_THREADS) \
 	  $(addprefix ci-,$(CI_PARTS)) || true
 	@echo; passed=0; failed=0; \
@@ -524,16 +418,17 @@ ci-bench-ght_top:
 	$(call ci_part,bench-ght_top,signoff run signoff/ght_top.toml --only $(CI_FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff_top_bench -j $(THREADS))
 
-# The ECO's copy is made where its sign-off configuration looks for it, and a patch that does not
-# apply fails the part.
-ci-bench-eco1:
-	$(call ci_part,bench-eco1,$(MAKE) --no-print-directory eco1-source BUILD=build \
-	  && signoff run signoff/ght_top_eco1.toml --only $(CI_FUNCTION_CHECKS) \
-	  --out $(BUILD)/signoff_eco1_bench -j $(THREADS))
-
 ci-bench-ght_slice:
 	$(call ci_part,bench-ght_slice,signoff run signoff/ght_slice.toml --only $(CI_FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff_slice_bench -j $(THREADS))
+
+ci-mutants-ght_top:
+	$(call ci_part,mutants-ght_top,signoff run signoff/ght_top.toml --only $(CI_MUTANT_CHECKS) \
+	  --out $(BUILD)/signoff_top_mutants -j $(CI_MUTANT_THREADS))
+
+ci-mutants-ght_slice:
+	$(call ci_part,mutants-ght_slice,signoff run signoff/ght_slice.toml --only $(CI_MUTANT_CHECKS) \
+	  --out $(BUILD)/signoff_slice_mutants -j $(CI_MUTANT_THREADS))
 
 # TOP
 # The top's early run times the paths into and out of the slices against views of the globally

@@ -9,6 +9,13 @@ synth = "build/ght_top/synth.v"
 def = "build/ght_top/final.def"
 gds = "build/ght_top/final.gds"
 
+# FAULTS
+# ECO 1 gates the clk handshake outputs with rst_n. With one of them left ungated, the bench must
+# fail on a transfer while rst_n is low (doc/eco1.rst).
+[[fault]]
+patch = "tests/cases/ungated_link1_rsp_valid.patch"
+fails = "bench"
+
 # MODES
 # Each mode file holds its case analysis ahead of the common constraints, so that the port budgets
 # are taken against the clock tree of that mode.
@@ -70,7 +77,7 @@ reason = "scan flops replace the plain ones after the floorplan and the chains a
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset port enters a two-stage synchronizer of its own clock"
+reason = "each reset port enters a two-stage synchronizer of its own clock, and reaches no register otherwise; its gates at the handshake outputs reach ports only"
 
 [[crossing]]
 scheme = "other"
