@@ -46,7 +46,7 @@ SCAN_ARGS_ght_top := SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_FIRST_CHAIN=$(shell ech
 # A stage is redone when the content of its inputs changes, never because of a file date.
 hash_files = $(shell cat $(1) /dev/null 2>/dev/null | sha256sum | cut -c1-16)
 hash_text = $(shell echo '$(1)' | sha256sum | cut -c1-16)
-FLOORPLAN_SCRIPTS := $(sort $(wildcard floorplan/*.py)) $(addprefix flow/common/,timing.tcl pins.tcl scan_swap.tcl macros.tcl pdn_vias.tcl)
+FLOORPLAN_SCRIPTS := $(sort $(wildcard floorplan/*.py)) tools/pnr_settings.tcl $(addprefix flow/common/,timing.tcl pins.tcl scan_swap.tcl macros.tcl pdn_vias.tcl)
 PLACE_SCRIPTS := $(addprefix flow/common/,scan_stitch.tcl place_repair.tcl)
 CTS_SCRIPTS := $(addprefix flow/common/,cts_prepare.tcl cts_repair.tcl port_skew.tcl tap_clock.tcl)
 FINAL_SCRIPTS := flow/common/final_report.tcl
@@ -369,7 +369,15 @@ own-checks:
 	python3 scripts/check_floorplan.py ght_slice --build $(BUILD)/ght_slice --config flow/ght_slice/config.mk $(SCAN_ARGS_ght_slice) || status=1; \
 	python3 scripts/check_floorplan.py ght_top --build $(BUILD)/ght_top --config flow/ght_top/config.mk $(SCAN_ARGS_ght_top) || status=1; \
 	$(MAKE) --no-print-directory reset-arcs || status=1; \
+	python3 scripts/hold_classes.py --build $(BUILD) --out $(BUILD)/reports/hold_classes || status=1; \
 	exit $$status
+
+# HOLD BUFFERS BY PATH CLASS
+# Each level's hold buffers, classed by the path of their worst hold check, with the terms of each
+# class's hold requirement (scripts/hold_classes.py), on the routed layouts.
+.PHONY: hold-classes
+hold-classes: final
+	python3 scripts/hold_classes.py --build $(BUILD) --out $(BUILD)/reports/hold_classes
 
 # CI
 # Every part runs in a make of its own below BUILD/ci, side by side with the others, and records its
