@@ -71,7 +71,7 @@ Four-state reset
 
 ``scripts/four_state.sh`` runs it on the RTL, or with ``--synth`` or ``--netlist`` on a netlist with the kit's cell models. The placed netlist is run from the Verilog files that ``bist_sim.sh --placed`` writes under ``build/checks/bist/placed_*``. ``--replace RTL_FILE COPY`` runs the RTL with one file replaced, which is how the negative run below was made. ``+report_limit=N`` on the simulator command prints more than the first ten errors.
 
-Release 1.1 adds a condition (``eco/eco1/four_state.patch``). The six ``clk`` handshake outputs must be known and 0 whenever ``rst_n`` is low, and ``pready`` whenever ``presetn`` is low, with no clock edge needed. Each output is sampled 10 ps after its reset port falls and 10 ps after every edge of its clock while the port stays low, from the first fall 0.1 ns after time zero. The run prints the number of such samples (``gate_samples``) and fails if either reset was never sampled low. The earlier conditions stay, so the outputs must still be known once the domain's logic has followed its reset, after the port rises.
+Release 1.1 added a condition (``eco/eco1/four_state.patch``), which ``tb/ght_reset_tb.sv`` now holds. The six ``clk`` handshake outputs must be known and 0 whenever ``rst_n`` is low, and ``pready`` whenever ``presetn`` is low, with no clock edge needed. Each output is sampled 10 ps after its reset port falls and 10 ps after every edge of its clock while the port stays low, from the first fall 0.1 ns after time zero. The run prints the number of such samples (``gate_samples``) and fails if either reset was never sampled low. The earlier conditions stay, so the outputs must still be known once the domain's logic has followed its reset, after the port rises.
 
 SLVT share
 ----------
@@ -178,19 +178,18 @@ Each check was made to fail once on a bad input:
      - ``scripts/four_state.sh --netlist build/ght_top/final.v build/ght_slice/final.v`` in the ECO's patched copy, on release 1.0's routed netlists
      - ``ERROR 0.110 ns link0_req_ready is x with rst_n low`` and 50 more, ``FAIL four_state: netlist``, exit 1
    * - reset arcs
-     - ``eco/eco1/reset_arcs.tcl`` on release 1.0's routed top at SS
+     - ``eco/eco1/reset_arcs.tcl`` (now ``flow/common/reset_arcs.tcl``) on release 1.0's routed top at SS
      - ``slow rst_n link0_req_ready no path FAIL`` for each of the six ``clk`` outputs, ``6 reset arcs fail at slow``, exit 2
    * - ECO routing check
      - ``route_faults`` of ``tools/route_check.tcl`` on release 1.0's routed top with the wire of ``rst_n`` removed
      - ``route check: 1 rule violations, 1 wiring faults``, a count of 2, which stops the ECO stage
 
-Release 1.1
------------
+Gated outputs
+-------------
 
-``make own-checks-eco1`` runs the checks above on the ECO layout. They run unchanged in the ECO's patched copy of the sources (``build/eco1/src``), whose ``build`` folder links the slice and release 1.0's top stages, with the ECO top's final netlist, DEF, SPEF and GDS in place of the top's. The chains are not changed by the ECO, so the chain report written there must equal ``doc/scan_chains.rst``. Two checks are added:
+``make own-checks`` runs the checks above on the top's layout, which carries the gates in this checkout, and ``make reset-arcs`` is one of them. It times the fall of each reset port to its gated outputs on the top's extracted layout at SS, TT and FF, one corner a session, and fails where an arc is missing or misses the bound of the constraints (``flow/common/reset_arcs.tcl``). The reports are ``build/ght_top/reset_arcs*.rpt``.
 
-- ``make eco1-arcs`` times the fall of each reset port to its gated outputs on the extracted ECO layout at SS, TT and FF, one corner a session, and fails where an arc is missing or misses the bound of the constraints (``eco/eco1/reset_arcs.tcl``).
-- The ECO stage itself stops unless the routing check of ``tools/route_check.tcl`` finds no rule violation and no open on the routed and filled top.
+In release 1.1 the same checks ran on the ECO layout, through ``make own-checks-eco1``, unchanged in the ECO's patched copy of the sources (``build/eco1/src``). Its ``build`` folder linked the slice and release 1.0's top stages, with the ECO top's final netlist, DEF, SPEF and GDS in place of the top's. The chains were not changed by the ECO, so the chain report written there had to equal ``doc/scan_chains.rst``. ``make eco1-arcs`` timed the reset arcs on the ECO layout with the ECO's copy of the script, and the ECO stage stopped unless the routing check of ``tools/route_check.tcl`` found no rule violation and no open on the routed and filled top. After ``make release-1.1`` these targets are reached in the release's own makefile (for example ``make -C build/release-1.1/src own-checks-eco1``).
 
 Limits
 ------

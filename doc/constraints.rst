@@ -191,7 +191,7 @@ The crossings between clocks are bounded by one core period, the shortest period
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 gates the six ``clk`` handshake outputs with ``rst_n`` and ``pready`` with ``presetn`` (Functional ECO 1). Its constraints are the top's with ``eco/eco1/constraints.patch`` applied. The reset lines above then end at registers, and each new arc has a bound of its own:
+Release 1.1 gates the six ``clk`` handshake outputs with ``rst_n`` and ``pready`` with ``presetn`` (Functional ECO 1). Its constraints were the top's with ``eco/eco1/constraints.patch`` applied, and in this checkout ``constraints/ght_top.sdc`` carries the patch. The reset lines above then end at registers, and each new arc has a bound of its own:
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ Release 1.1 gates the six ``clk`` handshake outputs with ``rst_n`` and ``pready`
      - 10000 ps less the output budget: 5000 ps
      - The same reasoning on the APB side. In test mode the arc to ``pslverr`` also passes the synchronizer's bypass.
 
-``signoff/ght_top_eco1.toml`` keeps the crossing entries of the top, and its reset entry in ``func`` says that the gates reach ports only.
+The reset entry in ``func`` of ``signoff/ght_top.toml`` says that the gates reach ports only, as that of release 1.1's own configuration (``signoff/ght_top_eco1.toml``) did.
 
 The ``[[crossing]]`` entries of ``signoff/ght_top.toml`` name the same synchronizers, qualified buses and reset ports with their schemes. The reset ports take the reset scheme in ``func``. They have an entry of their own in ``shift`` and ``capture``, where test mode bypasses the synchronizers, and in ``mbist``, where the BIST hold keeps the core in reset until ``rst_n`` ends it.
 

@@ -179,7 +179,7 @@ Run 15 settled the rest as follows, on the layouts of run 14 rebuilt from scratc
 Review of ECO 1
 ---------------
 
-Functional ECO 1 changes the interface, so it had a review of its own (Functional ECO 1). The review was given the requirements, the interface's section Resets, the patched RTL and the ECO plan, with the AND gate then planned after each port's driver. The cases were worked through the RTL, the constraints, the notes and release 1.0's routed netlist and hand-off Liberty, with a short simulation of the patched RTL without delays and a three-cell timing experiment with the top's reset constraints. Each row gives what was done and what covers it.
+Functional ECO 1 changes the interface, so it had a review of its own (Functional ECO 1). The review was given the requirements, the interface's section Resets, the patched RTL and the ECO plan, with the AND gate then planned after each port's driver. The cases were worked through the RTL, the constraints, the notes and release 1.0's routed netlist and hand-off Liberty, with a short simulation of the patched RTL without delays and a three-cell timing experiment with the top's reset constraints. Each row gives what was done and what covers it. In release 1.1 the checks named below ran on the ECO top (run 17). In this checkout the top itself carries the gates, so they run on the top's own netlists and layout.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,7 @@ Functional ECO 1 changes the interface, so it had a review of its own (Functiona
      - "Low from the falling edge" has no number, and a neighbour that samples soon after the fall may see either value.
      - gap
      - Each arc is bounded by one period less the output's budget, so every edge one period or more after the fall sees the outputs low; the edge before may see either value, and the tracker then acts as it would have without the reset.
-     - ``make eco1-arcs`` at SS, TT and FF; sign-off ``slack``, ``constrained`` and ``exceptions``
+     - ``make reset-arcs`` at SS, TT and FF (run 17 used the ECO's copy of the script); sign-off ``slack``, ``constrained`` and ``exceptions``
    * - E5
      - Inside, the tracker still takes and sends at up to three edges after the fall, with the port signals low, and the mid-traffic rows still described release 1.0.
      - gap
@@ -249,27 +249,27 @@ Functional ECO 1 changes the interface, so it had a review of its own (Functiona
      - The lines of release 1.0 bounding every path from ``rst_n`` and ``presetn`` would also have bounded the new arcs, on reasons written for the synchronizers.
      - defect
      - Those lines now end at registers, and each arc has its own bound and reason.
-     - ``eco/eco1/constraints.patch``; sign-off ``exceptions`` and ``constrained``
+     - ``constraints/ght_top.sdc`` (from ``eco/eco1/constraints.patch``); sign-off ``exceptions`` and ``constrained``
    * - E13
      - The split of the period between the reset's source, the arc and the output budget was not stated.
      - gap
      - The fall is taken as asynchronous; the arc is bounded by one period less the output budget, and the measured arcs are given for a neighbour that asserts ``rst_n`` from a register.
-     - integration notes, section Reset arcs; ``make eco1-arcs``
+     - integration notes, section Reset arcs; ``make reset-arcs`` (run 17 used the ECO's copy of the script)
    * - E14
      - A gate after the port buffer becomes the port's driver and may fail the rule that every port has a buffer.
      - defect in the plan
      - The gate goes ahead of the port buffer, and for ``pready`` ahead of the buffer and inverter pair.
-     - ``eco/eco1/eco.tcl``; sign-off ``electrical``
+     - ``eco/eco1/eco.tcl`` in release 1.1; sign-off ``electrical``
    * - E15
      - The hand-off Liberty merges the modes, and the notes did not say which reset arcs are functional.
      - gap
      - The integration notes list the functional arcs, their bounds and delays, and the test-only arcs.
-     - integration notes, section Reset arcs; the views of ``make eco1-handoff``
+     - integration notes, section Reset arcs; the reset arcs in the top's timing views that ``make handoff`` writes
    * - E16
      - The level of the reset ports during scan shift, and what the tester sees at the gated outputs, were not stated.
      - gap
      - The tester holds both high while shifting, and the outputs then show the shifted values as in release 1.0.
-     - integration notes, section Reset arcs; ``scripts/scan_shift.sh`` on the ECO netlists
+     - integration notes, section Reset arcs; ``scripts/scan_shift.sh`` on the top's netlists
    * - E17
      - The project runs no capture patterns, and the ``presetn`` input of the ``pready`` gate cannot be tested by scan, because test mode already gates with ``presetn``.
      - note
@@ -278,18 +278,18 @@ Functional ECO 1 changes the interface, so it had a review of its own (Functiona
    * - E18
      - The reset crossing entry described the raw ports as reaching only synchronizers.
      - note
-     - The ECO's configuration says that the gates reach ports only.
-     - sign-off ``crossings`` on the ECO netlist
+     - The reset entry of the top's configuration says that the gates reach ports only.
+     - sign-off ``crossings`` on the top's netlist
    * - E19
      - An ungated output is seen only if its value is high when its reset falls, and ``pready`` is high for one ``pclk`` cycle of each access.
      - note
      - The bench holds every ``clk`` handshake output high before one reset, and drops ``presetn`` while ``pready`` is high.
-     - bench ``reset_core`` and ``reset_apb_tap``; a planted ungated output fails the bench
+     - bench ``reset_core`` and ``reset_apb_tap``; a planted ungated output fails the bench (the ``[[fault]]`` of ``signoff/ght_top.toml``)
    * - E20
      - While a reset port is low the gates drive 0 from an unknown input, so the new four-state condition alone says nothing about the core's reset.
      - note
      - The four-state check keeps its condition after release and adds the new one.
-     - ``scripts/four_state.sh`` on the ECO netlists
+     - ``scripts/four_state.sh`` on the top's netlists
    * - E21
      - The interface, integration and verification notes and the constraints' comments described release 1.0.
      - gap

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Gloxinia-HT (``ght_top``) is the per-line ordering home tracker of one HBM channel group on the memory die of a chiplet GPU, and the die carries 16 of them. It is delivered as one hardened block of 335.232 x 209.52 um in ASAP7, timed at 900 MHz at the slow corner, with its four slices (``ght_slice``) and 22 register files already placed inside it. Ports, headers, registers and the ordering rule are given in the interface note (Gloxinia-HT interface). This note gives what chip integration needs beyond them, for release 1.1, whose top is release 1.0's with the handshake outputs gated by their reset ports (Functional ECO 1). The sign-off state and the open items are listed in Gloxinia-HT, section Status.
+Gloxinia-HT (``ght_top``) is the per-line ordering home tracker of one HBM channel group on the memory die of a chiplet GPU, and the die carries 16 of them. It is delivered as one hardened block of 335.232 x 209.52 um in ASAP7, timed at 900 MHz at the slow corner, with its four slices (``ght_slice``) and 22 register files already placed inside it. Ports, headers, registers and the ordering rule are given in the interface note (Gloxinia-HT interface). This note gives what chip integration needs beyond them. In this checkout the top itself carries the gates that hold the handshake outputs low while their reset port is low (Functional ECO 1). Release 1.1 had the same gates, added as an ECO to release 1.0's routed top. The sign-off state and the open items are listed in Gloxinia-HT, section Status.
 
 Views
 -----
 
-``make handoff`` builds both levels and the ECO top of release 1.1 if they are out of date, and writes the views of the ECO top and of the slice into ``build/handoff``. The top's constraints there are the ECO's. ``make handoff-1.0`` writes those of release 1.0 into ``build/handoff_1.0``. The slice's views are needed only by a flow that opens the block; the top's own build reads them from the slice's build folder.
+``make handoff`` builds both levels if they are out of date, and writes the views of the top and of the slice into ``build/handoff``. After ``make release-1.1``, the release's own makefile writes the views of release 1.1 (the ECO top with the ECO's constraints) into ``build/release-1.1/build/handoff`` with ``make -C build/release-1.1/src handoff``, and those of release 1.0 into ``build/release-1.1/build/handoff_1.0`` with its target ``handoff-1.0``. The slice's views are needed only by a flow that opens the block; the top's own build reads them from the slice's build folder.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Views
    * - Layout
      - ``ght_top.gds``
      - ``ght_slice.gds``
-     - streamed out by the finishing stage with the kit's cell layouts (for the ECO top, by the same stage after the ECO). The top's GDS holds the slice's GDS in its four instances. The register files are empty cells, because the kit has no layout for them.
+     - streamed out by the finishing stage with the kit's cell layouts (for release 1.1's ECO top, by the same stage after the ECO). The top's GDS holds the slice's GDS in its four instances. The register files are empty cells, because the kit has no layout for them.
    * - Abstract
      - ``ght_top.lef``
      - ``ght_slice.lef``
@@ -381,7 +381,7 @@ The fall of a reset port is taken as asynchronous to the clocks. The constraints
      - 274.3
      - 200.5
 
-The delays are in ps, from the port with the constraints' driving cell to the port with 5 fF, on the extracted layout of the ECO top (``make eco1-arcs``, run 17). In test mode ``presetn`` also reaches ``pslverr``, and ``tck`` reaches ``pready`` and ``pslverr``, through the reset synchronizers' bypass. The timing views merge the modes, so these test-only arcs appear in them too, as they did in release 1.0.
+The delays are in ps, from the port with the constraints' driving cell to the port with 5 fF, on the extracted layout of release 1.1's ECO top (run 17, with the ECO's copy of the reset-arc script). ``make reset-arcs`` measures them on the top of this checkout. In test mode ``presetn`` also reaches ``pslverr``, and ``tck`` reaches ``pready`` and ``pslverr``, through the reset synchronizers' bypass. The timing views merge the modes, so these test-only arcs appear in them too, as they did in release 1.0.
 
 While the tester shifts the scan chains it holds ``rst_n`` and ``presetn`` high, and the gated outputs then show the shifted values, as in release 1.0. With a reset port low they are low.
 

@@ -540,9 +540,9 @@ Mutant 95 loads the pick register with slot 0 when no slot is a candidate, in a 
 Release 1.1
 -----------
 
-Release 1.1 gates the six ``clk`` handshake outputs with ``rst_n`` and ``pready`` with ``presetn`` (Functional ECO 1). The bench for it is the committed bench with ``eco/eco1/bench.patch`` applied, in the ECO's copy of the sources. The list of runs is unchanged. The changes:
+Release 1.1 gates the six ``clk`` handshake outputs with ``rst_n`` and ``pready`` with ``presetn`` (Functional ECO 1). Its bench was the bench of release 1.0 with ``eco/eco1/bench.patch`` applied, in the ECO's copy of the sources. In this checkout ``tb/`` carries the patch, so the committed bench is that bench. The list of runs is unchanged. The changes:
 
-- While ``rst_n`` is low, every core sample checks that no transfer takes place at the ports and that the six outputs are low, and reports the ``clk`` edges since the fall. While ``presetn`` is low, every APB sample checks that ``pready`` is low. Both are also checked once at 0.1 ns, before the first clock edge. Handshakes at power-up are now checked like those of any other reset, where the committed bench only counts them.
+- While ``rst_n`` is low, every core sample checks that no transfer takes place at the ports and that the six outputs are low, and reports the ``clk`` edges since the fall. While ``presetn`` is low, every APB sample checks that ``pready`` is low. Both are also checked once at 0.1 ns, before the first clock edge. Handshakes at power-up are now checked like those of any other reset, where the bench of release 1.0 only counts them.
 - ``reset_core`` keeps its first reset in mid-traffic. Before the second, it drains the tracker and holds a response on each link and one memory request, with no completion on offer, until all six outputs are high. ``rst_n`` then falls, two requests are offered at the first edges of the reset, and the run counts the cycles in which an offer was refused (``reset_edge_offers``). It fails if there were none, because with the ports gated no transfer can meet those edges.
 - ``reset_apb_tap`` adds a second ``presetn`` pulse that falls while ``pready`` is high, one edge before the access would complete. The access must be abandoned. After each pulse the first access after the APB logic has left its reset must complete normally.
 - The release checks and the BIST hold checks are unchanged.
@@ -555,15 +555,15 @@ With the patched RTL, all 12 runs passed from a start at zero and from random re
    BENCH FAIL: cycle 5353: pready high with presetn low, 0 pclk edges after it fell
    BENCH FAIL: cycle 0: high with rst_n low, 0 clk edges after it fell: link0_req_ready link1_req_ready link0_rsp_valid
 
-The sign-off's mutants are drawn from the patched copy as a whole, so they may not include an ungated output. We therefore planted one by hand (``eco/eco1/faults/ungated_link1_rsp_valid.patch``, applied after ``rtl.patch``). ``reset_core`` fails on it and the other 11 runs pass:
+The sign-off's mutants are drawn from the patched copy as a whole, so they may not include an ungated output. We therefore planted one by hand (``eco/eco1/faults/ungated_link1_rsp_valid.patch`` in release 1.1, applied after ``rtl.patch``). ``reset_core`` fails on it and the other 11 runs pass:
 
 .. code-block:: text
 
    BENCH FAIL: cycle 841: transfer with rst_n low, 1 clk edges after it fell: link 1 response
 
-With ``+seed=3`` the first reset does not see it, and the second, with every output held high, does (``high with rst_n low, 0 clk edges after it fell: link1_rsp_valid`` at cycle 2,652). The committed bench passes on release 1.0 and fails on the patched RTL with ``no transfer met the first edges of a reset``, which is why that check became the count of refused offers.
+With ``+seed=3`` the first reset does not see it, and the second, with every output held high, does (``high with rst_n low, 0 clk edges after it fell: link1_rsp_valid`` at cycle 2,652). In this checkout the planted output is ``tests/cases/ungated_link1_rsp_valid.patch``, a ``[[fault]]`` of ``signoff/ght_top.toml`` with ``fails = "bench"``, so every whole sign-off of the top plants it and expects the bench to fail. The bench of release 1.0 passes on release 1.0 and fails on the patched RTL with ``no transfer met the first edges of a reset``, which is why that check became the count of refused offers.
 
-Not simulated: a reset port falling just before or just after a rising clock edge or rising in mid-cycle (the bench drives on falling edges), short reset pulses, a ``rst_n`` fall during a BIST hold, and scan. These cases are worked through in the ECO note (Functional ECO 1, section Cases), and the timing of the arcs is checked by ``make eco1-arcs``. Each output is held high at a reset fall in one place only: the second reset of ``reset_core`` for the six ``clk`` outputs and the second pulse of ``reset_apb_tap`` for ``pready``.
+Not simulated: a reset port falling just before or just after a rising clock edge or rising in mid-cycle (the bench drives on falling edges), short reset pulses, a ``rst_n`` fall during a BIST hold, and scan. These cases are worked through in the ECO note (Functional ECO 1, section Cases), and the timing of the arcs is checked by ``make reset-arcs``. Each output is held high at a reset fall in one place only: the second reset of ``reset_core`` for the six ``clk`` outputs and the second pulse of ``reset_apb_tap`` for ``pready``.
 
 Limits
 ------
