@@ -22,7 +22,10 @@ endef
 # PLACE AND ROUTE
 # The flow scripts run in the place-and-route tool; layout pictures come from OpenROAD,
 # because the place-and-route tool draws none.
-FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_SETTINGS_TCL=$(TOOLS_DIR)/pnr_settings.tcl
+# The hold repair on extracted wires after detailed routing is a command of the place-and-route tool's
+# own, so its hook lives here; POST_ROUTE_HOLD_REPAIR in a level's settings turns it on.
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_SETTINGS_TCL=$(TOOLS_DIR)/pnr_settings.tcl \
+  POST_DETAIL_ROUTE_TCL=$(TOOLS_DIR)/post_route_repair.tcl
 
 tool-versions:
 	@$(SYNTH_EXE) --version
