@@ -46,7 +46,7 @@ SCAN_ARGS_ght_top := SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_FIRST_CHAIN=$(shell ech
 # A stage is redone when the content of its inputs changes, never because of a file date.
 hash_files = $(shell cat $(1) /dev/null 2>/dev/null | sha256sum | cut -c1-16)
 hash_text = $(shell echo '$(1)' | sha256sum | cut -c1-16)
-FLOORPLAN_SCRIPTS := $(sort $(wildcard floorplan/*.py)) tools/pnr_settings.tcl $(addprefix flow/common/,timing.tcl pins.tcl scan_swap.tcl macros.tcl pdn_vias.tcl)
+FLOORPLAN_SCRIPTS := $(sort $(wildcard floorplan/*.py)) tools/pnr_settings.tcl tools/post_route_repair.tcl $(addprefix flow/common/,timing.tcl pins.tcl scan_swap.tcl macros.tcl pdn_vias.tcl)
 PLACE_SCRIPTS := $(addprefix flow/common/,scan_stitch.tcl place_repair.tcl)
 CTS_SCRIPTS := $(addprefix flow/common/,cts_prepare.tcl cts_repair.tcl port_skew.tcl tap_clock.tcl)
 FINAL_SCRIPTS := flow/common/final_report.tcl

@@ -16,6 +16,7 @@ MACRO_HALO = 2.0
 CHAIN_RATIO = 1.05
 SIGNAL_LAYERS = {"ght_slice": "M6", "ght_top": "M7"}
 PIN_EDGE_TOLERANCE = 0.5
+PIN_SHAPE_TOLERANCE = 0.001
 
 
 def read_def(path):
@@ -39,11 +40,19 @@ def read_def(path):
         name = re.search(r"-\s+(\S+)", entry)
         if re.search(r"USE\s+(POWER|GROUND)", entry):
             continue
-        layer = re.search(r"LAYER\s+(\S+)", entry)
-        place = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layer = re.search(r"LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
         if name and layer and place:
-            pins[name.group(1).replace("\\", "")] = (layer.group(1), int(place.group(2)) / units,
-                                                     int(place.group(3)) / units)
+            x, y, orient = int(place.group(2)), int(place.group(3)), place.group(4)
+            x1, y1, x2, y2 = (int(value) for value in layer.groups()[1:])
+            if orient == "S":
+                x1, y1, x2, y2 = -x2, -y2, -x1, -y1
+            elif orient != "N":
+                raise SystemExit(f"FAIL check_floorplan: pin {name.group(1)} has orientation {orient}, which the check does not read")
+            shape = ((x + x1) / units, (y + y1) / units, (x + x2) / units, (y + y2) / units)
+            pins[name.group(1).replace("\\", "")] = (layer.group(1), x / units, y / units, shape)
+        elif name:
+            raise SystemExit(f"FAIL check_floorplan: pin {name.group(1)} has no placed shape in {path}")
     return components, pins
 
 
@@ -121,7 +130,7 @@ def main():
         if line and not line.startswith("#"):
             name, edge, layer = line.split()
             listed[name] = (edge, layer)
-    for name, (layer, x, y) in pins.items():
+    for name, (layer, x, y, shape) in pins.items():
         if name not in listed:
             failures.append(f"pin {name} is not in the pin list")
             continue
@@ -129,6 +138,13 @@ def main():
         wanted_y = 0.0 if edge == "south" else height
         if abs(y - wanted_y) > PIN_EDGE_TOLERANCE or layer != listed_layer:
             failures.append(f"pin {name} at y {y:g} on {layer}, listed {edge} on {listed_layer}")
+        # The pin's shape lies wholly inside the die, with its outer edge on the die's edge.
+        inside = shape[0] >= -PIN_SHAPE_TOLERANCE and shape[1] >= -PIN_SHAPE_TOLERANCE \
+            and shape[2] <= width + PIN_SHAPE_TOLERANCE and shape[3] <= height + PIN_SHAPE_TOLERANCE
+        outer = shape[1] if edge == "south" else shape[3]
+        if not inside or abs(outer - wanted_y) > PIN_SHAPE_TOLERANCE:
+            failures.append(f"pin {name} spans x {shape[0]:g} to {shape[2]:g}, y {shape[1]:g} to {shape[3]:g}, "
+                            f"not inside the die with its edge on the {edge} edge")
         if int(layer[1:]) > top_layer:
             failures.append(f"pin {name} on {layer}, above {SIGNAL_LAYERS[args.level]}")
     missing = set(listed) - set(pins)

@@ -1,7 +1,8 @@
 # MACRO CLOCK PINS
 # Each macro gets a clock buffer of its own beside the leaf buffer of the nearest flop that shared its
-# clock net, of the same cell and on the same input. Hung on the leaf itself, the macro's 25 fF pins
-# slowed that leaf by about 50 ps.
+# clock net, on the same input. Hung on the leaf itself, the macro's 25 fF pins slowed that leaf by
+# about 50 ps. The buffer is MACRO_CLOCK_CELL, or the leaf's own cell where that is not set: a leaf
+# cell under the macro's load clocked the macros about 40 ps (FF) after the flops that feed them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_clocks [dict create]
@@ -45,7 +46,25 @@ foreach entry $::detached_clock_pins {
     }
   }
   set feed [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_[dict size $macro_clocks]"]
+  # With MACRO_CLOCK_UP = 1 the macro's buffer hangs one level nearer the root, on the net that feeds
+  # the leaf's driver, so that the macro is clocked about one stage ahead of its flops.
+  if { [info exists ::env(MACRO_CLOCK_UP)] && $::env(MACRO_CLOCK_UP) == 1 } {
+    set driver NULL
+    foreach candidate [$feed getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      utl::error FLW 881 "the clock net [$feed getName] above $inst_name is not driven by a buffer"
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+  set master [$leaf_buffer getMaster]
+  if { [info exists ::env(MACRO_CLOCK_CELL)] } {
+    set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_CELL)]
+  }
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_[dict size $macro_clocks]"]
   set clock_net [odb::dbNet_create $block "clknet_macro_[dict size $macro_clocks]"]
   $clock_net setSigType CLOCK
   [$buffer findITerm A] connect $feed
@@ -54,8 +73,8 @@ foreach entry $::detached_clock_pins {
   $buffer setPlacementStatus PLACED
   $iterm connect $clock_net
   dict set macro_clocks $inst_name $clock_net
-  utl::info FLW 864 "$inst_name clocked by [$buffer getName] ([[$leaf_buffer getMaster] getName]) beside\
-    [$leaf_buffer getName], [format %.1f [expr { $best_distance / double($dbu) }]] um from its flop"
+  utl::info FLW 864 "$inst_name clocked by [$buffer getName] ([$master getName]) from [$feed getName],\
+    [format %.1f [expr { $best_distance / double($dbu) }]] um from its flop"
 }
 if { [info exists ::env(EARLY_CLOCK_FLOPS)] } {
   source [file join [file dirname [info script]] tap_clock.tcl]
@@ -85,7 +104,13 @@ if { [info exists ::env(FLOW_INPUT_HOLD_MARGIN)] && $::env(FLOW_INPUT_HOLD_MARGI
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing_helper
+# With CTS_REPAIR_HOLD = 0 hold is left to the repair after global routing, whose wires are closer to
+# the routed ones than the placement's estimates.
+if { [info exists ::env(CTS_REPAIR_HOLD)] && $::env(CTS_REPAIR_HOLD) == 0 } {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

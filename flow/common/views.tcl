@@ -20,6 +20,17 @@ if { $::clock_tree_built } {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $name $dir/${name}_$::env(VIEWS_CORNER).lib
 
+# CLOCK LATENCY
+# The mean arrival of clk at the block's registers behind its clock pin, in ps, which the level above
+# balances its own registers against; 0 before the tree, as the view then takes the clock as ideal.
+# It is measured behind VIEWS_CLOCK_DRIVER, the cell that drives the pin at the level above.
+if { [info exists ::env(VIEWS_CLOCK_DRIVER)] } {
+  set_driving_cell -lib_cell $::env(VIEWS_CLOCK_DRIVER) -pin Y [get_ports clk]
+}
+set handle [open $dir/${name}_$::env(VIEWS_CORNER).latency w]
+puts $handle [format %.1f [mean_clock_arrival clk]]
+close $handle
+
 # ABSTRACT
 # The level above routes no signal over the block: its signal layers are blocked in full, and the
 # supply straps above them stay as drawn.

@@ -63,13 +63,31 @@ export FLOW_SDC = $(LEVEL_BUILD)/synth.sdc
 # CLOCK TREE
 export CTS_DETACHED_MACROS = fakeregfile_64x64 fakeregfile_128x64
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L -max_skew 40
+# Each register file is clocked by a BUFx12 of its own, hung one level nearer the root than the leaf
+# of its nearest flop: with the leaf's own cell beside that leaf, the register files were clocked 44 ps
+# (slice) and 38 ps (top) after their flops at FF, and took 1,100 and 1,563 hold buffers (release 1.1,
+# scripts/hold_classes.py); this way a trial slice took 150.
+export MACRO_CLOCK_CELL = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_UP = 1
+# The top drives the clock pin from a BUFx12 of its slice feed; the latency that the views report
+# for the top's balancing is measured behind one.
+export VIEWS_CLOCK_DRIVER = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PORT_SKEW_EXCLUDE = scan_*
 export SETUP_SLACK_MARGIN = 10
-# The top adds 5 ps on top of its own 5, because hold inside a block reads worse in flat timing.
-export HOLD_SLACK_MARGIN = 10
+# Hold repair buffers only ends that miss the margin (tools/pnr_settings.tcl). Left to pad ends that
+# already met it, repair kept 15 to 40 ps more hold slack than the margin at FF on release 1.1's
+# layouts, and the slice's scan paths took 815 buffers where a trial took 141.
+export HOLD_REPAIR_MISSED_ONLY = 1
+# Ends that routing takes under the margin are repaired again on extracted wires after detailed
+# routing (POST_DETAIL_ROUTE_TCL of the tool settings).
+export POST_ROUTE_HOLD_REPAIR = 1
+export POST_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Hold inside a slice reads a few ps worse in flat timing than alone. With repair that no longer pads,
+# the first release 1.2 build passed flat timing with this margin of 5 ps, where release 1.1 kept 10.
+export HOLD_SLACK_MARGIN = 5
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -76,29 +76,58 @@ export FLOW_SDC = $(LEVEL_BUILD)/synth.sdc
 # CLOCK TREE
 export CTS_DETACHED_MACROS = fakeregfile_64x64
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L -max_skew 40
+# Each register file is clocked by a BUFx12 of its own, hung one level nearer the root than the leaf
+# of its nearest flop: with the leaf's own cell beside that leaf, the register files were clocked 44 ps
+# (slice) and 38 ps (top) after their flops at FF, and took 1,100 and 1,563 hold buffers (release 1.1,
+# scripts/hold_classes.py); this way a trial slice took 150.
+export MACRO_CLOCK_CELL = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_UP = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/ght_top/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/ght_top/cts_repair.tcl
-# The slices' clock pins hang on a tree of their own from the root, and the top's registers sit
-# behind a shared trunk, so that the top's port registers meet the slices' port registers. Timed flat,
-# those arrive at about 205 ps at FF, earlier than the slice's own reports give, because the slice is
-# timed there behind a BUFx4 on its clock pin. A five-buffer trunk left the top 24 ps late at FF.
+# The slices' clock pins hang on a tree of their own from the root, and the top's own tree is
+# balanced against the slices' registers by query (flow/ght_top/cts_repair.tcl): stages of one of
+# TOP_CLOCK_TRUNK_CELLS go ahead of the top's tree while its registers are early, or of one of
+# SLICE_CLOCK_FEED_CELLS ahead of the slices' feed while theirs are, each only if it brings the two
+# means closer at the slow corner. The slices' own latency comes from their views
+# (ght_slice_CORNER.latency).
+# The stage stops if the means stay more than TOP_CLOCK_BALANCE_LIMIT ps apart. The slices hold about
+# three quarters of all registers, so a gap of 8 ps moves the top about 6 ps off the flat mean, within
+# FLOW_INPUT_HOLD_MARGIN. The fixed trunk of three
+# BUFx8 of release 1.1 left the top 51 ps late at SS once ECO 1 was in the sources.
 export CTS_DETACHED_BLOCKS = ght_slice
+export SLICE_VIEWS_DIR = $(SLICE_VIEWS)
 export SLICE_CLOCK_CELL = BUFx12_ASAP7_75t_L
-export TOP_CLOCK_TRUNK_CELLS = BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export TOP_CLOCK_TRUNK_CELLS = BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export SLICE_CLOCK_FEED_CELLS = BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export TOP_CLOCK_BALANCE_MAX_STAGES = 12
+export TOP_CLOCK_BALANCE_LIMIT = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 # tdo launches on the falling edge of tck against the TAP registers' mean arrival (review finding R12).
 export EARLY_CLOCK_PORT = tck
 export EARLY_CLOCK_FLOPS = u_tap.tdo*
-export EARLY_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
-  BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# The chain in front of the other TAP registers is sized by query (flow/common/tap_clock.tcl) until
+# their mean stands EARLY_CLOCK_LEAD ps (SS) after the tdo flop's clock. With the TAP registers' mean
+# as its launch, tdo missed its budget by 120 ps at SS (review finding R12); release 1.1's six BUFx2
+# gave a lead of 195.7 ps, and flat timing a tdo setup slack of +95.7 ps at SS and +18.2 ps at FF (run 17).
+export EARLY_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export EARLY_CLOCK_LEAD = 190
+export EARLY_CLOCK_MAX_STAGES = 12
 export PORT_SKEW_EXCLUDE = scan_* rst_n presetn trst_n
 export SETUP_SLACK_MARGIN = 10
+# Hold repair buffers only ends that miss the margin (tools/pnr_settings.tcl). Left to pad ends that
+# already met it, repair kept 15 to 40 ps more hold slack than the margin at FF on release 1.1's
+# layouts, and the slice's scan paths took 815 buffers where a trial took 141.
+export HOLD_REPAIR_MISSED_ONLY = 1
+# Ends that routing takes under the margin are repaired again on extracted wires after detailed
+# routing (POST_DETAIL_ROUTE_TCL of the tool settings).
+export POST_ROUTE_HOLD_REPAIR = 1
+export POST_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export HOLD_SLACK_MARGIN = 5
 # Timed flat, the core clock's port delays count from the mean clock arrival over all registers,
-# the slices' included, which stands a little ahead of the top's own mean. The core inputs are
-# repaired 10 ps beyond the constraints to cover it. Before the slices' clock was balanced to the
-# top's, the gap was 27 ps at FF and took 35 ps.
-export FLOW_INPUT_HOLD_MARGIN = 10
+# the slices' included. The core inputs are repaired 5 ps beyond the constraints to cover the top's
+# mean coming after the flat mean: the balance limit of 8 ps (SS) allows about 6 ps at SS and 3 ps
+# at FF, where hold binds. Release 1.1, with a fixed trunk, kept 10 ps.
+export FLOW_INPUT_HOLD_MARGIN = 5
 export FLOW_INPUT_HOLD_PORTS = link0_req_* link0_rsp_ready link1_req_* link1_rsp_ready mem_req_ready mem_cpl_* \
   scan_in*
 
