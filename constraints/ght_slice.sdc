@@ -33,11 +33,8 @@ set outside [expr {0.7 * $clk_period}]
 # Request, memory, completion and response channels
 set inputs [get_ports {req_valid req_hdr req_data req_link cpl_valid cpl_hdr cpl_data mem_ready rsp_ready}]
 set outputs [get_ports {req_ready cpl_ready mem_valid mem_hdr mem_data rsp_valid rsp_hdr rsp_data rsp_link}]
-# The top drives each of these from a register. On the top's layout of the first release 1.2 build,
-# the earliest reached a slice pin 29 ps (FF) and 66 ps (SS) after the slice's mean register clock;
-# the slice counts on 15 ps of it, and flat timing holds the rest.
 set_input_delay {*}$core -max $outside $inputs
-set_input_delay {*}$core -min 15 $inputs
+set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max $outside $outputs
 set_output_delay {*}$core -min 0 $outputs
 
