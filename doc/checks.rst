@@ -183,6 +183,18 @@ Each check was made to fail once on a bad input:
    * - ECO routing check
      - ``route_faults`` of ``tools/route_check.tcl`` on release 1.0's routed top with the wire of ``rst_n`` removed
      - ``route check: 1 rule violations, 1 wiring faults``, a count of 2, which stops the ECO stage
+   * - hold buffers by path class
+     - ``scripts/hold_classes.py --build build/checks2/bad/hold``, whose top netlist is the synthesized one, with no hold buffers
+     - ``FAIL hold_classes: ght_top slow: no hold buffers (instances named hold<N>) in .../ght_top/final.v``, exit 1
+   * - pins inside the die
+     - ``scripts/check_floorplan.py`` on release 1.1's placed top and slice, whose pins straddle the die's edge
+     - ``FAIL pin link0_req_hdr[0] spans x 2.736 to 2.754, y -0.019 to 0.019, not inside the die with its edge on the south edge`` and 1,290 more at the top, 805 in the slice
+   * - clock balance of the top's tree
+     - the top's clock-tree stage on release 1.2's placement with ``TOP_CLOCK_BALANCE_LIMIT=0.5``
+     - ``[ERROR FLW-0875] clk: slice registers 1.3 ps from the top's at slow after 2 trunk and 0 feed stages, over the limit of 0.5 ps``, which stops the stage
+   * - clock balance in flat timing
+     - ``scripts/flat_timing.sh --modes func --name margintest --margin 1`` on release 1.2's layouts
+     - ``ERROR func slow: the top's registers' mean clock arrival is 1.3 ps after the flat mean, beyond the input hold margin of 1 ps``, ``FAIL flat_timing: 1 problem``
 
 Gated outputs
 -------------
@@ -190,6 +202,31 @@ Gated outputs
 ``make own-checks`` runs the checks above on the top's layout, which carries the gates in this checkout, and ``make reset-arcs`` is one of them. It times the fall of each reset port to its gated outputs on the top's extracted layout at SS, TT and FF, one corner a session, and fails where an arc is missing or misses the bound of the constraints (``flow/common/reset_arcs.tcl``). The reports are ``build/ght_top/reset_arcs*.rpt``.
 
 In release 1.1 the same checks ran on the ECO layout, through ``make own-checks-eco1``, unchanged in the ECO's patched copy of the sources (``build/eco1/src``). Its ``build`` folder linked the slice and release 1.0's top stages, with the ECO top's final netlist, DEF, SPEF and GDS in place of the top's. The chains were not changed by the ECO, so the chain report written there had to equal ``doc/scan_chains.rst``. ``make eco1-arcs`` timed the reset arcs on the ECO layout with the ECO's copy of the script, and the ECO stage stopped unless the routing check of ``tools/route_check.tcl`` found no rule violation and no open on the routed and filled top. After ``make release-1.1`` these targets are reached in the release's own makefile (for example ``make -C build/release-1.1/src own-checks-eco1``).
+
+Hold buffers by path class
+--------------------------
+
+``scripts/hold_classes.py`` (``make hold-classes``, and one of ``make own-checks``) finds each level's hold buffers (instances named ``hold<N>``) in the final netlist, and reports the worst hold path through each one's input, one timing session a level and corner, at SS and FF, with the level's own constraints, its SPEF and, at the top, the slice's view of that corner. Each path goes into a class by its startpoint and endpoint, and its hold requirement is split into terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Meaning
+   * - offset
+     - the mean clock latency of the capturing side less that of the launching side, where a path crosses between a slice's registers and the top's; the slices' registers are taken at their clock pin's arrival plus the slice's own mean register latency
+   * - skew
+     - the capture clock's nominal arrival less the launch clock's, less the offset
+   * - OCV
+     - the derates on the clock paths that launch and capture do not share, less the pessimism removed
+   * - uncertainty
+     - the constraints' hold uncertainty
+   * - library hold
+     - the capturing pin's hold check; for a slice input, less the slice's mean register latency
+   * - flow margins
+     - ``HOLD_SLACK_MARGIN``, and ``FLOW_INPUT_HOLD_MARGIN`` on the ports it covers
+
+Nominal arrivals are the derated ones divided by the derate, so the script stops if the constraints' clock-path derates are not 0.95 and 1.05. It also stops where a session does not finish, a level has no hold buffers, a report cannot be read, or a buffer is not on the path reported for it. The margins are read from the flow settings of the checkout (``--src``), which must be those that built the layouts. The report is ``build/reports/hold_classes/hold_classes.rst``, with the same figures in JSON.
 
 Limits
 ------

@@ -295,3 +295,118 @@ Functional ECO 1 changes the interface, so it had a review of its own (Functiona
      - gap
      - Rewritten for release 1.1, with release 1.0's behaviour kept where it differs.
      - this section's documents
+
+Review of the clock structure of release 1.2
+--------------------------------------------
+
+Release 1.2 sizes the top's trunk, the slices' feed and the ``tck`` chain by query, clocks the register files one level nearer the root, and repairs hold only where it misses the margin (Floorplan, Clock tree). The review was given the requirements, the floorplan note's section Clock tree, the new flow scripts and settings, and the first build of the new structure. It worked the cases below with its own flat sessions in every mode at SS, TT and FF, top-alone and slice-alone sessions, and ``scripts/hold_classes.py``, on that build and on release 1.1. Later settings (cell lists for the trunk and feed, a slice hold margin of 5 ps, 5 ps beyond the constraints on the core inputs, the post-route hold repair) came after its measurements and are covered by run 18's flat timing and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Case
+     - Kind
+     - Resolution
+     - Covered by
+   * - C1
+     - The first ``tck`` chain script stopped the clock-tree stage twice, on an option the timer does not have and on an arrival pattern that matched an unreached ``---``.
+     - error
+     - The clock is found from its sources, and the pattern needs a digit.
+     - the stage stops on either; every later build
+   * - C2
+     - A balance limit of 15 ps would let the top sit about 11.5 ps off the flat mean, because the slices hold 0.765 of all registers, which is over the input hold margin.
+     - risk
+     - The limit is 8 ps, about 6 ps off the flat mean at SS and less at FF.
+     - the clock-tree stage (FLW 875); flat timing's balance check
+   * - C3
+     - The balance is judged once, at SS, on the clock-tree stage's estimated wires.
+     - gap
+     - The routed balance is judged by flat timing at SS, TT and FF, which fails where the top comes later than the flat mean by more than the margin. A top that comes early is not judged there.
+     - flat timing (one-sided, listed)
+   * - C4
+     - The slice's latency file was measured with an ideal edge on its clock pin, about 4 ps (SS) earlier than flat timing places the slices' registers.
+     - risk
+     - The views measure the latency behind a BUFx12, the cell that drives the pin at the top.
+     - run 18's flat clock balance
+   * - C5
+     - Views written from placement give a latency of 0, and the top would balance against the slices' clock pins.
+     - risk
+     - The top's stage then warns (FLW 880) and does not balance, which only early runs on placed views meet.
+     - the stage's message
+   * - C6
+     - The ``tdo`` lead is measured on the rising edge at SS, while the flop launches on the fall and ``tdo`` setup binds at FF.
+     - gap
+     - The rising edge reads about 1 ps high. The lead of 190 ps keeps ``tdo`` at about release 1.1's margin (flat +23.0 ps at FF on the reviewed build).
+     - flat timing's ``tdo`` rows at SS, TT and FF; sign-off
+   * - C7
+     - ``tms`` into the TAP state is the worst hold path of the reviewed build (+2.7 ps at FF flat), because the ``tck`` inputs get no margin beyond the constraints.
+     - risk
+     - Kept. The flow's input margin counts from the core clock's mean and cannot serve ``tck`` ports.
+     - flat timing and sign-off hold at FF
+   * - C8
+     - With repair that no longer pads, little is left above the margin after routing: flat FF hold 2.7 ps, 352 endpoints under 10 ps (release 1.1: 17).
+     - risk
+     - Ends that routing takes under the margin are repaired again on extracted wires after detailed routing.
+     - flat timing and sign-off hold; the route stage's hold figures
+   * - C9
+     - No mode's clocking changes: no case analysis reaches a clock path, and the flat balance is the same in all four modes.
+     - note
+     - None.
+     - flat timing in four modes
+   * - C10
+     - Scan shift hold equals functional hold, since case analysis on ``scan_en`` keeps the SI checks. Chains stay within their level.
+     - note
+     - None.
+     - flat timing in ``shift``; ``scripts/scan_shift.sh``
+   * - C11
+     - The four lockup latches into ``clk`` flops have no hold check in any mode, because ``pclk`` to ``clk`` hold is cut. They rely on half the shift period.
+     - gap
+     - Unchanged by this release. The scan shift simulation covers them.
+     - ``scripts/scan_shift.sh``
+   * - C12
+     - The register files now sit at their flops' mean. Write-port setup at SS fell from 169.6 to 127.3 ps (typical-only views, an estimate).
+     - note
+     - None.
+     - sign-off timing
+   * - C13
+     - Climbing one level for the register files' clock was silent where the leaf's driver is no buffer, and an inverter would have inverted the macro's clock.
+     - risk
+     - The stage stops unless the driver is a buffer (FLW 881), and FLW 864 names the net the buffer hangs on.
+     - the stage's message
+   * - C14
+     - If the ``tdo`` flop's inverter drove other pins, the flop would move to the port without it and change its edge silently.
+     - risk
+     - The stage stops (FLW 882).
+     - the stage's message
+   * - C15
+     - The balancing corner was taken by position in ``CORNERS``.
+     - note
+     - It is named (``slow``), and the stage stops if ``CORNERS`` lacks it.
+     - the stage's message
+   * - C16
+     - Settings changed after the reviewed build.
+     - note
+     - Judged on run 18's layouts.
+     - run 18
+   * - C17
+     - The integration and floorplan notes described release 1.1's clock.
+     - gap
+     - Rewritten with run 18's means.
+     - Floorplan, Clock tree; integration notes, Clocks
+   * - C18
+     - At FF the top and the slices sit within 0.6 ps flat, and slice-to-top hold buffers fell from 1,418 to 327.
+     - note
+     - None.
+     - flat boundary reports
+   * - C19
+     - The input hold margin could be lowered once the limit is tied to it.
+     - note
+     - Lowered to 5 ps with the limit of 8 ps (C2).
+     - flat timing's balance check
+   * - C20
+     - ``scripts/hold_classes.py`` reads the margins from the checkout, not from the build it classifies.
+     - note
+     - Written in its help. Run it from the checkout that built the layouts, as ``make hold-classes`` does.
+     - the script's docstring

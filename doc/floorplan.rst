@@ -277,25 +277,39 @@ with the platform's 51 ohm/um. The tree is routed on M4 and above.
 
 The register files' clock pins are taken off the clock before the tree is built, because the tree
 builder would put the macros on a tree of their own, clocked well ahead of the flops. Afterwards each
-register file gets a clock buffer of its own, of the same cell as the leaf buffer of the nearest flop
-that shared its clock net and driven from the same net, so that it is clocked with the flops around
-it. Hung directly on a leaf net, the two 25 fF clock pins of a register file slowed that leaf by
-about 50 ps (run 05).
+register file gets a BUFx12 of its own, driven from the net one level nearer the root than the leaf
+of its nearest flop, so that it is clocked with its flops. Hung directly on a leaf net, the two 25 fF
+clock pins of a register file slowed that leaf by about 50 ps (run 05). Until release 1.1 the buffer
+was of the leaf's own cell and beside the leaf, which clocked the register files 38 to 44 ps (FF)
+after their flops, and that cost about 1,100 hold buffers in each slice and 1,560 in the top (run 18).
 
 The top builds its ``clk`` tree for its own registers alone. The tree builder would balance them
 against each slice's latest register, which the slice's timing view gives as its clock-tree path,
 and that put them at about 470 ps (SS) on a 12-level tree, where 5% OCV on the long unshared clock
 paths took over 13,000 hold buffers. The slices' clock pins are therefore taken off the clock before
 the tree is built, and hang afterwards on a balanced tree of seven BUFx12 from the ``clk`` pin's
-net, one leaf under each pin and each branch at the middle of its two halves. The top's own 6-level
-tree stands behind a trunk of three BUFx8 that all its registers share, sized so that the top's port
-registers meet the slices' port registers as timed flat. The slice's own reports time it behind a
-BUFx4 on its clock pin, so they place its registers later than the top sees them (review finding
-T1).
+net, one leaf under each pin and each branch at the middle of its two halves.
+
+The two sides are then balanced by query. The flow measures the mean ``clk`` arrival at the top's
+registers and at the slices' registers, the latter as the slice pins' arrival plus the slice's own
+mean latency. The slice's views give that latency for each corner (``ght_slice_<corner>.latency``),
+measured behind a BUFx12 on the slice's clock pin, the cell that drives it at the top. Stages go in
+ahead of the side that is early, a trunk ahead of the top's tree (BUFx8, BUFx4 or BUFx2) or a feed
+ahead of the slices' tree (BUFx12, BUFx4 or BUFx2). Each round tries one stage of every cell and keeps
+the one that leaves the smallest gap at SS, and the rounds stop when no stage shrinks the gap. The
+stage fails if the gap stays over 8 ps (``TOP_CLOCK_BALANCE_LIMIT``). The slices hold about three
+quarters of all registers, so 8 ps between the two means moves the top about 6 ps off the flat mean,
+within the flow's input hold margin of 10 ps. Release 1.1's fixed trunk of three BUFx8 was sized on
+one layout, and with ECO 1 in the sources it left the top's registers 51 ps after the slices' (review
+finding T2).
 
 The ``tdo`` flop is clocked straight from the ``tck`` pin through its own inverter, and the rest of
-the ``tck`` tree stands behind six BUFx2, so that ``tdo`` launches ahead of the TAP registers' mean
-arrival, from which its output budget counts (review finding R12).
+the ``tck`` tree stands behind a chain of BUFx2, so that ``tdo`` launches ahead of the TAP registers'
+mean arrival, from which its output budget counts (review finding R12). The chain is sized by query
+too: stages go in until the TAP registers' mean stands 190 ps (SS) after the ``tdo`` flop's clock,
+and the stage fails if twelve do not reach it. With release 1.1's lead of 195.7 ps, ``tdo`` met its
+budget by 18.2 ps at FF in flat timing. The lead is measured on the rising edge of ``tck``, although
+the flop launches on the fall, which reads about 1 ps high at SS.
 
 Port delays count from the mean clock arrival of the registers (``at_mean_arrival`` in the SDC), so
 the SDC is read again once the tree is built, and only then is timing repaired. Sign-off holds the
@@ -307,53 +321,57 @@ budget. Falling-edge registers count from the falling edge, so the ``tdo`` flop 
 figure: it stands 195.7 ps (SS) ahead of the TAP mean of 212.4 ps in the top's final report, within
 the limit of 1 ns for ``tck`` (the sign-off gives 194.5 ps against 210.9 ps, run 15).
 
-The trunk, the slice feed and the ``tck`` chain are fixed cell lists in the top's flow settings,
-sized on the layouts of run 14. Two checks watch their balance (review finding T2): the trunk step
-stops if the ``clk`` pin's net has a load other than the tree's root, and flat timing fails if the
-top's registers come later than the flat mean of all registers by more than the flow's input hold
-margin. The flow does not size them itself.
+Two checks watch the balance. The top's clock-tree stage fails if the gap stays over its limit
+after sizing, and flat timing fails if the top's registers come later than the flat mean of all
+registers by more than the flow's input hold margin (review finding T2).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Register latency, slow
+     - Port registers' latency, slow
      - Mean, slow
      - Mean, fast
      - Port registers from the mean, slow / fast
    * - slice
-     - 220.5 to 312.6 ps
-     - 228.8 ps
-     - 128.9 ps
-     - 7.0 / 5.4 ps
+     - 204.9 to 230.7 ps
+     - 216.8 ps
+     - 122.7 ps
+     - 13.9 / 8.9 ps
    * - top, ``clk``
-     - 343.6 to 433.5 ps
-     - 355.5 ps
-     - 201.4 ps
-     - 12.9 / 7.2 ps
+     - 331.7 to 371.3 ps
+     - 345.2 ps
+     - 195.0 ps
+     - 17.5 / 10.0 ps
    * - top, ``pclk``
-     - 181.6 to 188.2 ps
-     - 184.6 ps
-     - 103.4 ps
-     - 3.6 / 8.8 ps
+     - 142.3 to 146.1 ps
+     - 144.5 ps
+     - 80.5 ps
+     - 2.2 / 1.3 ps
    * - top, ``tck``
-     - 215.5 to 217.0 ps
-     - 216.4 ps
-     - 113.6 ps
-     - 0.6 / 0.7 ps
+     - 16.4 to 216.8 ps
+     - 212.5 ps
+     - 111.4 ps
+     - 196.1 / 102.9 ps (the early ``tdo`` flop)
 
-The figures are those of the final stage reports of run 15, whose layouts equal those of run 14. The
-slice's are taken from its own clock pin. Flat timing of the same layouts met hold by 7.4 ps in
-every mode and corner, and put the top's ``clk`` mean 9.0 ps (SS) and 7.1 ps (FF) before the flat
-mean of all registers.
+The figures are those of the final stage reports of run 18 (release 1.2). The slice's are taken from
+its own clock pin behind the constraints' BUFx4. Release 1.1's top had its ``clk`` port registers at
+343.6 to 433.5 ps (SS), a spread of 90 ps against 40 ps now. At the clock-tree stage of run 18 the
+top took three trunk stages and no feed stage, which left the slices' registers 1.7 ps (SS) and
+5.2 ps (FF) after the top's.
 
 Timing repair
 -------------
 
 Repair sees the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V) together. The
 register files have a typical view only, which serves both. Setup is repaired to a margin of 10 ps
-at every stage. Hold is repaired to 5 ps at the top and to 10 ps inside the slice, because hold
-inside a block reads 4 to 6 ps worse in flat timing than alone.
+at every stage. Hold is repaired to 5 ps at both levels, after the tree and after global routing,
+and only at ends that miss it: left to itself the repair also pads ends that already meet the margin,
+which on release 1.1 kept 15 to 75 ps of hold slack beyond it on average. After detailed routing the
+ends that routing took under the margin are repaired once more on extracted wires, and routed again.
+The top's core inputs are repaired 5 ps beyond the constraints, for the top's mean coming after the
+flat mean (section Clock tree). Release 1.1 kept 10 ps inside the slice, because hold inside a block
+reads a few ps worse in flat timing than alone. Flat timing is the check on both.
 
 ``scan_en`` is left free in the flow SDC, so that its hold is repaired, but its setup at the
 functional period is left out after the clock tree: sign-off holds it constant in every mode, and
@@ -370,9 +388,10 @@ its M7 supply straps as pins, so no top signal crosses a slice.
 Global routing keeps the platform's 25% reduction of every layer's capacity. It must end without
 overflow before detailed routing starts, and the router must end without a violation. Each level's
 build folder keeps the congestion table, the edges left over the reduced capacity and the router's
-violation count (``route_congestion.rpt``). The slice routes without overflow. The top leaves twelve
-edges one track over the reduced capacity, on M6 over the link 1 register files, with free tracks
-on each, and routes without a violation (run 08).
+violation count (``route_congestion.rpt``). The slice routes without overflow. The top of release
+1.2 leaves eight edges one track over the reduced capacity, on M2, M4 and M6, most of them 4 to 15 um
+below the slices where the port registers' buses turn toward the slice pins, with free tracks on
+each, and routes without a violation (run 18; release 1.1 left 17).
 
 After routing, the rows are filled with the platform's filler and decap cells. The top's final
 report gives M8 and M9 the extraction rules' resistance, which the platform leaves out.

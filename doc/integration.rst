@@ -288,7 +288,7 @@ In ``shift`` the core clock runs at 10 ns, but the die-link and controller ports
 tdo timing
 ~~~~~~~~~~
 
-``tdo`` changes on the falling edge of ``tck``, as IEEE 1149.1 requires, and the next device samples it on the following rising edge. It has no enable and is driven low outside Shift-IR and Shift-DR. Its flop is clocked straight from the ``tck`` pin through its own inverter, while the rest of the TAP's clock tree is fed through six buffers, so that ``tdo`` launches ahead of the TAP registers' mean clock arrival from which its budget counts. Counted from the TAP registers' mean, the 50% budget left a flop clocked with them no time of its own (Timing constraints, section The tdo conflict, design review finding R12). The early flop meets it, but the chip's ``tck`` distribution must then clock the next device's TAP at about the block's TAP mean, about 210 ps (SS) after the ``tck`` pin, or use the pin-to-pin figures below (design review finding T3).
+``tdo`` changes on the falling edge of ``tck``, as IEEE 1149.1 requires, and the next device samples it on the following rising edge. It has no enable and is driven low outside Shift-IR and Shift-DR. Its flop is clocked straight from the ``tck`` pin through its own inverter, while the rest of the TAP's clock tree is fed through a chain of buffers (six in release 1.2, sized by the flow until the TAP registers' mean stands 190 ps after the flop at SS), so that ``tdo`` launches ahead of the TAP registers' mean clock arrival from which its budget counts. Counted from the TAP registers' mean, the 50% budget left a flop clocked with them no time of its own (Timing constraints, section The tdo conflict, design review finding R12). The early flop meets it, but the chip's ``tck`` distribution must then clock the next device's TAP at about the block's TAP mean, about 210 ps (SS) after the ``tck`` pin, or use the pin-to-pin figures below (design review finding T3).
 
 The table gives the time after the falling edge of ``tck`` at the ``tck`` pin at which ``tdo`` changes at its pin, with no driving cell on ``tck`` and 5 fF on ``tdo``, from the routed layout with its parasitics and the 5% derates. The earliest change is the minimum over the derated delays and the valid time the maximum. Each corner was timed in a session of its own.
 
@@ -301,18 +301,18 @@ The table gives the time after the falling edge of ``tck`` at the ``tck`` pin at
      - Valid after (ps)
    * - slow
      - SS, 0.63 V, 100 C
-     - 77.6
-     - 89.0
+     - 87.6
+     - 102.9
    * - typical
      - TT, 0.70 V, 25 C
-     - 55.6
-     - 64.6
+     - 62.0
+     - 73.4
    * - fast
      - FF, 0.77 V, 0 C
-     - 43.2
-     - 50.7
+     - 48.0
+     - 56.9
 
-These figures come from the layout of run 14, which run 15 rebuilt unchanged. The register files play no part in this path, so they are not estimates.
+These figures come from release 1.2's layout (run 18), timed in ``shift`` with the input transition of ``tck`` set to 0. Release 1.1 gave 77.6 and 89.0 ps at SS, 55.6 and 64.6 at TT, 43.2 and 50.7 at FF. The register files play no part in this path, so they are not estimates.
 
 Resets
 ------

@@ -29,6 +29,8 @@ Nominal clock arrivals are the derated arrivals divided by the derate (0.95 earl
 constraints). The data path's own delay without the hold buffers and the hold buffers' delay on the path
 are given beside the requirement, with the slack.
 
+The margins are read from the flow settings of --src, which must be those that built the layouts.
+
 The check fails when a session does not finish, a level has no hold buffers, a report cannot be read,
 a buffer is not on the path reported for it, or the derates or margins cannot be read.
 
