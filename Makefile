@@ -391,6 +391,7 @@ CI_FUNCTION_CHECKS = lock,design,bench,coverage
 CI_MUTANT_CHECKS = mutants
 CI_JOBS ?= 6
 CI_THREADS ?= 2
+CI_BENCH_THREADS ?= 3
 CI_MUTANT_THREADS ?= 4
 CI_PARTS := bench-ght_top bench-ght_slice mutants-ght_top mutants-ght_slice early-ght_top early-ght_slice equiv-ght_slice \
   checks-ght_slice floorplan-ght_slice
@@ -400,7 +401,7 @@ CI_ORFS_RESULTS = $(call ORFS_RESULTS,ght_slice)
 .PHONY: ci $(addprefix ci-,$(CI_PARTS)) ci-gplace-ght_slice
 ci:
 	rm -rf $(BUILD)/ci/results && mkdir -p $(BUILD)/ci/results
-	@echo "ci: $(CI_JOBS) jobs of $(CI_THREADS) threads ($(CI_MUTANT_THREADS) for mutants), function checks $(CI_FUNCTION_CHECKS),$(CI_MUTANT_CHECKS)"
+	@echo "ci: $(CI_JOBS) jobs of $(CI_THREADS) threads ($(CI_BENCH_THREADS) for the bench, $(CI_MUTANT_THREADS) for mutants), function checks $(CI_FUNCTION_CHECKS),$(CI_MUTANT_CHECKS)"
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target BUILD=$(BUILD)/ci THREADS=$(CI_THREADS) \
 	  $(addprefix ci-,$(CI_PARTS)) || true
 	@echo; passed=0; failed=0; \
@@ -424,11 +425,11 @@ endef
 # FUNCTION
 ci-bench-ght_top:
 	$(call ci_part,bench-ght_top,signoff run signoff/ght_top.toml --only $(CI_FUNCTION_CHECKS) \
-	  --out $(BUILD)/signoff_top_bench -j $(THREADS))
+	  --out $(BUILD)/signoff_top_bench -j $(CI_BENCH_THREADS))
 
 ci-bench-ght_slice:
 	$(call ci_part,bench-ght_slice,signoff run signoff/ght_slice.toml --only $(CI_FUNCTION_CHECKS) \
-	  --out $(BUILD)/signoff_slice_bench -j $(THREADS))
+	  --out $(BUILD)/signoff_slice_bench -j $(CI_BENCH_THREADS))
 
 ci-mutants-ght_top:
 	$(call ci_part,mutants-ght_top,signoff run signoff/ght_top.toml --only $(CI_MUTANT_CHECKS) \
