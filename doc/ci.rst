@@ -80,11 +80,17 @@ example ``CI_JOBS=4 CI_THREADS=2 make ci`` on a shared machine.
 Measured duration
 -----------------
 
-``.ci/run`` on a clean checkout of commit 15b9ae8, with an empty ``HOME`` and no ``build`` folder, at
-the defaults (``CI_JOBS=6``, ``CI_THREADS=2``, ``CI_MUTANT_THREADS=4``), took 2,278 s (38 min) and
-ended with ``ci: 10 passed, 0 failed``. The parts took: ``bench-ght_top`` 2,276 s, ``bench-ght_slice``
-2,262 s, ``mutants-ght_top`` 1,626 s, ``mutants-ght_slice`` 1,373 s, ``early-ght_slice`` 446 s,
-``early-ght_top`` 326 s, ``gplace-ght_slice`` 74 s, ``floorplan-ght_slice`` 31 s,
-``equiv-ght_slice`` 23 s, ``checks-ght_slice`` 3 s. The bench parts, with coverage at two threads,
-set the time; the 20 minutes aimed at are not reached. Giving them more threads than the mutation
-parts is the next step, not yet measured.
+``.ci/run`` on a clean checkout of commit 6f2354f, with an empty ``HOME`` and no ``build`` folder, at
+the defaults (``CI_JOBS=6``, ``CI_THREADS=2``, ``CI_BENCH_THREADS=3``, ``CI_MUTANT_THREADS=4``), took
+2,449 s (41 min) and ended with ``ci: 10 passed, 0 failed``. The parts took: ``bench-ght_top`` 2,446 s,
+``bench-ght_slice`` 2,436 s, ``mutants-ght_top`` 1,876 s, ``mutants-ght_slice`` 1,568 s,
+``early-ght_slice`` 554 s, ``early-ght_top`` 387 s, ``gplace-ght_slice`` 80 s,
+``floorplan-ght_slice`` 37 s, ``equiv-ght_slice`` 31 s, ``checks-ght_slice`` 8 s. That run shared the
+machine with the top's whole sign-off and the own checks of run 18 for all of its 41 minutes, so the
+figures are longer than on an idle machine and do not show what the third bench thread gained.
+
+The earlier measurement, on an idle machine at commit 15b9ae8 with two threads for the bench parts,
+took 2,278 s (38 min): the bench parts 2,276 s and 2,262 s, the mutation parts 1,626 s and 1,373 s.
+The bench parts, with coverage, set the time in both runs, and the 20 minutes aimed at are not
+reached. The bench and coverage of the two levels take about 9,000 core-seconds together and the
+mutation parts about 12,000, so even spread perfectly over 15 cores CI would take about 24 minutes.

@@ -174,3 +174,54 @@ The classes add up to 3,237 at both corners. Seventeen buffers of the input clas
 worst path between two top registers at SS. The mean hold slack of the classes at FF, which was 15 to
 75 ps in release 1.1, is now 14 to 32 ps in the slice and 19 to 30 ps at the top (63 ps on the one
 top-to-top path).
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Sign-off figures of the whole runs below, against run 17. Power is at the workload at TT, less the
+register files' (and at the top the slices') estimated power (``macro_power_mw``).
+
+.. csv-table::
+   :header: "figure", "release 1.1 (run 17)", "release 1.2 (run 18)"
+
+   "hold buffers, top", "8,197", "3,237"
+   "hold buffers, slice", "2,675", "1,662"
+   "hold buffers, whole design", "18,897", "9,885"
+   "placed cells, slice / top / whole", "32,934 / 39,335 / 171,071", "30,491 / 35,001 / 156,965"
+   "own cells' power, slice", "3.63 mW", "3.55 mW (32.44 less 28.89)"
+   "own cells' power, top", "10.9 mW", "10.65 mW (182.34 less 171.69)"
+   "slice setup, SS", "+31.5 ps", "+17.7 ps"
+   "slice hold, FF", "+9.0 ps", "+4.8 ps"
+   "top setup, SS / TT / FF", "+95.7 / +55.7 / +32.5 ps", "+97.7 / +56.8 / +32.9 ps"
+   "top hold, SS / TT / FF", "+21.9 / +12.7 / +7.8 ps", "+21.4 / +9.5 / +2.5 ps"
+   "top clk port registers, SS", "343.6 to 433.5 ps", "331.7 to 371.3 ps"
+   "top clk mean, SS / FF", "355.5 / 201.4 ps", "345.2 / 195.0 ps"
+   "top mean less flat mean, SS / FF", "-9.0 / -7.1 ps", "+0.9 / -3.2 ps"
+   "flat timing, worst hold (FF)", "+7.4 ps", "+5.1 ps"
+   "global-route overflow, top", "17 edges", "8 edges"
+   "IR drop, top", "VSS 1.61%", "1.61%"
+
+The slack that hold repair no longer keeps in hand shows in the hold figures: the slice's worst hold
+at FF fell from 9.0 to 4.8 ps and the top's from 7.8 to 2.5 ps, each above 0 in every mode and corner,
+and flat timing's from 7.4 to 5.1 ps. Setup at the top is unchanged; the slice's fell from 31.5 to
+17.7 ps at SS, on paths inside the slice.
+
+Sign-off
+--------
+
+``make signoff THREADS=10 SIGNOFF_JOBS=13 SIGNOFF_ARGS=--record`` on the layouts that ``make final``
+built from commit 8f71e27, with the record written to ``runs/signoff.csv``::
+
+   SIGNOFF PASS ght_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 3679 s
+           note: survivor 93 (control): rtl/top/ght_bist_ctrl.sv:190: u_ingress1.u_data_high_ram.bist_read stuck at 1
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS ght_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The top's run planted the ungated ``link1_rsp_valid`` of ``tests/cases`` as its ``[[fault]]`` and the
+bench failed on it as it must (``faults``). Its first try, before the slice's minimum input delay was
+taken back to 0, failed the slice's ``sdc`` check::
+
+   fail input_delay/func: cpl_data[0], cpl_data[100], cpl_data[101] and 330 more: [0.015, 0.7777] ns
+     against the mean clock arrival at SS (min at most 0, max at least 0.7777)

@@ -347,3 +347,25 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 judged markers in 143 windows
      - 39,335
      - 5,771
+   * - `18 <18_release_1_2.rst>`_
+     - 8f71e27
+     - slice, clock structure by query, hold repair on missed ends (release 1.2)
+     - whole sign-off with ``--record``, PASS
+     - +17.7
+     - 0
+     - +4.8
+     - 0
+     - 0 judged markers in 36 windows
+     - 30,491
+     - 4,975
+   * - `18 <18_release_1_2.rst>`_
+     - 8f71e27
+     - top, ECO 1 in the sources, trunk and ``tck`` chain sized by query (release 1.2)
+     - whole sign-off with ``--record``, PASS
+     - +32.9 (FF; +97.7 at SS)
+     - 0
+     - +2.5
+     - 8 edges, one track each
+     - 0 judged markers in 143 windows
+     - 35,001
+     - 5,371

@@ -7,18 +7,18 @@ ght_slice,bench_oldest_first_checked,16
 ght_slice,bench_slot_age_late_pairs_min,1820
 ght_slice,bench_slot_age_pairs_min,3941
 ght_slice,bench_slot_pairs_contested,29232
-ght_slice,cell_area_um2,5144.49
+ght_slice,cell_area_um2,4975.03
 ght_slice,core_area_um2,9293.88
 ght_slice,die_area_um2,9293.88
 ght_slice,excepted_endpoints,0
 ght_slice,exceptions,6
-ght_slice,hold_slack_ns,0.009012
+ght_slice,hold_slack_ns,0.004826
 ght_slice,period_ns,1.111
-ght_slice,power_mw,32.5193
-ght_slice,setup_slack_ns,0.031533
+ght_slice,power_mw,32.4366
+ght_slice,setup_slack_ns,0.017722
 ght_slice,synth_cells,25029
 ght_slice,timed_endpoints,61596
-ght_slice,wire_length_um,170108
+ght_slice,wire_length_um,170207
 ght_top,bench_bist_done_capture_cycles,1364
 ght_top,bench_in_order_latency_cycles,10
 ght_top,bench_ingress_capacity,79
@@ -27,19 +27,19 @@ ght_top,bench_oldest_first_checked,16
 ght_top,bench_slot_age_late_pairs_min,1820
 ght_top,bench_slot_age_pairs_min,3941
 ght_top,bench_slot_pairs_contested,29232
-ght_top,cell_area_um2,5769.38
+ght_top,cell_area_um2,5371.42
 ght_top,core_area_um2,69065.8
 ght_top,die_area_um2,70237.8
-ght_top,excepted_endpoints,2774
-ght_top,exceptions,25
-ght_top,hold_slack_ns,0.007836
+ght_top,excepted_endpoints,2826
+ght_top,exceptions,29
+ght_top,hold_slack_ns,0.002481
 ght_top,max_delays_ns,31.111
 ght_top,period_ns,1.111
-ght_top,power_mw,182.932
-ght_top,setup_slack_ns,0.032454
-ght_top,synth_cells,24829
-ght_top,timed_endpoints,80820
-ght_top,wire_length_um,541651
+ght_top,power_mw,182.339
+ght_top,setup_slack_ns,0.032946
+ght_top,synth_cells,25187
+ght_top,timed_endpoints,80732
+ght_top,wire_length_um,546603
 ght_top_eco1,bench_bist_done_capture_cycles,1364
 ght_top_eco1,bench_in_order_latency_cycles,10
 ght_top_eco1,bench_ingress_capacity,79
