@@ -225,3 +225,37 @@ taken back to 0, failed the slice's ``sdc`` check::
 
    fail input_delay/func: cpl_data[0], cpl_data[100], cpl_data[101] and 330 more: [0.015, 0.7777] ns
      against the mean clock arrival at SS (min at most 0, max at least 0.7777)
+
+Own checks
+----------
+
+``make own-checks``, the last part of the same ``make signoff``, passed every check::
+
+   PASS chain_report: 42 chains of 879 to 890 flops, report build/reports/scan_chains.rst
+   PASS scan_shift: final netlists, 42 chains shift as the chain report says
+   PASS flat_timing: no negative slack in 4 modes at SS, TT and FF, tdo included, clock balance within 5 ps
+   PASS bist_sim: final faulty run reports macro 17 address 100      (both simulators)
+   PASS four_state: netlist control outputs known after three reset cycles, readies low in reset
+   PASS slvt_share: SLVT share 2.14% of 156965 cells, limit 28% for every level and the whole
+   PASS bump_points: signoff/ght_top.toml holds the supply points of 336 VDD and 288 VSS source points
+   PASS sweep: workload passes with at least 990 memory requests per 1000 cycles at TRACKED_LINES 24 40
+   ght_slice: PASS
+   ght_top: PASS
+   PASS hold_classes: report build/reports/hold_classes/hold_classes.rst
+
+The reset arcs all met their bounds: ``rst_n`` to its six outputs 153.1 to 320.5 ps and ``presetn``
+to ``pready`` 356.0 ps at SS, 75.7 to 151.2 ps and 174.6 ps at FF. ``doc/scan_chains.rst`` was
+regenerated on these layouts (``make chain-report``).
+
+Not checked
+-----------
+
+- The whole ``make signoff`` ran on a build folder that ``make final`` had filled from 8f71e27 in
+  this session, not from a clean checkout, and while CI ran beside part of it.
+- The ``--release`` runs of release 1.2 were started after the record was committed (see the
+  README for their verdicts where given).
+- The hand-off views of release 1.2 (``make handoff``) were not written in this run, so the
+  integration notes' figures from the views (input-slew tables of the clock paths) are release 1.1's.
+- DRC is judged on the sign-off's sample of windows (36 in the slice, 143 at the top).
+- Figures through the register files, and power and drop, rest on their typical-only views and are
+  estimates.
