@@ -232,7 +232,7 @@ The block's clock tree starts at the ``clk`` pin. The port budgets below count f
      - 81.9
      - 110.8
 
-Flat timing of the same layout (``scripts/flat_timing.sh``), whose means count rising-edge registers only, gives ``clk`` 345.2, 249.5 and 195.0 ps at the top's registers; the sign-off's ``tck`` mean also counts the falling-edge ``tdo`` flop. The slices' own registers come within 2 ps (SS) and 5 ps (FF) of the top's ``clk`` mean, because the top's trunk is sized against them; they have no ports of the block, so the budgets do not count from them. The chip's tree must be balanced on the means above and not on the clock-tree paths of the timing views, which in release 1.1's views gave 299 to 339 ps (minimum) and 422 to 463 ps (maximum) for ``clk`` at SS by input slew (not read again on release 1.2's views): balanced on the maximum, the neighbours would be clocked about 70 ps late, which the outputs' minimum delay of 0 does not cover. The ``tdo`` flop is the exception, clocked ahead of the ``tck`` mean (section tdo timing). The structure of the tree is given in the floorplan note (Floorplan, section Clock tree).
+Flat timing of the same layout (``scripts/flat_timing.sh``), whose means count rising-edge registers only, gives ``clk`` 345.2, 249.5 and 195.0 ps at the top's registers; the sign-off's ``tck`` mean also counts the falling-edge ``tdo`` flop. The slices' own registers come within 2 ps (SS) and 5 ps (FF) of the top's ``clk`` mean, because the top's trunk is sized against them; they have no ports of the block, so the budgets do not count from them. The hand-off also carries ``ght_top_<corner>.latency``, written with the timing views: the mean ``clk`` arrival at the top's registers with an ideal edge on the pin and no driving cell (312.5, 230.3 and 182.9 ps at SS, TT and FF on run 18's layout), which the flow uses one level up to balance a block against its parent. The chip's tree must be balanced on the means above and not on the clock-tree paths of the timing views, which in release 1.1's views gave 299 to 339 ps (minimum) and 422 to 463 ps (maximum) for ``clk`` at SS by input slew (not read again on release 1.2's views): balanced on the maximum, the neighbours would be clocked about 70 ps late, which the outputs' minimum delay of 0 does not cover. The ``tdo`` flop is the exception, clocked ahead of the ``tck`` mean (section tdo timing). The structure of the tree is given in the floorplan note (Floorplan, section Clock tree).
 
 Port budgets
 ------------

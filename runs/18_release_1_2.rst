@@ -254,8 +254,10 @@ Not checked
   this session, not from a clean checkout, and while CI ran beside part of it.
 - The ``--release`` runs of release 1.2 were started after the record was committed (see the
   README for their verdicts where given).
-- The hand-off views of release 1.2 (``make handoff``) were not written in this run, so the
-  integration notes' figures from the views (input-slew tables of the clock paths) are release 1.1's.
+- ``make handoff`` wrote release 1.2's views after the run (45 s), and their LEFs give every pin
+  inside the outline (``tck`` at ``RECT 223.152 209.436 223.176 209.52`` against ``SIZE 335.232 BY
+  209.52``). The integration notes' input-slew tables of the clock paths were not read again from
+  them and are release 1.1's.
 - DRC is judged on the sign-off's sample of windows (36 in the slice, 143 at the top).
 - Figures through the register files, and power and drop, rest on their typical-only views and are
   estimates.
