@@ -254,7 +254,9 @@ Not checked
   this session, not from a clean checkout, and while CI ran beside part of it.
 - The ``--release`` runs of release 1.2 were started after the record was committed (e31988a), in the
   same build folder, the two side by side. The slice's gave ``SIGNOFF PASS ght_slice: 29 passed``,
-  with ``record 22 of 22 items passed``; the README gives the top's where it finished.
+  with ``record 22 of 22 items passed``. The top's failed ``levels`` (``fail ght_slice: no run of its
+  own has judged this GDS``), because it started while the slice's run had emptied its folder; the
+  two must run one after the other. The top's ``--release`` is still to be made.
 - ``make handoff`` wrote release 1.2's views after the run (45 s), and their LEFs give every pin
   inside the outline (``tck`` at ``RECT 223.152 209.436 223.176 209.52`` against ``SIZE 335.232 BY
   209.52``). The integration notes' input-slew tables of the clock paths were not read again from
