@@ -36,8 +36,11 @@ set_load 5 [all_outputs]
 
 # APB requests enter the core through the request toggle synchronizer. The index and write data are
 # loaded with the toggle and held until the acknowledge returns.
+# The hold cut starts at the APB flops alone. In shift the five top chains that start in the APB
+# domain cross into clk through a lockup latch, with no synchronizer, so the latch's hold into its
+# clk flop stays checked.
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -edge_triggered -clock pclk] -to [get_clocks clk]
 
 # APB responses return through the acknowledge and core-up synchronizers. The read data is loaded in
 # the core before the acknowledge toggles and is sampled once the synchronized acknowledge is seen.
@@ -137,11 +140,13 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
-# Five top chains start in the APB domain, so their scan inputs reach pclk flops. The tester shifts
-# every chain on one shift clock, so these inputs are bounded by the core period of the mode (the shift
-# period in shift) rather than by the 1111 ps of the functional clk to pclk crossing. Outside shift the
-# scan enable is low and no path from scan_in reaches a flop. Scan flops replace the plain ones after
-# the floorplan, so the synthesized netlist has no path to bound and the bound waits for them.
+# Five top chains start in the APB domain, so their scan inputs reach pclk flops, and scan_en reaches
+# the scan enables and clock gates of the APB domain. The tester shifts every chain on one shift clock
+# and changes scan_en at that clock, so these inputs are bounded by the core period of the mode (the
+# shift period in shift) rather than by the 1111 ps of the functional clk to pclk crossing. Outside
+# shift scan_en is held low and no path from scan_in reaches a flop. Scan flops replace the plain ones
+# after the floorplan, so the synthesized netlist has no path from scan_in and that bound waits for them.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en] -to [get_clocks pclk]
 if { [llength [get_pins -quiet */SI]] > 0 } {
   set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_in*] -to [get_clocks pclk]
 }

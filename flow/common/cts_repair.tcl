@@ -88,8 +88,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# scan_en changes only while the clock runs at the shift period, and sign-off holds it constant in
-# every mode. Its setup at the functional period is left out of repair, its hold is kept.
+# scan_en changes only while the clock runs at the shift period, and the shift mode of the sign-off
+# times it there. Its setup at the functional period is left out of repair, its hold is kept.
 set_false_path -setup -from [get_ports scan_en]
 
 # INPUT HOLD MARGIN
