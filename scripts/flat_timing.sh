@@ -157,6 +157,7 @@ references = set()
 boundary_rows = []
 problems = []
 tdo_rows = []
+shift_rows = []
 for mode in modes:
     for corner, tag in CORNERS:
         log = out / f"{mode}_{corner}.log"
@@ -192,6 +193,15 @@ for mode in modes:
                 tdo_rows.append([f"``{mode}``", tag, check, f"{tdo[0][1]:.1f}"])
             else:
                 problems.append(f"{mode} {corner} {check}: no tdo path in the report")
+            if mode == "shift":
+                for source, name in (("scan_en", "``scan_en``"), ("lockup", "lockup latches")):
+                    found = paths(Path(f"{prefix}.{source}.rpt").read_text()) \
+                        if Path(f"{prefix}.{source}.rpt").exists() else []
+                    if not found:
+                        problems.append(f"{mode} {corner} {check}: no path from the {name} in shift")
+                        continue
+                    slack, start, end, _ = min(found)
+                    shift_rows.append([name, tag, check, f"``{end}``", f"{slack:.1f}"])
             crossing = paths(Path(f"{prefix}.boundary.rpt").read_text())
             if crossing:
                 slack, start, end, _ = min(crossing)
@@ -276,6 +286,12 @@ lines += ["", "The full paths are in ``MODE_CORNER_CHECK.boundary.rpt`` beside t
           "``tdo`` is launched on the falling edge of ``tck``. It is judged like every other output and "
           "also given here on its own.", ""]
 lines += table(["Mode", "Corner", "Check", "Slack"], tdo_rows)
+if shift_rows:
+    lines += ["", "Scan enable and lockup latches in shift", "---------------------------------------", "",
+              "``scan_en`` changes only at the shift period, so ``shift`` times it against its budget, and the "
+              "lockup latches between the APB and core chains are timed into their ``clk`` flops there. The "
+              "worst path of each:", ""]
+    lines += table(["From", "Corner", "Check", "Endpoint", "Slack"], shift_rows)
 lines += ["", "Result", "------", ""]
 lines += [f"- {problem}" for problem in problems] or ["No negative slack in any mode or corner."]
 report.write_text("\n".join(lines) + "\n")
@@ -285,6 +301,8 @@ for row in rows:
           f"hold wns {row[5]:>8} tns {row[6]:>9} violators {row[7]:>4}")
 for row in tdo_rows:
     print(f"  tdo {row[0].strip('`')} {row[1]} {row[2]} slack {row[3]}")
+for row in shift_rows:
+    print(f"  shift from {row[0].strip('`')} {row[1]} {row[2]} slack {row[4]} at {row[3].strip('`')}")
 for row in arrival_rows:
     print(f"  top means {row[0]}: clk {row[1]}, pclk {row[2]}, tck {row[3]}")
 for row in balance_rows:

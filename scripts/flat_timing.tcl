@@ -55,6 +55,11 @@ foreach {check delay} {setup max hold min} {
   report_checks -path_delay $delay -through $boundary -group_path_count 3 -fields {slew cap fanout} -digits 1 \
     > $prefix.boundary.rpt
   report_checks -path_delay $delay -through $boundary -format end -group_path_count 1 > $prefix.boundary_end.rpt
+  # scan_en and the lockup latches, where shift times them
+  if { $mode eq "shift" } {
+    report_checks -path_delay $delay -from [get_ports scan_en] -digits 1 > $prefix.scan_en.rpt
+    report_checks -path_delay $delay -from [get_cells scan_lockup_*] -digits 1 > $prefix.lockup.rpt
+  }
 }
 
 # Port budgets count from the register nearest the mean arrival, which here includes the slices' registers.

@@ -90,17 +90,18 @@ export POST_CTS_TCL = $(FLOW_DIR)/ght_top/cts_repair.tcl
 # SLICE_CLOCK_FEED_CELLS ahead of the slices' feed while theirs are, each only if it brings the two
 # means closer at the slow corner. The slices' own latency comes from their views
 # (ght_slice_CORNER.latency).
-# The stage stops if the means stay more than TOP_CLOCK_BALANCE_LIMIT ps apart. The slices hold about
-# three quarters of all registers, so a gap of 8 ps moves the top about 6 ps off the flat mean, within
-# FLOW_INPUT_HOLD_MARGIN. The fixed trunk of three
-# BUFx8 of release 1.1 left the top 51 ps late at SS once ECO 1 was in the sources.
+# Flat timing fails the top where its registers' mean comes more than FLOW_INPUT_HOLD_MARGIN after the
+# mean of all registers. The slices hold the share TOP_CLOCK_SLICE_SHARE of the core clock's registers
+# (4 x 7,119 of 37,323 in release 1.2's netlists, 0.763, rounded up), so a gap between the two means
+# puts the top that share of it off the flat mean. The stage therefore stops if the means stay more
+# than FLOW_INPUT_HOLD_MARGIN / TOP_CLOCK_SLICE_SHARE (6.5 ps) apart at any corner.
 export CTS_DETACHED_BLOCKS = ght_slice
 export SLICE_VIEWS_DIR = $(SLICE_VIEWS)
 export SLICE_CLOCK_CELL = BUFx12_ASAP7_75t_L
 export TOP_CLOCK_TRUNK_CELLS = BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export SLICE_CLOCK_FEED_CELLS = BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export TOP_CLOCK_BALANCE_MAX_STAGES = 12
-export TOP_CLOCK_BALANCE_LIMIT = 8
+export TOP_CLOCK_SLICE_SHARE = 0.77
 export SKIP_CTS_REPAIR_TIMING = 1
 # tdo launches on the falling edge of tck against the TAP registers' mean arrival (review finding R12).
 export EARLY_CLOCK_PORT = tck
@@ -125,8 +126,7 @@ export POST_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export HOLD_SLACK_MARGIN = 5
 # Timed flat, the core clock's port delays count from the mean clock arrival over all registers,
 # the slices' included. The core inputs are repaired 5 ps beyond the constraints to cover the top's
-# mean coming after the flat mean: the balance limit of 8 ps (SS) allows about 6 ps at SS and 3 ps
-# at FF, where hold binds. Release 1.1, with a fixed trunk, kept 10 ps.
+# mean coming after the flat mean, which the clock-tree stage bounds by this margin.
 export FLOW_INPUT_HOLD_MARGIN = 5
 export FLOW_INPUT_HOLD_PORTS = link0_req_* link0_rsp_ready link1_req_* link1_rsp_ready mem_req_ready mem_cpl_* \
   scan_in*

@@ -198,11 +198,16 @@ dict for {net_name pins} $by_net {
     buffers; $trunk trunk and $feed feed stages took the gap from [format %.1f $start_gap] ps: [join $line {; }]"
 
   # BALANCE CHECK
-  # The stage stops if the means stay further apart than TOP_CLOCK_BALANCE_LIMIT at the balancing corner.
-  set gap [expr { $slices - $top }]
-  if { abs($gap) > $::env(TOP_CLOCK_BALANCE_LIMIT) } {
-    utl::error FLW 875 [format "%s: slice registers %.1f ps from the top's at %s after %d trunk and %d feed stages,\
-      over the limit of %s ps" $net_name $gap $balance_corner $trunk $feed $::env(TOP_CLOCK_BALANCE_LIMIT)]
+  # The top's mean lies the slices' share of the gap from the flat mean, which flat timing bounds by
+  # the input hold margin at every corner.
+  set limit [expr { $::env(FLOW_INPUT_HOLD_MARGIN) / $::env(TOP_CLOCK_SLICE_SHARE) }]
+  foreach corner $::env(CORNERS) {
+    lassign [clock_balance $net_name $corner] corner_top corner_slices
+    set gap [expr { $corner_slices - $corner_top }]
+    if { abs($gap) > $limit } {
+      utl::error FLW 875 [format "%s: slice registers %.1f ps from the top's at %s after %d trunk and %d feed\
+        stages, over the limit of %.1f ps" $net_name $gap $corner $trunk $feed $limit]
+    }
   }
 }
 
