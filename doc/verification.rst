@@ -49,7 +49,7 @@ Every run has a cycle limit of 400,000 core cycles, and every drain has its own 
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, ``+cycles=N`` the length of the workload window or of a random phase, and ``+trace`` prints one line per transfer for the reference model.
+Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, ``+cycles=N`` the length of each workload window or of a random phase, and ``+trace`` prints one line per transfer for the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      - Review finding
      - Figures and messages
    * - ``workload``
-     - Both links at full rate, ``mem_req_ready`` high, new sequences visiting the slices in turn, half of them multi-request (2 to 6 tokens, split and swapped across links), four sources with credits, completion latency 20 to 60 cycles. After 400 cycles of warm-up, memory requests are counted over an 8,000-cycle window, which must give at least 990 per 1,000 cycles. In-order retries must be zero.
+     - Both links at full rate, ``mem_req_ready`` high, new sequences on random lines that the tracker hashes to its slices, half of them multi-request (2 to 6 tokens, split and swapped across links), four sources with credits, completion latency 20 to 60 cycles. After 400 cycles of warm-up, memory requests are counted in four consecutive windows of 8,000 cycles. Each window's rate is printed, and the lowest gives the figure, which must be at least 990 per 1,000 cycles. In-order retries must be zero. ``+spread=1`` deals the lines to the slices in turn instead.
      - R3, S3
      - ``FIGURE mem_req_per_kcycle``
    * - ``latency``
@@ -96,7 +96,7 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      - R5, S1; slice mutants 7 and 104
      - hold delay, done bracket, ``FIGURE bist_done_capture_cycles``, drain time, ``BIST_STATUS`` with the fault
    * - ``cpl_drop``
-     - Unlisted addresses read zero with ``pslverr``, writes to read-only registers have no effect, four completions for free pending tags are dropped (and one beside a live request), ``CPL_DROP_COUNT`` counts and clears. A three-request sequence is completed last token first, so its ``last`` response returns first, and the line's next sequence sends tokens 4 and 3 while the other two responses are out, then 0 to 2. It must leave in order (``last_response_first``). Then the pending capacity of each slice (``pending_capacity``): with completions held back, 132 single requests of the slice are sent over both links. Exactly 128 memory requests must leave, their pending tags must use every index 0 to 127, and the rest must wait until the completions are released and then issue. ``HASH`` reads back its five bits, and with ``HASH`` = 9 the slice bits of every pending tag follow the shifted fold.
+     - Unlisted addresses read zero with ``pslverr``, writes to read-only registers have no effect, four completions for free pending tags are dropped (and one beside a live request), ``CPL_DROP_COUNT`` counts and clears. A three-request sequence is completed last token first, so its ``last`` response returns first, and the line's next sequence sends tokens 4 and 3 while the other two responses are out, then 0 to 2. It must leave in order (``last_response_first``). Then the pending capacity of each slice (``pending_capacity``): with completions held back, 132 single requests of the slice are sent over both links. Exactly 128 memory requests must leave, their pending tags must use every index 0 to 127, and the rest must wait until the completions are released and then issue. ``HASH`` reads back its five bits, and with ``HASH`` = 9 the slice bits of every pending tag follow the shifted fold. Then eight cases of a ``HASH`` write with a tag entry held, over all four slices and both links: line L is in slice A under the written shift and in slice B under the new one, and its token 0 without ``last`` has been answered, so slice A holds one entry and no request is outstanding. The write of the new shift must complete with ``pslverr``, and ``HASH`` must still read the old shift. Token 1 with ``last``, sent ten cycles later, must issue from slice A and be answered within 3,000 cycles, and every ``SLICE_STATUS`` must then read zero. The same write must then be carried out, and a single request of L must issue from slice B.
      - R7
      - lines moved by ``HASH``
    * - ``random``
@@ -209,7 +209,7 @@ The sweep also holds a ready slot through many picks, so it shows a slot that lo
 Later writes
 ~~~~~~~~~~~~
 
-A pick sees at most two candidates in these events. A replay wins the issue register over an arrival, and each issue wakes at most one slot, so the wake loop keeps four lines running. A further line starts only in a gap of the loop, such as the one that P's token 2 leaves by becoming ready one cycle late. We tried events of 16 chains of four tokens, parked in slot order with the tokens shuffled over the slots and all started together, on a scratch build that printed the store's picks. Each of the 1,024 picks of 16 such events had exactly one candidate. In the sweep, P's token 2 is also the last request written before every pick that it meets. An age bit that is right after the write of either of its slots but goes wrong at a later write of a third slot is therefore never read at a pick, which is how slice mutant 13 survived.
+A pick sees at most two candidates in these events. A replay wins the issue register over an arrival, unless the arrival lost to a replay at the last issue, and each issue wakes at most one slot, so the wake loop keeps four lines running. A further line starts only in a gap of the loop, such as the one that P's token 2 leaves by becoming ready one cycle late. We tried events of 16 chains of four tokens, parked in slot order with the tokens shuffled over the slots and all started together, on a scratch build that printed the store's picks. Each of the 1,024 picks of 16 such events had exactly one candidate. In the sweep, P's token 2 is also the last request written before every pick that it meets. An age bit that is right after the write of either of its slots but goes wrong at a later write of a third slot is therefore never read at a pick, which is how slice mutant 13 survived.
 
 The third pass of ``slot_age`` repeats the shuffled event with four more tokens on each chain (late tokens), which park while the chains run:
 
@@ -257,16 +257,16 @@ Negative test
    * - Damage
      - First messages
    * - ``swap``: two memory requests of one line exchange places
-     - ``order: source 3 line 17800a4ac token 1 issued, 0 expected``
+     - ``order: source 2 line 2ccdfb9b8 token 1 issued, 0 expected``
    * - ``drop``: one response removed
-     - ``bench counts 8574 answered, the model counts 8573``; ``1 requests unanswered at the end``
+     - ``tag 1/001 sent while unanswered``; ``bench counts 32671 answered, the model counts 32670``
    * - ``retry``: one issued request loses its memory request and completion and is answered RETRY
-     - ``order: source 3 line 0ffad338a token 1 issued, 0 expected``; ``bench counts 0 retry, the model counts 1``
+     - ``bench counts 32671 okay, the model counts 32670``; ``bench counts 0 retry, the model counts 1``
 
 Results
 -------
 
-Results against the RTL, with the two-state simulator (version in ``tools/README.rst``) at ``+period_ns=1.111`` and ``TRACKED_LINES`` = 38. The build takes four to six minutes on two threads, and all runs together take about 17 seconds with ``+trace`` (``slot_age`` 9.4 seconds of it without). The builds with the planted fault in ``bist`` took about 15 seconds for the twelve runs with ``+trace``, 8 of them in ``slot_age``. Every run also passes the model check.
+Results against the RTL, with the two-state simulator (version in ``tools/README.rst``) at ``+period_ns=1.111`` and ``TRACKED_LINES`` = 38. The build takes four to six minutes on two threads, and all runs together take 17 to 20 seconds with ``+trace`` (``slot_age`` 9.4 seconds of it without). The builds with the planted fault in ``bist`` took about 15 seconds for the twelve runs with ``+trace``, 8 of them in ``slot_age``. Every run also passes the model check.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +278,8 @@ Results against the RTL, with the two-state simulator (version in ``tools/README
      - Notes
    * - ``workload``
      - pass
-     - 1.1
-     - 997 memory requests per 1,000 cycles, no retry
+     - 2.5
+     - lowest window 990 memory requests per 1,000 cycles (windows 990, 993, 993, 993), no retry
    * - ``latency``
      - pass
      - 0.3
@@ -315,7 +315,7 @@ Results against the RTL, with the two-state simulator (version in ``tools/README
    * - ``cpl_drop``
      - pass
      - 0.4
-     - 32 of 40 lines moved by ``HASH`` = 9; 128 memory requests per slice with completions held, every pending index used
+     - 26 of 40 lines moved by ``HASH`` = 9; 128 memory requests per slice with completions held, every pending index used; 8 ``HASH`` writes with an entry held refused
    * - ``random +seed=1``
      - pass
      - 1.4
@@ -575,6 +575,6 @@ Limits
 - The pins cannot tell whether a pair in the oldest-first sweep was ordered by age at the pick or by the replay going ahead of an in-order request. The check holds under both rules and fails for a pick by index or wake order.
 - ``slot_age`` never makes slot 63 the young slot, and slot 62 never meets slot 63 as the younger slot, since slot 63 is then always the spare. Within one event the young slot does not meet the spare slot, the first chain slots woken before P's token 2 is ready, or the chain slots that leave after the first chain ends. Pairs of chain slots are met only with the lower slot older, and an age fault that favours the younger of two chain slots is seen only when the older one had waited. 3,941 to 3,947 of the 4,032 ordered pairs are met per slice. The pass with later writes takes each young slot in two slices only and meets 1,814 to 1,887 ordered pairs per slice after a later write (seeds 1 to 4), so a fault like mutant 13 in one slice is caught only for the young slots of that slice, and no pick ever has more than two candidates.
 - The ingress capacity is checked for equality between links and spacings and against the 64 requests of the buffer. The interface does not state the full count (79 here).
-- The sustained figure depends on the spread of lines over the slices. With uniformly random lines instead of lines visiting the slices in turn (``+spread=0``), the link FIFOs block behind a busy slice more often and the figure falls to 989 to 993 over seeds 1 to 3 (994 to 996 with the spread).
+- Over seeds 1 to 16 the lowest window of ``workload`` gives 986 to 992, and 9 of the 16 seeds fall below 990. With lines dealt to the slices in turn (``+spread=1``) it gives 992 to 994.
 - Counter saturation at 0xFFFFFFFF is not reached.
 - The run at 24 and 40 entries needs a build with another ``TRACKED_LINES``. The bench reads E from ``CAPACITY`` and sizes its credits and the reserve test from it.

@@ -283,7 +283,11 @@ class Tracker:
         return 0, True
 
     def write(self, address, data):
+        """Returns pslverr."""
         if address == ADDR_HASH:
+            # an open sequence would go on in another slice, away from its entry
+            if any(home.entries for home in self.slices):
+                return True
             self.hash = data & 0x1F
         elif address == ADDR_STALE:
             self.stale_count = 0
@@ -528,6 +532,8 @@ class TraceChecker:
     def on_apb(self, write, address, data, error, quiet):
         settled = quiet >= SETTLED_CYCLES and not self.in_reset
         if write:
+            if address == ADDR_HASH and settled:
+                self.check_hash_write(error)
             if not error:
                 self.model.write(address, data)
                 if address == ADDR_STALE:
@@ -563,6 +569,14 @@ class TraceChecker:
             if not low <= entries <= high or (data >> 8) & 0x7F != slots or (data >> 16) & 0xFF != pending:
                 self.error(f"SLICE_STATUS{home} {data:08x}, expected entries {low}..{high} slots {slots} "
                            f"pending {pending}")
+
+    def check_hash_write(self, error):
+        """A settled HASH write is refused exactly when some slice holds a tag entry."""
+        held = [self.slice_state(home)[:2] for home in range(SLICES)]
+        if not error and any(low > 0 for low, _ in held):
+            self.error("HASH write carried out while a slice holds a tag entry")
+        elif error and all(high == 0 for _, high in held):
+            self.error("HASH write refused with no tag entry held")
 
     def predict(self, item):
         """Outcome of a request that arrives at a settled design: 'issue', 'retry' or 'error' (None if unsure)."""
@@ -885,6 +899,24 @@ def self_test():
             events = tracker.request(Request(0, 0, line * 16 + token, lines[line], token, token == 9))
             retried += sum(1 for e in events if e[0] == "rsp" and e[1] == STATUS_RETRY)
     assert retried == 72 - SLOTS and tracker.retry_slot_count == retried
+
+    # HASH is refused while an open sequence holds its entry, so token 1 stays with it
+    tracker.reset()
+    line_l = 0x3
+    old_slice, new_slice = slice_of(line_l, 0), slice_of(line_l, 1)
+    assert old_slice != new_slice
+    assert not tracker.write(ADDR_HASH, 0)
+    events = tracker.request(Request(0, 4, 20, line_l, 0, False))
+    assert tracker.completion(events[0][1], 0, 0x55)[3] == 0x55
+    assert tracker.slices[old_slice].status() == 1
+    assert tracker.write(ADDR_HASH, 1) and tracker.read(ADDR_HASH) == (0, False)
+    events = tracker.request(Request(0, 4, 21, line_l, 1, True))
+    assert [(e[0], e[1] >> 7) for e in events] == [("mem", old_slice)]
+    assert tracker.completion(events[0][1], 0, 0)[2].token == 1
+    assert all(home.status() == 0 for home in tracker.slices)
+    assert not tracker.write(ADDR_HASH, 1) and tracker.read(ADDR_HASH) == (1, False)
+    events = tracker.request(Request(0, 4, 22, line_l, 0, True))
+    assert events[0][1] >> 7 == new_slice
 
     # header layouts
     sample = Request(0xA, 0x5, 0xABC, 0x2_3456_789A, 0xC3, True)

@@ -42,20 +42,23 @@ for size in "${sizes[@]}"; do
     tail -20 "$out/build.log"
     echo "FAIL sweep: TRACKED_LINES=$size did not build"
     status=1
-    summary+=("$size|-|-|-|build failed")
+    summary+=("$size|-|-|-|-|build failed")
     continue
   fi
 
   # WORKLOAD
   "$out/obj/bench" +test=workload +period_ns=1.111 > "$out/workload.log" 2>&1 || true
+  # the figure is the lowest of the run's windows
   rate=$(sed -nE 's/^FIGURE mem_req_per_kcycle ([0-9]+).*/\1/p' "$out/workload.log" | tail -n 1)
+  windows=$(sed -nE 's/^workload: memory requests per 1000 cycles in .* cycles: (.*)/\1/p' "$out/workload.log" \
+    | tail -n 1 | tr ' ' ',')
   inorder=$(sed -nE 's/^workload: .* ([0-9]+) in-order retried.*/\1/p' "$out/workload.log" | tail -n 1)
   early=$(sed -nE 's/^workload: .* ([0-9]+) early requests retried.*/\1/p' "$out/workload.log" | tail -n 1)
   grep -E '^(FIGURE|workload:|BENCH)' "$out/workload.log" | sed 's/^/  /' || true
 
   verdict=PASS
-  if [ "$(grep -v '^- ' "$out/workload.log" | tail -n 1)" != "BENCH PASS" ] \
-     || grep -q -e 'BENCH FAIL' -e '%Error' "$out/workload.log"; then
+  if [ "$(grep -v "^$SIM_TWOSTATE_CLOSING" "$out/workload.log" | tail -n 1)" != "BENCH PASS" ] \
+     || grep -q -e 'BENCH FAIL' -e "$SIM_TWOSTATE_ERROR" "$out/workload.log"; then
     verdict="FAIL (bench)"
   elif [ -z "$rate" ] || [ "$rate" -lt "$min_rate" ]; then
     verdict="FAIL (rate)"
@@ -63,17 +66,18 @@ for size in "${sizes[@]}"; do
     verdict="FAIL (in-order retries)"
   fi
   [ "$verdict" = PASS ] || status=1
-  summary+=("$size|${rate:--}|${early:--}|${inorder:--}|$verdict")
+  summary+=("$size|${rate:--}|${windows:--}|${early:--}|${inorder:--}|$verdict")
 done
 
-printf '%-14s %-20s %-14s %-16s %s\n' TRACKED_LINES mem_req_per_kcycle early_retries in_order_retries verdict
+printf '%-14s %-20s %-20s %-14s %-16s %s\n' TRACKED_LINES mem_req_per_kcycle windows early_retries in_order_retries \
+  verdict
 for line in "${summary[@]}"; do
-  IFS='|' read -r size rate early inorder verdict <<< "$line"
-  printf '%-14s %-20s %-14s %-16s %s\n' "$size" "$rate" "$early" "$inorder" "$verdict"
+  IFS='|' read -r size rate windows early inorder verdict <<< "$line"
+  printf '%-14s %-20s %-20s %-14s %-16s %s\n' "$size" "$rate" "$windows" "$early" "$inorder" "$verdict"
 done
 
 if [ $status -eq 0 ]; then
-  echo "PASS sweep: workload passes with at least $min_rate memory requests per 1000 cycles at TRACKED_LINES ${sizes[*]}"
+  echo "PASS sweep: workload passes with at least $min_rate memory requests per 1000 cycles in every window at TRACKED_LINES ${sizes[*]}"
 else
   echo "FAIL sweep: see build/checks/sweep"
 fi

@@ -70,20 +70,19 @@ stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
 
 # RESETS
-# In func each reset port enters a two-stage synchronizer of its own clock. Test mode bypasses the
-# synchronizers so that the tester drives the resets, and in mbist the BIST hold keeps the core in
-# reset until rst_n ends it.
+# With test mode off (func and mbist) each reset port enters a two-stage synchronizer of its own
+# clock. Test mode bypasses the synchronizers so that the tester drives the resets.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func"]
+modes = ["func", "mbist"]
 reason = "each reset port enters a two-stage synchronizer of its own clock, and reaches no register otherwise; its gates at the handshake outputs reach ports only"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
-modes = ["shift", "capture", "mbist"]
-reason = "the tester drives the resets through the synchronizer bypass in test mode, and a BIST run keeps the core in reset until rst_n"
+modes = ["shift", "capture"]
+reason = "the tester drives the resets through the synchronizer bypass in test mode"
 
 [[crossing]]
 scheme = "other"
@@ -109,8 +108,8 @@ reason = "the acknowledge toggle and the core reset state enter the APB clock th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.response_data*"]
-reason = "the read data is loaded before the acknowledge toggles and is taken after the synchronized acknowledge"
+from = ["u_apb_regs.response_data*", "u_apb_regs.response_error*"]
+reason = "the read data and the refusal of a HASH write are loaded before the acknowledge toggles and are taken after the synchronized acknowledge"
 
 # TAP AND BIST
 [[crossing]]

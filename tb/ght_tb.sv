@@ -257,7 +257,7 @@ module ght_tb;
   int gen_split_pct = 70;
   int gen_swap_pct = 30;
   int gen_pool = 0;            // 0 for fresh random lines, else a pool of this many lines
-  bit gen_spread = 1'b0;       // new sequences visit the slices in turn
+  bit gen_spread = 1'b0;       // new sequences deal their lines to the slices in turn
   int gen_reverse_pct = 0;     // sequences sent last token first on one link
   int gen_defer = 0;           // token 0 of reversed sequences held back until this many wait
   int gen_slice = -1;          // all new lines in this slice
@@ -311,9 +311,11 @@ module ght_tb;
   int quiet_cycles = 0;
   int hold_violations = 0;
   int reset_edge_offers = 0;       // requests and completions offered at the first edges of a reset
+  localparam int WORKLOAD_WINDOWS = 4;
   longint window_start = -1;
   longint window_end = -1;
-  int window_mem = 0;
+  int window_length = 1;
+  int window_mem[WORKLOAD_WINDOWS];
 
   // REPORTING
   // $finish ends the run only at the end of the time step, so later checks are silenced here.
@@ -563,7 +565,7 @@ module ght_tb;
     reqs[id].ptag = header.ptag;
     by_serial.delete(serial);
     mem_count++;
-    if (cycle >= window_start && cycle < window_end) window_mem++;
+    if (cycle >= window_start && cycle < window_end) window_mem[(cycle - window_start) / window_length]++;
     latency = int'(cycle - reqs[id].accept_cycle);
     if (latency > max_latency) max_latency = latency;
     if (reqs[id].pred_issued && latency > max_inorder_latency) max_inorder_latency = latency;
@@ -1310,8 +1312,13 @@ module ght_tb;
   endtask
 
   // WORKLOAD
+  // Lines are drawn at random and the tracker hashes them. +spread=1 deals them to the slices in turn
+  // instead, which no hashing tracker sees.
   task automatic test_workload(int window);
     int spread;
+    int lowest;
+    int rate;
+    string rates;
     gen_sources = 4;
     set_credits(gen_sources);
     gen_single_pct = 50;
@@ -1319,22 +1326,34 @@ module ght_tb;
     gen_split_pct = 60;
     gen_swap_pct = 30;
     gen_depth = 16;
-    gen_spread = 1'b1;
+    gen_spread = 1'b0;
     if ($value$plusargs("spread=%d", spread)) gen_spread = spread != 0;
     cpl_latency_min = 20;
     cpl_latency_max = 60;
     cpl_status_pct = 2;
     gen_on = 1'b1;
     wait_cycles(400);
+
+    // consecutive windows, the lowest giving the figure
+    window_mem = '{default: 0};
+    window_length = window;
     window_start = cycle;
-    window_end = cycle + window;
-    wait_cycles(window + 1);
+    window_end = cycle + WORKLOAD_WINDOWS * window;
+    wait_cycles(WORKLOAD_WINDOWS * window + 1);
     gen_on = 1'b0;
-    $display("FIGURE mem_req_per_kcycle %0d", (window_mem * 1000) / window);
+    lowest = 0;
+    rates = "";
+    foreach (window_mem[k]) begin
+      rate = (window_mem[k] * 1000) / window;
+      if (k == 0 || rate < lowest) lowest = rate;
+      rates = {rates, $sformatf(" %0d", rate)};
+    end
+    $display("workload: memory requests per 1000 cycles in %0d windows of %0d cycles:%s", WORKLOAD_WINDOWS, window,
+             rates);
+    $display("FIGURE mem_req_per_kcycle %0d", lowest);
     $display("workload: %0d memory requests in %0d cycles, %0d early requests retried, %0d in-order retried",
-             window_mem, window, early_retry_count, inorder_retry_count);
-    if (window_mem * 1000 < 990 * window) fail($sformatf("throughput %0d per 1000 cycles is below 990",
-                                                         (window_mem * 1000) / window));
+             window_mem.sum(), WORKLOAD_WINDOWS * window, early_retry_count, inorder_retry_count);
+    if (lowest < 990) fail($sformatf("throughput %0d per 1000 cycles in the lowest window is below 990", lowest));
   endtask
 
   // LATENCY
@@ -1711,7 +1730,7 @@ module ght_tb;
   endfunction
 
   // SLOT AGE AFTER LATER WRITES
-  // A pick sees at most two candidates, since a replay wins the issue register and a chain can start
+  // A pick sees at most two candidates, since a replay wins the issue register (an arrival wins only after it lost once) and a chain can start
   // only in a gap of the wake loop. In the sweep these are P's token 2 and one chain slot, and no slot
   // is written between P's token 2 and its picks, so an age bit that a later write of a third slot
   // corrupts is never read. The third pass adds LATE_TOKENS tokens to each chain, which park while the
@@ -2822,10 +2841,120 @@ module ght_tb;
     wait_idle(2000, "hashed lines");
     $display("HASH 9: %0d of 40 lines moved to another slice", moved);
     if (moved < 10) fail("too few lines moved by HASH for a meaningful check");
+    hash_entry_held();
     apb_write(ADDR_HASH, 32'h0);
     traffic_mix(100, 100, 100);
     gen_on = 1'b1;
     wait_cycles(300);
+  endtask
+
+  // HASH WRITE WITH AN ENTRY HELD
+  // Line L is in slice A under the old shift and in slice B under the new one. Its sequence is left
+  // open with token 0 answered, so no request is outstanding but slice A holds its entry. The write
+  // of the new shift must then be refused, and token 1 must still be served by slice A.
+  localparam int HASH_CASES = 8;
+  localparam int HASH_ANSWER_LIMIT = 3000;
+  localparam int HASH_QUIET = 40;   // beyond the reference model's settled reads
+
+  task automatic hash_entry_held();
+    logic [4:0] old_shift;
+    logic [4:0] new_shift;
+    logic [LINE_W-1:0] line;
+    logic [3:0] source;
+    logic [31:0] hash_read;
+    logic [31:0] status_old;
+    logic [31:0] status_new;
+    logic [31:0] unused;
+    int old_slice;
+    int new_slice;
+    int counts [SLICES];
+    int none [SLICES];
+    int first;
+    int second;
+    int single;
+    int waited;
+    int tries;
+    bit error;
+    bit aborted;
+    string text;
+
+    gen_on = 1'b0;
+    req_valid_pct = 100;
+    rsp_ready_pct = 100;
+    mem_ready_mode = 0;
+    cpl_latency_min = 2;
+    cpl_latency_max = 6;
+    cpl_status_pct = 0;
+    wait_idle(2000, "before the HASH cases");
+    none = '{default: 0};
+
+    for (int index = 0; index < HASH_CASES; index++) begin
+      // a line that the new shift moves out of slice index % SLICES
+      tries = 0;
+      do begin
+        if (++tries > 1000) fail("bench error: no line found that the new HASH moves");
+        old_shift = 5'(rand32());
+        new_shift = 5'(rand32());
+        line = rand_line();
+        old_slice = int'(slice_of(line, old_shift));
+        new_slice = int'(slice_of(line, new_shift));
+      end while (old_slice != index % SLICES || old_slice == new_slice);
+      source = 4'(urange(0, 15));
+      text = $sformatf("HASH case %0d (source %0d line %09h, HASH %0d to %0d, slice %0d to %0d)", index, source,
+                       line, old_shift, new_shift, old_slice, new_slice);
+      apb_write(ADDR_HASH, 32'(old_shift));
+
+      // open sequence, nothing outstanding
+      first = send(index % 2, source, line, 0, 1'b0, STATUS_OKAY);
+      wait_answered(first, 200);
+      wait_cycles(HASH_QUIET);
+      counts = none;
+      counts[old_slice] = 1;
+      check_slice_status({text, ", token 0 answered"}, counts, none);
+
+      apb_access(1'b1, ADDR_HASH, 32'(new_shift), unused, error, aborted);
+      if (aborted) fail("APB write abandoned without presetn");
+      // The bench follows a write that was carried out, so that its effect on token 1 shows below.
+      if (!error) hash_shadow = new_shift;
+      wait_cycles(10);
+      second = send((index / 2) % 2, source, line, 1, 1'b1, STATUS_OKAY);
+      apb_read(ADDR_HASH, hash_read);
+
+      waited = 0;
+      while (reqs[second].state != ST_ANSWERED && waited < HASH_ANSWER_LIMIT) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (reqs[second].state != ST_ANSWERED) begin
+        apb_read(ADDR_SLICE_STATUS + 12'(4 * old_slice), status_old);
+        apb_read(ADDR_SLICE_STATUS + 12'(4 * new_slice), status_new);
+        fail($sformatf("%s: token 1 not answered %0d cycles after the HASH write (pslverr %0d, HASH reads %0d, %s)",
+                       text, HASH_ANSWER_LIMIT, error, hash_read,
+                       $sformatf("SLICE_STATUS%0d %08h, SLICE_STATUS%0d %08h", old_slice, status_old, new_slice,
+                                 status_new)));
+      end
+      if (!error) fail($sformatf("%s: HASH write with an entry held completed without pslverr", text));
+      if (hash_read != 32'(old_shift))
+        fail($sformatf("%s: HASH reads %0d after the refused write, expected %0d", text, hash_read, old_shift));
+      if (int'(reqs[second].ptag[8:7]) != old_slice)
+        fail($sformatf("%s: token 1 issued by slice %0d, its entry is in slice %0d", text, reqs[second].ptag[8:7],
+                       old_slice));
+      wait_idle(500, "HASH case");
+      wait_cycles(HASH_QUIET);
+      check_empty({text, ", sequence closed"});
+
+      // with no entry held the write is carried out, and the line is served by the new slice
+      apb_write(ADDR_HASH, 32'(new_shift));
+      apb_expect(ADDR_HASH, 32'(new_shift), '1, {text, ", HASH after the sequence closed"});
+      single = send(1 - index % 2, source, line, 0, 1'b1, STATUS_OKAY);
+      wait_answered(single, 200);
+      if (int'(reqs[single].ptag[8:7]) != new_slice)
+        fail($sformatf("%s: new sequence issued by slice %0d, expected %0d", text, reqs[single].ptag[8:7],
+                       new_slice));
+      wait_idle(500, "HASH case, new sequence");
+    end
+    $display("HASH written with an entry held: %0d writes refused, each line served by its old slice, then its new one",
+             HASH_CASES);
   endtask
 
   // The controller completes a three-request sequence last token first. The next sequence of the line

@@ -69,6 +69,9 @@ module ght_apb_regs (
   logic register_write;
   logic [31:0] register_value;
   logic [31:0] response_data;
+  logic response_error;
+  logic tags_held;
+  logic hash_write;
   logic response_clk;
   logic [COUNTERS-1:0][31:0] counter_value;
 
@@ -141,7 +144,7 @@ module ght_apb_regs (
           if (ack_level == request_toggle) begin
             link_state <= RESPOND;
             pready_reg <= 1'b1;
-            pslverr_reg <= access_error;
+            pslverr_reg <= access_error || response_error;
           end
         end
         RESPOND: begin
@@ -244,13 +247,25 @@ module ght_apb_regs (
 
   always_ff @(posedge response_clk) begin
     response_data <= register_read ? register_value : '0;
+    response_error <= hash_write && tags_held;
   end
 
   // HASH
+  // A write while any slice holds a tag entry is refused, since an open sequence would then continue
+  // in another slice, behind an entry that waits for it in the old one.
+  always_comb begin
+    tags_held = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      tags_held = tags_held || (slice_entries[slice] != '0);
+    end
+  end
+
+  assign hash_write = register_write && (request_index == HASH);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       hash_shift <= '0;
-    end else if (register_write && (request_index == HASH)) begin
+    end else if (hash_write && !tags_held) begin
       hash_shift <= request_data;
     end
   end
