@@ -118,7 +118,7 @@ Slice data flow
    * - ``ght_pending_table``
      - 128 issued requests in one 128x64 macro with a free list; its index and the slice number form the tag that the completion returns
    * - ``ght_issue``
-     - decides in order, early, stale or retry, and chooses between a replay and a new arrival (the replay wins)
+     - decides in order, early, stale or retry, and chooses between a replay and a new arrival (the replay wins, unless the arrival lost to a replay at the last issue)
    * - ``ght_completion``
      - reads the pending entry, builds the response and merges it with the RETRY and ERROR responses
 
@@ -129,7 +129,7 @@ A request issues when it enters the slice issue register. That is the only commi
 - A slot is written ready if its token equals its entry's next expected token at the time of the write, which covers a wake that came while the request waited between lookup and write.
 - A ``last`` issue frees its entry and sends no wake. A freed entry is not allocated again in the cycle in which it is freed.
 
-Wake is the slice's critical loop. When a tracked line issues token t, the next cycle compares (entry, t+1) against all 64 slots and picks the oldest ready slot by the age matrix. The pick is registered, the macros are read on the following edge into a replay register, and the replay enters the issue register on the edge after that, four cycles after its predecessor. The replay register keeps the macros' typical-only output timing away from the issue register and the pending-table write. The replay's pick, read and replay registers hold while the issue register is full.
+Wake is the slice's critical loop. When a tracked line issues token t, the next cycle compares (entry, t+1) against all 64 slots and picks the oldest ready slot by the age matrix. The pick is registered, the macros are read on the following edge into a replay register, and the replay enters the issue register on the edge after that, four cycles after its predecessor. The replay register keeps the macros' typical-only output timing away from the issue register and the pending-table write. The replay's pick, read and replay registers hold while the issue register is full or an in-order arrival that lost at the last issue goes first.
 
 Ordering rule
 -------------

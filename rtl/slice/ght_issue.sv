@@ -124,6 +124,8 @@ module ght_issue
   logic accept;
 
   logic issue_candidate;
+  logic replay_first;                       // no decision lost at the last issue
+  logic replay_select;
   logic issue_ready;
   logic issue_take;
   logic [ISSUE_W-1:0] issue_in;
@@ -190,7 +192,7 @@ module ght_issue
   // A parked request always leaves in the cycle after its decision. Its decision
   // counted the write in progress, so the store has a free slot for it.
   assign decision_issue = decision_valid && (decision_kind == KIND_ISSUE);
-  assign decision_take = issue_take && !replay_valid;
+  assign decision_take = issue_take && !replay_select;
 
   always_comb begin
     case (decision_kind)
@@ -272,17 +274,28 @@ module ght_issue
   end
 
   // ISSUE SELECT
-  // A replay wins over the decision register. Entry into the issue register is the
-  // commit point of the request, and it needs a free pending entry.
+  // A replay wins over an in-order decision, except that a decision which lost at the last issue
+  // goes next. A decision that always lost to replays would hold the slice input and with it both
+  // links' requests for the other slices. Entry into the issue register is the commit point of the
+  // request, and it needs a free pending entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_first <= 1'b1;
+    end else if (issue_take) begin
+      replay_first <= !(replay_select && decision_issue);
+    end
+  end
+
+  assign replay_select = replay_valid && (replay_first || !decision_issue);
   assign replay_request = req_hdr_t'({1'b0, replay_header[REQ_HDR_W-2:0]});
   assign replay_link = replay_header[REQ_HDR_W-1];
   assign unused_fields = ^{decision_hdr.reserved, replay_request.reserved};
   assign issue_candidate = replay_valid || decision_issue;
   assign issue_take = issue_candidate && issue_ready && pending_free;
-  assign replay_take = issue_take && replay_valid;
+  assign replay_take = issue_take && replay_select;
 
   always_comb begin
-    if (replay_valid) begin
+    if (replay_select) begin
       issue_in = {replay_data, replay_request.line, pending_index, replay_request.opcode};
     end else begin
       issue_in = {decision_data, decision_hdr.line, pending_index, decision_hdr.opcode};
@@ -292,7 +305,7 @@ module ght_issue
   // PENDING ENTRY
   always_comb begin
     pending_hdr = '0;
-    if (replay_valid) begin
+    if (replay_select) begin
       pending_hdr.opcode = replay_request.opcode;
       pending_hdr.source = replay_request.source;
       pending_hdr.tag = replay_request.tag;
@@ -314,9 +327,9 @@ module ght_issue
 
   // COMMIT
   assign commit_valid = replay_take || (decision_take && decision_tracked);
-  assign commit_entry = replay_valid ? (ENTRIES'(1) << replay_entry) : decision_onehot;
-  assign commit_last = replay_valid ? replay_last : decision_hdr.last;
-  assign commit_next = replay_valid ? replay_next : decision_next;
+  assign commit_entry = replay_select ? (ENTRIES'(1) << replay_entry) : decision_onehot;
+  assign commit_last = replay_select ? replay_last : decision_hdr.last;
+  assign commit_next = replay_select ? replay_next : decision_next;
 
   // WAKE
   // The successor of a request that carries last cannot exist, so none is woken.
@@ -330,7 +343,7 @@ module ght_issue
 
   always_ff @(posedge clk) begin
     if (commit_valid) begin
-      wake_entry <= replay_valid ? replay_entry : decision_entry;
+      wake_entry <= replay_select ? replay_entry : decision_entry;
       wake_token <= commit_next;
     end
   end

@@ -144,13 +144,14 @@ module ght_link_ingress (
   logic dec_free;
   logic dec_load;
   logic hold_load;
+  logic swap;
 
   assign dec_full = |dec_valid;
   assign dec_taken = |(dec_valid & dec_ready);
   assign dec_free = !dec_full || dec_taken;
   assign fifo_read = !fifo_empty && (!dec_full || (!hold_valid && !read_valid) || dec_taken);
-  assign dec_load = dec_free && (hold_valid || read_valid);
-  assign hold_load = read_valid && !dec_free;
+  assign dec_load = (dec_free && (hold_valid || read_valid)) || swap;
+  assign hold_load = (read_valid && !dec_free) || swap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,6 +178,7 @@ module ght_link_ingress (
   logic [SLICE_W-1:0] read_slice;
   logic [SLICE_W-1:0] hold_slice;
   logic [SLICE_W-1:0] next_slice;
+  logic [SLICE_W-1:0] dec_slice;
   logic [SLICE_W-1:0] line_slice;
   logic ingress_empty;
 
@@ -202,6 +204,14 @@ module ght_link_ingress (
   end
 
   assign next_slice = hold_valid ? hold_slice : read_slice;
+  assign dec_slice = {dec_valid[3] || dec_valid[2], dec_valid[3] || dec_valid[1]};
+
+  // PASSING
+  // A decode register left waiting at a busy slice trades places with the hold register when that
+  // holds a request for another slice, so a later request of the link can pass it. Two requests for
+  // one slice never trade places, which keeps every line in link order. The hold register is full
+  // only when the decode register is, so no word is read back while they trade.
+  assign swap = dec_full && !dec_taken && hold_valid && !dec_valid[hold_slice];
 
   // HOLD REGISTER
   logic hold_clk;
@@ -216,9 +226,15 @@ module ght_link_ingress (
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_hdr <= read_hdr;
-    hold_data <= read_data;
-    hold_slice <= read_slice;
+    if (hold_valid) begin
+      hold_hdr <= dec_hdr;
+      hold_data <= dec_data;
+      hold_slice <= dec_slice;
+    end else begin
+      hold_hdr <= read_hdr;
+      hold_data <= read_data;
+      hold_slice <= read_slice;
+    end
   end
 
   // DECODE REGISTER
