@@ -128,15 +128,15 @@ Input hold in the flow
 
 The reference register of ``at_mean_arrival`` depends on which registers are counted. The top's own
 sign-off reads the slices as blocks, so it counts the top's registers only; a flat session of the
-whole die counts the slices' registers as well, three quarters of the total, whose clocks arrive
-earlier. At FF the flat reference stood about 27 ps before the top's (191.4 against 218.4 ps), so an
-input path that the top closes with a few ps of hold slack misses flat by about 20 ps. The flow
-therefore repairs the core-clock inputs (die links, channel controller, scan inputs) with their
-minimum input delay lowered by 35 ps (``FLOW_INPUT_HOLD_MARGIN`` in ``flow/ght_top/config.mk``,
-applied in ``flow/common/cts_repair.tcl``). The constraints in ``constraints/`` and the sign-off are
+whole die counts the slices' registers as well, about three quarters of the total. Where the top's
+registers are clocked after the flat mean, an input path that the top closes with a few ps of hold
+slack misses flat by the difference. The flow therefore repairs the core-clock inputs (die links,
+channel controller, scan inputs) with their minimum input delay lowered by 5 ps
+(``FLOW_INPUT_HOLD_MARGIN`` in ``flow/ght_top/config.mk``, applied in ``flow/common/cts_repair.tcl``),
+and the clock-tree stage keeps the top's mean within that margin of the flat mean at every corner
+(floorplan note, section Clock tree). The constraints in ``constraints/`` and the sign-off are
 unchanged; the flow's own reports after the clock tree read the lowered delays, so their hold figures
-at those inputs are 35 ps worse than the sign-off's. A 15 ps margin left 16 input paths failing flat
-by up to 14.3 ps, and the same margin for every path of the top took over 13,000 hold buffers.
+at those inputs are 5 ps worse than the sign-off's.
 
 The tdo conflict
 ~~~~~~~~~~~~~~~~

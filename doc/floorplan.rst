@@ -297,9 +297,11 @@ measured behind a BUFx12 on the slice's clock pin, the cell that drives it at th
 ahead of the side that is early, a trunk ahead of the top's tree (BUFx8, BUFx4 or BUFx2) or a feed
 ahead of the slices' tree (BUFx12, BUFx4 or BUFx2). Each round tries one stage of every cell and keeps
 the one that leaves the smallest gap at SS, and the rounds stop when no stage shrinks the gap. The
-stage fails if the gap stays over 8 ps (``TOP_CLOCK_BALANCE_LIMIT``). The slices hold about three
-quarters of all registers, so 8 ps between the two means moves the top about 6 ps off the flat mean,
-within the flow's input hold margin of 10 ps. Release 1.1's fixed trunk of three BUFx8 was sized on
+stage fails if the gap exceeds 6.5 ps at any corner. The slices hold a share of 0.763 of the core
+clock's registers (4 x 7,119 of 37,323), so a gap between the two means puts the top 0.763 of it off
+the flat mean, which flat timing bounds by the flow's input hold margin of 5 ps. The limit is that
+margin over the share, rounded up to 0.77 (``FLOW_INPUT_HOLD_MARGIN`` and ``TOP_CLOCK_SLICE_SHARE`` in
+``flow/ght_top/config.mk``). Release 1.1's fixed trunk of three BUFx8 was sized on
 one layout, and with ECO 1 in the sources it left the top's registers 51 ps after the slices' (review
 finding T2).
 

@@ -285,6 +285,8 @@ Each budget is the part of the cycle that the path outside the block may take, w
 
 In ``shift`` the core clock runs at 10 ns, but the die-link and controller ports keep their budgets in picoseconds. The specification gives no budget for the scan ports, and we give the tester 30% of the core period in every mode.
 
+``scan_en`` is static in ``func``, ``capture`` and ``mbist``, where the modes hold it. It changes only while the clock runs at the shift period, and ``shift`` times its paths to the scan enables of the scan flops and the test enables of the clock gates against the 3000 ps budget, at both levels and flat. Timed flat at SS, the slowest of them takes SCAN_EN_SETTLE ps from the port to the register, setup and uncertainty included, so ``scan_en`` must have settled at its port SCAN_EN_SETTLE ps before the launch edge of a capture, counted from the mean clock arrival at the registers.
+
 tdo timing
 ~~~~~~~~~~
 
@@ -323,7 +325,7 @@ Each domain has its own active-low reset. The core and APB resets act synchronou
    Resets the tracker's ``clk`` logic: the ingress FIFOs, the slices' tag, slot and pending tables, every skid buffer and arbiter, ``HASH`` and the counters, and the BIST controller with its hold and status. The register files keep their contents, which nothing reads before it is written again. While ``rst_n`` is low, and while the reset holds the core after its release, both request readies, ``mem_cpl_ready``, both response valids and ``mem_req_valid`` are low, and the payload outputs carry no meaning. APB accesses complete with ``pslverr`` and read zero once the APB side has seen the reset, two ``pclk`` edges after the core. ``tdo`` and the TAP are not affected. After release the readies rise, the tables are empty, ``BIST_STATUS`` reads zero and the arbiters start with link 0 and slice 0.
 
 ``presetn``
-   Clears the APB slave's handshake, ``pready``, ``pslverr`` and its read data register. ``pready`` is low while ``presetn`` is low, and ``pready`` and ``pslverr`` are low and ``prdata`` reads zero while the reset holds the APB side, and an access in progress is abandoned without a completion. The core, its registers and the TAP go on. After release the first access waits with ``pready`` low while the handshake with the core settles, and is then answered normally.
+   Clears the APB slave's handshake, ``pready``, ``pslverr`` and its read data register. ``pready`` is low while ``presetn`` is low, ``pslverr`` is low from the second ``pclk`` edge at which ``presetn`` is sampled low and ``prdata`` reads zero from the third, and an access in progress is abandoned without a completion. The core, its registers and the TAP go on. After release the first access waits with ``pready`` low while the handshake with the core settles, and is then answered normally.
 
 ``trst_n``
    Puts the TAP into Test-Logic-Reset at once, with the instruction ``IDCODE``, test mode off, the BIST start request cleared and ``tdo`` low. It must be released while ``tck`` is stopped, so that no TAP register sees the release near an edge. The core, the APB slave and a BIST run in progress are not affected.
@@ -333,7 +335,7 @@ Reset arcs
 
 From release 1.1 the six ``clk`` handshake outputs are low whenever ``rst_n`` is low, and ``pready`` whenever ``presetn`` is low, through a gate at each output (Functional ECO 1). The arcs from the reset ports to these outputs appear in the timing views as combinational arcs. Only the falling arc carries meaning: when the reset is long enough, the gates open onto low registers at release and the outputs do not change.
 
-``rst_n`` must be low over at least four rising edges of a running ``clk``, and ``presetn`` over at least three rising edges of a running ``pclk``, at power-up too. The first edge after the fall may sample it either way, and with a shorter reset the outputs can return to the values from before it.
+``rst_n`` must be low over at least four rising edges of a running ``clk``, and ``presetn`` over at least three rising edges of a running ``pclk``, at power-up too. While ``pclk`` runs, ``rst_n`` must also be low over at least six rising edges of ``pclk``. The first edge after the fall may sample it either way, and with a shorter reset the outputs can return to the values from before it.
 
 The fall of a reset port is taken as asynchronous to the clocks. The constraints bound each arc by one period of its clock less the output's budget, so a neighbour sees the outputs low at every edge one period or more after the fall, wherever the fall lies in the cycle. At the one edge that may follow the fall sooner, it may see the value from before the reset, and the tracker then takes or sends as it would have without the reset, before the reset discards it. A neighbour that asserts ``rst_n`` from a ``clk`` register of its own may instead count on the arc's delay below.
 
@@ -389,7 +391,7 @@ The logic behind the gates goes on until it has followed the reset. A channel co
 
 ``rst_n`` must be asserted together with the channel controller's and the die-link layer's resets, and the requesting dies' ordering points for this tracker must restart with it (Gloxinia-HT specification, section Clocks, resets and modes). A reset of the tracker alone can answer a new request with an old completion, because a pending tag cannot tell the two apart.
 
-An APB access that is in progress learns of a core reset through a two-register ``pclk`` synchronizer. A core reset shorter than one ``pclk`` period can pass unseen by it, and the access is then carried out after the reset against the reset registers.
+An APB access that is in progress learns of a core reset through a two-register ``pclk`` synchronizer, which is why ``rst_n`` must also last six ``pclk`` edges.
 
 At power-up the test-mode bit and the BIST start request of the TAP come up unknown. While ``rst_n`` is still asserted, ``trst_n`` must be asserted, or ``tck`` must run five cycles with ``tms`` high. A start request left high would otherwise start a BIST run at the release of ``rst_n``, and the run would hold the core in reset until the next ``rst_n``. A test-mode bit left high would route ``rst_n`` and ``presetn`` past their synchronizers.
 

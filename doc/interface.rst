@@ -243,7 +243,7 @@ Completion header
      - pending tag of the memory request that this completes
    * - 10:9
      - ``status``
-     - controller status, copied into the response
+     - controller status, copied into the response. The controller never returns 1 (RETRY), which only the tracker gives.
    * - 47:11
      - reserved
      - ignored
@@ -312,7 +312,7 @@ The line picks one of four slices (``slice = fold(line >> HASH)``, where fold is
 
 - A request issues when it enters its slice's issue register. The next expected token then becomes token + 1. When the issued request carries ``last``, its entry is freed instead, and no later request of that line is woken.
 - A parked request is replayed once its token equals its entry's next expected token. Parked requests of different lines that become ready together replay oldest first.
-- A request that needs an entry or a slot and finds none is answered with RETRY and no data. The requester sends it again unchanged. Four entries are kept for in-order token 0 requests, so an early request that misses is retried once only four entries are free. An in-order request never needs a slot.
+- A request that needs an entry or a slot and finds none is answered with RETRY and no data. The requester sends it again unchanged. An early miss that finds no slot takes no entry and is counted in ``RETRY_SLOT_COUNT``; one that also lacks an entry above the reserve is counted in ``RETRY_ENTRY_COUNT``. Four entries are kept for in-order token 0 requests, so an early request that misses is retried once only four entries are free. An in-order request never needs a slot.
 - Credits. Each source die holds credits for open multi-request sequences in each slice, given out by the system software from ``CAPACITY.entries``. The credits of all sources together never exceed ``TRACKED_LINES``. A requester sends a token 0 without ``last`` only while it holds a credit for that slice, and the credit comes back with the response to the sequence's ``last`` request. With credits kept, an in-order request is never retried, and RETRY only limits how many requests can park. Without credits, an in-order token 0 without ``last`` is retried once every entry is taken.
 - The tracker returns exactly one response for every request that it accepts, except for requests discarded by a core reset or a BIST run.
 
@@ -329,13 +329,13 @@ Where requests meet
    * - Same line, different sources
      - independent sequences, order free
    * - Different lines, any source
-     - order free, also within one slice
+     - order free, apart from the round robins of the rows below and of section Same line on both links
    * - A successor arrives one cycle behind its predecessor
      - issues without parking, one cycle behind it
    * - Responses
-     - order free, matched by (source, tag)
-   * - Two requests ready at the issue register of one slice
-     - the replay goes first
+     - order free, matched by (source, tag). A response port held not ready also holds the other link's responses behind it.
+   * - A replay and an in-order request ready at the issue register of one slice
+     - the replay goes first, unless the in-order request lost to a replay at the last issue
    * - Four slices with a memory request ready
      - round robin, one per cycle
    * - Both links with a request for one slice
@@ -386,9 +386,9 @@ Each slice gives out at most one tag entry, one slot and one pending index per c
    * - The last free slot
      - The decision counts the request being parked in that cycle, so an early request decided right behind it finds no slot. It is answered RETRY and counted in ``RETRY_SLOT_COUNT``.
    * - Pending index given out at issue
-     - The lowest free index of the slice. A busy index is never given out, and an index released by a completion is given out again two cycles later at the earliest.
+     - A free index of the slice; which one is free. A busy index is never given out, and an index released by a completion is given out again two cycles later at the earliest.
    * - All 128 pending indices of a slice busy
-     - No request of that slice issues, replays included, until a completion frees an index, and no request is retried for want of one. An in-order request then waits at the decision, and the slice stops taking requests once its input registers are full. Each link's ingress is one FIFO, so requests for other slices queued behind a waiting one on the same link wait too.
+     - No request of that slice issues, replays included, until a completion frees an index, and no request is retried for want of one. An in-order request then waits at the decision, and the slice stops taking requests once its input registers are full. A link's request that waits at a busy slice can be passed by the link's next request when that is for another slice, so requests for other slices keep moving at a reduced rate. They wait too once the next request is for the waiting slice.
    * - A completion's response and a RETRY or ERROR response waiting in one slice at once
      - They take turns. After a core reset the completion's response goes first, and from then on the kind not taken last goes first.
    * - Two completions with one pending tag, one after the other
@@ -414,7 +414,7 @@ BIST start under traffic
    * - Transfers up to and including that edge
      - Ordinary transfers. Requests and completions taken then are discarded with the rest of the state, without a response. Memory requests and responses taken by the neighbours then have left the tracker, and the neighbours discard them when they are reset with it.
    * - Traffic during the run and after it
-     - Every request, response, memory request and completion in flight is discarded without a response, as on ``rst_n``. ``HASH``, the counters and ``SLICE_STATUS`` return to their reset values. APB accesses complete with ``pslverr``. The TAP works, and ``BIST_STATUS`` shows ``running`` until ``done``.
+     - Every request, response, memory request and completion in flight is discarded without a response, as on ``rst_n``. ``HASH``, the counters and ``SLICE_STATUS`` return to their reset values. APB accesses complete with ``pslverr``. The TAP works, and ``BIST_STATUS`` shows ``running`` until ``done``. One capture at the end of a run can show both ``running`` and ``done``, or neither.
    * - ``BIST_START`` during a run
      - Ignored.
    * - ``BIST_START`` after a run, with the hold still set
@@ -458,7 +458,7 @@ Each reset below is asserted alone, with the other two domains running. The edge
      - ``BIST_STATUS`` reads zero.
    * - ``presetn``
      - ``pready``, ``pslverr``, ``prdata``
-     - ``pready`` low from the fall of ``presetn``; ``pslverr`` and ``prdata`` low and zero from the second ``pclk`` edge at which ``presetn`` is sampled low. An access in progress is abandoned and never completes. A write that the slave had taken before then, or at the edges before it (section Resets), is still carried out in the core, which acts on it within a few core cycles at the specified clocks.
+     - ``pready`` low from the fall of ``presetn``; ``pslverr`` low from the second ``pclk`` edge at which ``presetn`` is sampled low, and ``prdata`` zero from the third. An access in progress is abandoned and never completes. A write that the slave had taken before then, or at the edges before it (section Resets), is still carried out in the core, which acts on it within a few core cycles at the specified clocks.
      - The first access waits with ``pready`` low while the handshake with the core settles, and then completes normally.
    * - ``presetn``
      - ``clk`` ports, TAP
@@ -487,6 +487,8 @@ Register updates
      - Each is counted.
    * - ``HASH`` written while requests are outstanding
      - Not allowed. Each ingress takes the new shift only while it is empty, so the two links can send one line to different slices for a while, and the order of that line is then lost.
+   * - ``HASH`` written while a slice holds a tag entry
+     - The write completes with ``pslverr`` and has no effect, even with no request outstanding, because the entry of an open sequence waits for its next token in its slice. A write is carried out once every ``SLICE_STATUS`` reads no entry in use.
 
 Latency and throughput
 ----------------------
@@ -498,7 +500,7 @@ Each link's ingress buffer holds 64 requests. A request port's ready falls when 
 Registers
 ---------
 
-The APB3 slave answers every access after the register access has crossed into the core clock domain and back, which takes about six ``pclk`` cycles. Byte addresses are word aligned. An access to an unlisted address, or any access while the core is in reset or held by BIST, completes with ``pslverr`` high, reads zero and has no effect.
+The APB3 slave answers every access after the register access has crossed into the core clock domain and back. At the specified clocks an access takes four wait states. The first access after ``presetn``, started after the second edge at which ``presetn`` is sampled high, takes up to seven, and the first after a core reset takes up to eight, while the handshake with the core settles. Byte addresses are word aligned. An access to an unlisted address, or any access while the core is in reset or held by BIST, completes with ``pslverr`` high, reads zero and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +551,9 @@ The APB3 slave answers every access after the register access has crossed into t
      - 0
      - [5:0] entries in use, [14:8] slots in use, [23:16] pending entries in use
 
-``HASH`` may be written only while no request is outstanding, since a line then moves to another slice. Registers live in the core clock domain, so a ``presetn`` reset alone leaves them as they are, and a core reset returns them to their reset values.
+A write to ``ID``, ``CAPACITY`` or ``SLICE_STATUS`` completes normally and has no effect. Bits outside the listed fields read zero, and writes to them are ignored. A write of any value clears a counter.
+
+``HASH`` may be written only while no request is outstanding, since a line then moves to another slice. A write while any slice holds a tag entry completes with ``pslverr`` and has no effect. Registers live in the core clock domain, so a ``presetn`` reset alone leaves them as they are, and a core reset returns them to their reset values.
 
 TAP
 ---
@@ -606,7 +610,7 @@ Each clock domain has its own reset port, synchronized inside by two registers o
 - ``pready`` is low whenever ``presetn`` is low, in the same way. ``presetn`` reaches the rest of the APB logic after the second rising edge of ``pclk`` at which it is sampled low, and ``pready`` stays low until the second rising edge at which ``presetn`` is sampled high. An access that starts after that is answered normally, with wait states while the register handshake settles.
 - ``trst_n`` resets the TAP asynchronously.
 
-A reset must be long enough for the logic behind the gated outputs to follow it, so that the outputs return from a reset onto registers that are low. ``rst_n`` must stay low over at least four rising edges of ``clk``, and ``presetn`` over at least three rising edges of ``pclk``, with the clock running; the first edge may sample the falling port either way. At power-up ``clk`` must run for those four edges before ``rst_n`` is released.
+A reset must be long enough for the logic behind the gated outputs to follow it, so that the outputs return from a reset onto registers that are low. ``rst_n`` must stay low over at least four rising edges of ``clk``, and ``presetn`` over at least three rising edges of ``pclk``, with the clock running; the first edge may sample the falling port either way. While ``pclk`` runs, ``rst_n`` must also stay low over at least six rising edges of ``pclk``, so that the APB side sees the core reset before the core leaves it. At power-up ``clk`` must run for those four edges before ``rst_n`` is released.
 
 The gates act on the ports only. Until the core's reset register has loaded the reset, the logic behind the outputs goes on for up to three ``clk`` edges: it may take a request or a completion that the port shows as not ready, or let a response or memory request go that the port shows as not valid. Each of these is discarded by the reset at the third edge and never seen outside. On the APB side, an access whose ``penable`` phase meets a ``pclk`` edge before the slave has followed ``presetn`` may still be carried out in the core, although ``pready`` stays low and the master sees no completion. The master is reset by the same port and abandons the access.
 
