@@ -190,8 +190,11 @@ Each check was made to fail once on a bad input:
      - ``scripts/check_floorplan.py`` on release 1.1's placed top and slice, whose pins straddle the die's edge
      - ``FAIL pin link0_req_hdr[0] spans x 2.736 to 2.754, y -0.019 to 0.019, not inside the die with its edge on the south edge`` and 1,290 more at the top, 805 in the slice
    * - clock balance of the top's tree
-     - the top's clock-tree stage on release 1.2's placement with ``TOP_CLOCK_BALANCE_LIMIT=0.5``
-     - ``[ERROR FLW-0875] clk: slice registers 1.3 ps from the top's at slow after 2 trunk and 0 feed stages, over the limit of 0.5 ps``, which stops the stage
+     - the top's clock-tree stage on release 1.3's placement with ``TOP_CLOCK_SLICE_SHARE=100``, a limit of 0.05 ps
+     - ``[ERROR FLW-0875] clk: slice registers -3.1 ps from the top's at slow after 2 trunk and 0 feed stages, over the limit of 0.0 ps``, which stops the stage
+   * - ``scan_en`` and lockup latches in flat shift timing
+     - ``scripts/flat_timing.sh --modes shift --name badsdc --sdc-dir build/checks2/old_constraints`` on release 1.2's layouts, with release 1.2's constraints, which hold ``scan_en`` at 1 in shift and cut hold from every ``pclk`` register to ``clk``
+     - ``ERROR shift slow setup: no path from the scan_en in shift``, ``ERROR shift slow hold: no path from the lockup latches in shift`` and the same at TT and FF, ``FAIL flat_timing: 9 problems``
    * - clock balance in flat timing
      - ``scripts/flat_timing.sh --modes func --name margintest --margin 1`` on release 1.2's layouts
      - ``ERROR func slow: the top's registers' mean clock arrival is 1.3 ps after the flat mean, beyond the input hold margin of 1 ps``, ``FAIL flat_timing: 1 problem``
@@ -348,7 +351,7 @@ Flat timing
 
 ``scripts/flat_timing.sh`` times the top with its four slices flat, one session for each mode and corner, at most four at a time (``--jobs``) and each on one thread. ``scripts/flat_timing.tcl`` reads the kit's Liberty of one corner (RVT, LVT and SLVT at SS, TT or FF) and the register files' typical view, the final netlists of both levels, links ``ght_top``, reads the top's SPEF and the slice's SPEF once for each instance with ``-path u_sliceK``, then the mode SDC and the common SDC of the top, and propagates the clocks. The timer command comes from ``tools/sta.env``. The top's SDC derates only the ingress register files, so the script also derates the slices' ``fakeregfile_128x64`` by 10% each way, as the slice's SDC does.
 
-Setup and hold are judged at SS, TT and FF in every mode, and ``tdo`` counts like every other output (design review finding T4). Negative slack anywhere fails the check. Each session also writes the mean arrival of ``clk``, ``pclk`` and ``tck`` at the top's registers, at each slice's and at all of them. The flat port budgets count from the mean of all registers, the top's own sign-off from the mean of the top's; where the top's mean comes later than the flat mean by more than the flow's input hold margin (``FLOW_INPUT_HOLD_MARGIN`` of ``flow/ght_top/config.mk``, or ``--margin``), the check fails, because input hold at the top would then lose more than the flow repaired for (finding T2). A missing session, report or clock fails too. The report ``build/reports/flat_timing.rst`` gives WNS, TNS and failing endpoints per mode and corner, the failing paths by kind (port, within the top, within a slice, across a slice boundary), the worst paths through the slice pins, the clock balance and the ``tdo`` slacks. ``--netlist``, ``--spef``, ``--sdc-dir`` and ``--modes`` change the inputs, and ``--name`` keeps a run apart from the final one. The routed SPEF stands in where a level has no final one.
+Setup and hold are judged at SS, TT and FF in every mode, and ``tdo`` counts like every other output (design review finding T4). Negative slack anywhere fails the check. Each session also writes the mean arrival of ``clk``, ``pclk`` and ``tck`` at the top's registers, at each slice's and at all of them. The flat port budgets count from the mean of all registers, the top's own sign-off from the mean of the top's; where the top's mean comes later than the flat mean by more than the flow's input hold margin (``FLOW_INPUT_HOLD_MARGIN`` of ``flow/ght_top/config.mk``, or ``--margin``), the check fails, because input hold at the top would then lose more than the flow repaired for (finding T2). A missing session, report or clock fails too. In ``shift`` it also reports the worst path from ``scan_en`` and from the lockup latches (``scan_lockup_*``) at each corner, and fails where either has none, since ``shift`` is the one mode that times ``scan_en`` and the latches' hold into their ``clk`` flops. The report ``build/reports/flat_timing.rst`` gives WNS, TNS and failing endpoints per mode and corner, the failing paths by kind (port, within the top, within a slice, across a slice boundary), the worst paths through the slice pins, the clock balance and the ``tdo`` slacks. ``--netlist``, ``--spef``, ``--sdc-dir`` and ``--modes`` change the inputs, and ``--name`` keeps a run apart from the final one. The routed SPEF stands in where a level has no final one.
 
 The twelve sessions take about 70 s on six jobs.
 

@@ -358,13 +358,13 @@ Release 1.2 sizes the top's trunk, the slices' feed and the ``tck`` chain by que
    * - C10
      - Scan shift hold equals functional hold, since case analysis on ``scan_en`` keeps the SI checks. Chains stay within their level.
      - note
-     - None.
-     - flat timing in ``shift``; ``scripts/scan_shift.sh``
+     - ``shift`` now leaves ``scan_en`` free, so its own paths to the scan enables and clock gates are timed there at the shift period, and the SI and functional checks both stand.
+     - flat timing in ``shift`` (``scan_en`` rows); sign-off ``shift`` at both levels; ``scripts/scan_shift.sh``
    * - C11
      - The four lockup latches into ``clk`` flops have no hold check in any mode, because ``pclk`` to ``clk`` hold is cut. They rely on half the shift period.
      - gap
-     - Unchanged by this release. The scan shift simulation covers them.
-     - ``scripts/scan_shift.sh``
+     - The ``pclk`` to ``clk`` hold cut now starts at the APB flops only, so each latch's hold into its ``clk`` flop is checked in ``shift``.
+     - sign-off hold in ``shift``; flat timing's lockup rows; ``scripts/scan_shift.sh``
    * - C12
      - The register files now sit at their flops' mean. Write-port setup at SS fell from 169.6 to 127.3 ps (typical-only views, an estimate).
      - note
