@@ -285,7 +285,7 @@ Each budget is the part of the cycle that the path outside the block may take, w
 
 In ``shift`` the core clock runs at 10 ns, but the die-link and controller ports keep their budgets in picoseconds. The specification gives no budget for the scan ports, and we give the tester 30% of the core period in every mode.
 
-``scan_en`` is static in ``func``, ``capture`` and ``mbist``, where the modes hold it. It changes only while the clock runs at the shift period, and ``shift`` times its paths to the scan enables of the scan flops and the test enables of the clock gates against the 3000 ps budget, at both levels and flat. Timed flat at SS, the slowest of them takes SCAN_EN_SETTLE ps from the port to the register, setup and uncertainty included, so ``scan_en`` must have settled at its port SCAN_EN_SETTLE ps before the launch edge of a capture, counted from the mean clock arrival at the registers.
+``scan_en`` is static in ``func``, ``capture`` and ``mbist``, where the modes hold it. It changes only while the clock runs at the shift period, and ``shift`` times its paths to the scan enables of the scan flops and the test enables of the clock gates against the 3000 ps budget, at both levels and flat. Timed flat at SS, the slowest of them takes 1,576 ps from the port to the register, setup and uncertainty included (run 19, the 10,000 ps period less the 3,000 ps budget and 5,424.7 ps of slack), so ``scan_en`` must have settled at its port 1,576 ps before the launch edge of a capture, counted from the mean clock arrival at the registers.
 
 tdo timing
 ~~~~~~~~~~

@@ -495,6 +495,8 @@ Latency and throughput
 
 Latency counts from the rising edge at which a request transfer takes place to the rising edge at which its memory request transfer takes place, with ``mem_req_ready`` high. An in-order request without contention takes 10 cycles, and the limit is 13. A successor one cycle behind its predecessor leaves one cycle after it. A parked request leaves at least four cycles after its predecessor. With addresses spread over the slices and ``mem_req_ready`` high, the tracker sustains one memory request per cycle drawn from both links.
 
+The rate is stated for this traffic: both links offering in every cycle, lines drawn at random and spread over the slices by the hash, half of the sequences single requests and the others 2 to 6 requests, of which 60% are split over both links and 30% have neighbouring requests swapped, so that some arrive early and park, with credits kept and completions 20 to 60 cycles after their memory requests. Over any 8,000 cycles it gives at least 990 memory requests per 1,000 cycles. The figure does not cover other traffic, such as lines that the hash sends to one slice or sequences whose requests all arrive out of order.
+
 Each link's ingress buffer holds 64 requests. A request port's ready falls when its buffer is full.
 
 Registers

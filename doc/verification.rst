@@ -279,7 +279,7 @@ Results against the RTL, with the two-state simulator (version in ``tools/README
    * - ``workload``
      - pass
      - 2.5
-     - lowest window 990 memory requests per 1,000 cycles (windows 990, 993, 993, 993), no retry
+     - lowest window 994 memory requests per 1,000 cycles (windows 995, 994, 997, 996), no retry
    * - ``latency``
      - pass
      - 0.3
@@ -575,6 +575,6 @@ Limits
 - The pins cannot tell whether a pair in the oldest-first sweep was ordered by age at the pick or by the replay going ahead of an in-order request. The check holds under both rules and fails for a pick by index or wake order.
 - ``slot_age`` never makes slot 63 the young slot, and slot 62 never meets slot 63 as the younger slot, since slot 63 is then always the spare. Within one event the young slot does not meet the spare slot, the first chain slots woken before P's token 2 is ready, or the chain slots that leave after the first chain ends. Pairs of chain slots are met only with the lower slot older, and an age fault that favours the younger of two chain slots is seen only when the older one had waited. 3,941 to 3,947 of the 4,032 ordered pairs are met per slice. The pass with later writes takes each young slot in two slices only and meets 1,814 to 1,887 ordered pairs per slice after a later write (seeds 1 to 4), so a fault like mutant 13 in one slice is caught only for the young slots of that slice, and no pick ever has more than two candidates.
 - The ingress capacity is checked for equality between links and spacings and against the 64 requests of the buffer. The interface does not state the full count (79 here).
-- Over seeds 1 to 16 the lowest window of ``workload`` gives 986 to 992, and 9 of the 16 seeds fall below 990. With lines dealt to the slices in turn (``+spread=1``) it gives 992 to 994.
+- The rate is measured with seed 1 in the sign-off. Over seeds 1 to 16 the lowest window of ``workload`` gives 991 to 994 (run 19).
 - Counter saturation at 0xFFFFFFFF is not reached.
 - The run at 24 and 40 entries needs a build with another ``TRACKED_LINES``. The bench reads E from ``CAPACITY`` and sizes its credits and the reserve test from it.

@@ -369,3 +369,25 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 judged markers in 143 windows
      - 35,001
      - 5,371
+   * - `19 <19_release_1_3.rst>`_
+     - 2f87298
+     - slice, passing ingress counterpart in the issue select, ``scan_en`` timed in shift (release 1.3)
+     - whole sign-off with ``--record``, PASS
+     - +8.6
+     - 0
+     - +4.5
+     - 0
+     - 0 judged markers
+     - 29,782
+     - 4,918
+   * - `19 <19_release_1_3.rst>`_
+     - 2f87298
+     - top, HASH refusal, passing ingress, balance limit derived from the input hold margin (release 1.3)
+     - whole sign-off with ``--record``, PASS; flat timing fails its balance rule (5.4 ps at SS)
+     - +32.6 (FF; +86.3 at SS)
+     - 0
+     - +4.2
+     - 7 edges, one track each
+     - 0 judged markers
+     - 36,099
+     - 5,488

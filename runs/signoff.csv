@@ -2,44 +2,44 @@ name,figure,value
 ght_slice,bench_bist_done_capture_cycles,1364
 ght_slice,bench_in_order_latency_cycles,10
 ght_slice,bench_ingress_capacity,79
-ght_slice,bench_mem_req_per_kcycle,997
+ght_slice,bench_mem_req_per_kcycle,994
 ght_slice,bench_oldest_first_checked,16
 ght_slice,bench_slot_age_late_pairs_min,1820
-ght_slice,bench_slot_age_pairs_min,3941
-ght_slice,bench_slot_pairs_contested,29232
-ght_slice,cell_area_um2,4975.03
+ght_slice,bench_slot_age_pairs_min,3954
+ght_slice,bench_slot_pairs_contested,29736
+ght_slice,cell_area_um2,4917.76
 ght_slice,core_area_um2,9293.88
 ght_slice,die_area_um2,9293.88
 ght_slice,excepted_endpoints,0
-ght_slice,exceptions,6
-ght_slice,hold_slack_ns,0.004826
+ght_slice,exceptions,5
+ght_slice,hold_slack_ns,0.004516
 ght_slice,period_ns,1.111
-ght_slice,power_mw,32.4366
-ght_slice,setup_slack_ns,0.017722
-ght_slice,synth_cells,25029
-ght_slice,timed_endpoints,61596
-ght_slice,wire_length_um,170207
+ght_slice,power_mw,32.489
+ght_slice,setup_slack_ns,0.008595
+ght_slice,synth_cells,25111
+ght_slice,timed_endpoints,69181
+ght_slice,wire_length_um,171863
 ght_top,bench_bist_done_capture_cycles,1364
 ght_top,bench_in_order_latency_cycles,10
 ght_top,bench_ingress_capacity,79
-ght_top,bench_mem_req_per_kcycle,997
+ght_top,bench_mem_req_per_kcycle,994
 ght_top,bench_oldest_first_checked,16
 ght_top,bench_slot_age_late_pairs_min,1820
-ght_top,bench_slot_age_pairs_min,3941
-ght_top,bench_slot_pairs_contested,29232
-ght_top,cell_area_um2,5371.42
+ght_top,bench_slot_age_pairs_min,3954
+ght_top,bench_slot_pairs_contested,29736
+ght_top,cell_area_um2,5487.69
 ght_top,core_area_um2,69065.8
 ght_top,die_area_um2,70237.8
-ght_top,excepted_endpoints,2826
+ght_top,excepted_endpoints,2983
 ght_top,exceptions,29
-ght_top,hold_slack_ns,0.002481
+ght_top,hold_slack_ns,0.00423
 ght_top,max_delays_ns,31.111
 ght_top,period_ns,1.111
-ght_top,power_mw,182.339
-ght_top,setup_slack_ns,0.032946
-ght_top,synth_cells,25187
-ght_top,timed_endpoints,80732
-ght_top,wire_length_um,546603
+ght_top,power_mw,184.386
+ght_top,setup_slack_ns,0.032625
+ght_top,synth_cells,25624
+ght_top,timed_endpoints,89612
+ght_top,wire_length_um,560726
 ght_top_eco1,bench_bist_done_capture_cycles,1364
 ght_top_eco1,bench_in_order_latency_cycles,10
 ght_top_eco1,bench_ingress_capacity,79
