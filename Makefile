@@ -169,7 +169,7 @@ define stage_views
 	  STAGE_ODB=$(3).odb STAGE_SDC=$(3).sdc STAGE_NAME=$(2) STAGE_PARASITICS=$(4) STAGE_TREE=$(5) \
 	  STAGE_SPEF=$(abspath $(BUILD)/$(1)/$(2).spef) STAGE_REPORT=$(abspath $(BUILD)/$(1)/$(2)_timing.rpt) \
 	  STAGE_DEF=$(if $(filter final,$(2)),,$(abspath $(BUILD)/$(1)/$(2).def)) > /dev/null
-	grep -E '^(wns|corner|port_skew|cells)' $(BUILD)/$(1)/$(2)_timing.rpt
+	grep -E '^(wns|corner|port_skew|cells|balance)' $(BUILD)/$(1)/$(2)_timing.rpt
 endef
 
 # Layout picture of a level. Below about 4.5 pixels per um the standard cells are not drawn, so the
@@ -200,8 +200,12 @@ endef
 SLICE_VIEWS ?= final
 SLICE_VIEWS_DIR_final := $(BUILD)/ght_slice/abstract
 SLICE_VIEWS_DIR_place := $(BUILD)/ght_slice/abstract_place
-SLICE_VIEWS_KEY_final = $(call hash_text,$(ght_slice_FINAL_KEY) $(call hash_files,$(VIEWS_SCRIPTS)))
-SLICE_VIEWS_KEY_place = $(call hash_text,$(ght_slice_PLACE_KEY) $(call hash_files,$(VIEWS_SCRIPTS)))
+# The clock latency is written for each input slew of VIEWS_CLOCK_SLEWS (ps), a range that holds the
+# slews that the top's slice feed gives the clock pins (20 ps at SS, 12 ps at FF on release 1.3) and
+# those of the small feed cells that the top's clock balancing tries (78 ps at SS for a BUFx2).
+VIEWS_CLOCK_SLEWS := 0 5 10 15 20 25 30 40 60 80 100 150 200
+SLICE_VIEWS_KEY_final = $(call hash_text,$(ght_slice_FINAL_KEY) $(call hash_files,$(VIEWS_SCRIPTS)) $(VIEWS_CLOCK_SLEWS))
+SLICE_VIEWS_KEY_place = $(call hash_text,$(ght_slice_PLACE_KEY) $(call hash_files,$(VIEWS_SCRIPTS)) $(VIEWS_CLOCK_SLEWS))
 SLICE_VIEWS_STAMP_final = $(BUILD)/ght_slice/stamp/views-$(SLICE_VIEWS_KEY_final)
 SLICE_VIEWS_STAMP_place = $(BUILD)/ght_slice/stamp/abstract-$(SLICE_VIEWS_KEY_place)
 
@@ -222,7 +226,7 @@ define slice_view
 	$(call ORFS,ght_slice) run RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=views_$(5) \
 	  CORNERS= CORNER=$(6) VIEWS_CORNER=$(5) VIEWS_LEF=$(if $(filter slow,$(5)),1,0) VIEWS_ODB=$(1).odb \
 	  VIEWS_SDC=views.sdc VIEWS_SPEF=$(2) VIEWS_TREE=$(3) VIEWS_DIR=$(abspath $(4)) \
-	  VIEWS_BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6" > /dev/null
+	  VIEWS_CLOCK_SLEWS="$(VIEWS_CLOCK_SLEWS)" VIEWS_BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6" > /dev/null
 endef
 
 define slice_views
@@ -266,7 +270,8 @@ define top_view
 	$(call ORFS,ght_top) run RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=handoff_$(1) \
 	  CORNERS= CORNER=$(2) VIEWS_CORNER=$(1) VIEWS_LEF=$(if $(filter slow,$(1)),1,0) VIEWS_ODB=6_final.odb \
 	  VIEWS_SDC=views.sdc VIEWS_SPEF=$(abspath $(BUILD)/ght_top/final.spef) VIEWS_TREE=1 \
-	  VIEWS_DIR=$(abspath $(HANDOFF)) VIEWS_BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6 M7" > /dev/null
+	  VIEWS_DIR=$(abspath $(HANDOFF)) VIEWS_CLOCK_SLEWS="$(VIEWS_CLOCK_SLEWS)" \
+	  VIEWS_BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6 M7" > /dev/null
 endef
 
 .PHONY: handoff

@@ -290,20 +290,37 @@ paths took over 13,000 hold buffers. The slices' clock pins are therefore taken 
 the tree is built, and hang afterwards on a balanced tree of seven BUFx12 from the ``clk`` pin's
 net, one leaf under each pin and each branch at the middle of its two halves.
 
-The two sides are then balanced by query. The flow measures the mean ``clk`` arrival at the top's
-registers and at the slices' registers, the latter as the slice pins' arrival plus the slice's own
-mean latency. The slice's views give that latency for each corner (``ght_slice_<corner>.latency``),
-measured behind a BUFx12 on the slice's clock pin, the cell that drives it at the top. Stages go in
-ahead of the side that is early, a trunk ahead of the top's tree (BUFx8, BUFx4 or BUFx2) or a feed
-ahead of the slices' tree (BUFx12, BUFx4 or BUFx2). Each round tries one stage of every cell and keeps
-the one that leaves the smallest gap at SS, and the rounds stop when no stage shrinks the gap. The
-stage fails if the gap exceeds 6.5 ps at any corner. The slices hold a share of 0.763 of the core
-clock's registers (4 x 7,119 of 37,323), so a gap between the two means puts the top 0.763 of it off
-the flat mean, which flat timing bounds by the flow's input hold margin of 5 ps. The limit is that
-margin over the share, rounded up to 0.77 (``FLOW_INPUT_HOLD_MARGIN`` and ``TOP_CLOCK_SLICE_SHARE`` in
-``flow/ght_top/config.mk``). Release 1.1's fixed trunk of three BUFx8 was sized on
-one layout, and with ECO 1 in the sources it left the top's registers 51 ps after the slices' (review
-finding T2).
+The two sides are then balanced by query, at both corners of the flow
+(``flow/ght_top/clock_balance.tcl``). The flow measures the mean ``clk`` arrival at the top's
+registers and at the slices' registers, the latter as each slice pin's arrival plus the slice's own
+mean latency behind the pin. The slice's views give that latency for each corner as a table over the
+pin's input slew, from 0 to 200 ps (``ght_slice_<corner>.latency``), and the flow reads it at the
+slew that the feed gives each pin, about 20 ps at SS and 12 ps at FF. Until release 1.3 the latency
+was measured behind a BUFx12 on the pin, whose delay the top's arrival at the pin already holds: that
+counted the slices 4.9 ps (SS) and 2.3 ps (FF) later than flat timing found them, and release 1.3's
+top came out with its registers 5.4 ps after the flat mean at SS, over the input hold margin (run 19).
+Driven by a slew alone, the pin's net hands the slice's first buffer a slew about 5 ps larger than
+the feed does, so the measure still counts the slices about 1.9 ps (SS) and 1.1 ps (FF) later than
+flat timing on release 1.3's layouts; the balance below is aimed at the measure, and flat timing
+judges the result.
+
+Stages go in ahead of the side that is early on the centre of the two corners' gaps, a trunk ahead of
+the top's tree (BUFx8, BUFx4 or BUFx2) or a feed ahead of the slices' tree (BUFx12, BUFx4 or BUFx2).
+Each round tries one stage of every cell and keeps the one that leaves the smallest largest gap over
+the corners, and the rounds stop when no stage lowers it. A stage moves both corners' gaps in the
+same direction, so it cannot narrow the spread between them, which was 8.8 ps on release 1.3's routed
+top (flat: the slices 7.0 ps early at SS and 1.8 ps late at FF). Up to four trims follow: each tries
+every BUFx2 to BUFx16f of the three thresholds on each level of the feed tree (a level's buffers
+together, which keeps the slices level with one another) and on each stage, and keeps the one change
+that lowers the largest gap most, by 0.2 ps at least. Thresholds scale differently from SS to FF, so a
+trim can narrow the spread. The stage fails if the gap exceeds 6.5 ps at any corner. The slices hold a
+share of 0.763 of the core clock's registers (4 x 7,119 of 37,323), so a gap between the two means
+puts the top 0.763 of it off the flat mean, which flat timing bounds by the flow's input hold margin of
+5 ps. The limit is that margin over the share, rounded up to 0.77 (``FLOW_INPUT_HOLD_MARGIN`` and
+``TOP_CLOCK_SLICE_SHARE`` in ``flow/ght_top/config.mk``). The stage reports from the clock tree on
+give the same measure on that stage's wires (lines ``balance`` of ``<stage>_timing.rpt``). Release
+1.1's fixed trunk of three BUFx8 was sized on one layout, and with ECO 1 in the sources it left the
+top's registers 51 ps after the slices' (review finding T2).
 
 The ``tdo`` flop is clocked straight from the ``tck`` pin through its own inverter, and the rest of
 the ``tck`` tree stands behind a chain of BUFx2, so that ``tdo`` launches ahead of the TAP registers'

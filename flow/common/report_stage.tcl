@@ -65,6 +65,18 @@ if { $::clock_tree_built } {
   puts $report [join [port_skew_lines {clk pclk tck}] "\n"]
   close $report
   report_clock_skew >> $::env(STAGE_REPORT)
+  # At the top, the balance of its registers against the slices' (flow/ght_top/clock_balance.tcl) on
+  # this stage's parasitics, which the clock-tree stage set on estimated wires.
+  if { [info exists ::env(SLICE_VIEWS_DIR)] } {
+    source [file join [file dirname [info script]] .. ght_top clock_balance.tcl]
+    set pins [lmap cell [get_cells -filter "ref_name == ght_slice" *] { string cat [get_full_name $cell] /clk }]
+    set balance [clock_balance clk $pins 0]
+    set report [open $::env(STAGE_REPORT) a]
+    foreach {corner means} $balance gap [balance_gaps $balance] {
+      puts $report [format "balance %s top %.1f slices %.1f gap %.1f" $corner {*}$means $gap]
+    }
+    close $report
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(STAGE_REPORT)
 }
 

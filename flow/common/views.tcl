@@ -22,13 +22,16 @@ write_timing_model -library_name $name $dir/${name}_$::env(VIEWS_CORNER).lib
 
 # CLOCK LATENCY
 # The mean arrival of clk at the block's registers behind its clock pin, in ps, which the level above
-# balances its own registers against; 0 before the tree, as the view then takes the clock as ideal.
-# It is measured behind VIEWS_CLOCK_DRIVER, the cell that drives the pin at the level above.
-if { [info exists ::env(VIEWS_CLOCK_DRIVER)] } {
-  set_driving_cell -lib_cell $::env(VIEWS_CLOCK_DRIVER) -pin Y [get_ports clk]
-}
+# balances its own registers against: one line "slew latency" for each input slew of VIEWS_CLOCK_SLEWS
+# (ps), from which the level above takes the latency at the slew that its tree gives the pin. The pin
+# gets no driving cell: the level above counts that cell's delay in its arrival at the pin already, and
+# a BUFx12 counted here too put release 1.3's slices 4.9 ps (SS) and 2.3 ps (FF) later than flat timing
+# found them. All latencies are 0 before the tree, as the view then takes the clock as ideal.
 set handle [open $dir/${name}_$::env(VIEWS_CORNER).latency w]
-puts $handle [format %.1f [mean_clock_arrival clk]]
+foreach slew $::env(VIEWS_CLOCK_SLEWS) {
+  set_input_transition $slew [get_ports clk]
+  puts $handle [format "%g %.1f" $slew [mean_clock_arrival clk]]
+}
 close $handle
 
 # ABSTRACT

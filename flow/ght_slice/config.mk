@@ -69,9 +69,6 @@ export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75
 # scripts/hold_classes.py); this way a trial slice took 150.
 export MACRO_CLOCK_CELL = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_UP = 1
-# The top drives the clock pin from a BUFx12 of its slice feed; the latency that the views report
-# for the top's balancing is measured behind one.
-export VIEWS_CLOCK_DRIVER = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

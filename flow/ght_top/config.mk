@@ -87,9 +87,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/ght_top/cts_repair.tcl
 # The slices' clock pins hang on a tree of their own from the root, and the top's own tree is
 # balanced against the slices' registers by query (flow/ght_top/cts_repair.tcl): stages of one of
 # TOP_CLOCK_TRUNK_CELLS go ahead of the top's tree while its registers are early, or of one of
-# SLICE_CLOCK_FEED_CELLS ahead of the slices' feed while theirs are, each only if it brings the two
-# means closer at the slow corner. The slices' own latency comes from their views
-# (ght_slice_CORNER.latency).
+# SLICE_CLOCK_FEED_CELLS ahead of the slices' feed while theirs are, each only if it lowers the largest
+# gap between the two means over the corners. Then up to TOP_CLOCK_TRIM_ROUNDS changes of cell, each
+# to one of TOP_CLOCK_TRIM_CELLS on a level of the feed tree or on a stage, go in where one lowers that
+# gap by TOP_CLOCK_TRIM_GAIN ps or more; the three thresholds let it narrow the spread between the
+# corners (release 1.3's routed top: the slices 7.0 ps early at SS, 1.8 ps late at FF, flat).
+# The slices' own latency comes from their views (ght_slice_CORNER.latency), at the slew of each pin.
 # Flat timing fails the top where its registers' mean comes more than FLOW_INPUT_HOLD_MARGIN after the
 # mean of all registers. The slices hold the share TOP_CLOCK_SLICE_SHARE of the core clock's registers
 # (4 x 7,119 of 37,323 in release 1.2's netlists, 0.763, rounded up), so a gap between the two means
@@ -101,6 +104,9 @@ export SLICE_CLOCK_CELL = BUFx12_ASAP7_75t_L
 export TOP_CLOCK_TRUNK_CELLS = BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export SLICE_CLOCK_FEED_CELLS = BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export TOP_CLOCK_BALANCE_MAX_STAGES = 12
+export TOP_CLOCK_TRIM_CELLS = $(foreach vt,R L SL,$(foreach size,2 3 4 5 6f 8 12 16f,BUFx$(size)_ASAP7_75t_$(vt)))
+export TOP_CLOCK_TRIM_ROUNDS = 4
+export TOP_CLOCK_TRIM_GAIN = 0.2
 export TOP_CLOCK_SLICE_SHARE = 0.77
 export SKIP_CTS_REPAIR_TIMING = 1
 # tdo launches on the falling edge of tck against the TAP registers' mean arrival (review finding R12).

@@ -1,10 +1,11 @@
 # SLICE CLOCK FEED
 # The slices' clock pins hang on a balanced binary tree of buffers from the clock's root, one leaf
 # buffer under each pin and each branch at the middle of its two halves. The top's own tree and the
-# slices' feed are then balanced by query: the mean arrival at the top's registers is measured against
-# the slices' registers (their clock pins' arrival plus the slices' own mean latency, which the slice's
-# views give), and buffers go into a trunk ahead of the top's tree while the top is early, or ahead of
-# the slices' feed while the slices are early, as long as each one brings the two closer.
+# slices' feed are then balanced by query at every corner: the mean arrival at the top's registers is
+# measured against the slices' registers (flow/ght_top/clock_balance.tcl), and buffers go into a trunk
+# ahead of the top's tree while the top is early, or ahead of the slices' feed while the slices are
+# early, as long as each one lowers the largest gap over the corners; then changes of cell on the feed
+# tree and the stages trim the gap further.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -89,38 +90,32 @@ proc remove_clock_stage { net } {
   odb::dbNet_destroy $net
 }
 
-# Mean arrival (ps, midway between early and late) at the top's registers and at the slices' registers.
-proc clock_balance { clock corner } {
-  estimate_parasitics -placement
-  set top [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] $corner]]
-  set times {}
-  foreach entry $::detached_block_pins {
-    lassign $entry inst_name pin_name
-    set pin [get_pins $inst_name/$pin_name]
-    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
-    if { ![regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late] } {
-      utl::error FLW 873 "no arrival of $clock at $inst_name/$pin_name at $corner"
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# The buffers of the slices' feed tree below ROOT, one list for each level of the tree.
+proc feed_levels { root } {
+  set levels {}
+  set level [list $root]
+  while { [llength $level] > 0 } {
+    lappend levels $level
+    set next {}
+    foreach inst $level {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if { [$iterm isInputSignal] && [string match clkbuf_slice_* [[$iterm getInst] getName]] } {
+          lappend next [$iterm getInst]
+        }
+      }
     }
-    lappend times [expr { ($early + $late) / 2 }]
+    set level $next
   }
-  set handle [open $::env(SLICE_VIEWS_DIR)/ght_slice_$corner.latency r]
-  set latency [string trim [read $handle]]
-  close $handle
-  if { $latency <= 0 } {
-    return {}
-  }
-  set slices [expr { [tcl::mathop::+ {*}$times] / [llength $times] + $latency }]
-  return [list $top $slices]
+  return $levels
 }
 
 # The stage's constraints are those written after placement; the flow's own give the clock means.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-set balance_corner slow
-if { [lsearch -exact $::env(CORNERS) $balance_corner] < 0 } {
-  utl::error FLW 872 "the clock balance is set at the $balance_corner corner, which CORNERS lacks"
-}
+set block_pins [lmap entry $::detached_block_pins { string cat [lindex $entry 0] / [lindex $entry 1] }]
 dict for {net_name pins} $by_net {
   set root_net [$block findNet $net_name]
   set loads [single_tree_root $root_net]
@@ -139,24 +134,25 @@ dict for {net_name pins} $by_net {
     if { [$iterm isInputSignal] && [$iterm getInst] != $tree_root } { set iterm } else { continue } }] 0] getInst]
 
   # TRUNK OR FEED
-  # Each round tries one stage of every cell in the list ahead of the early side, at the slow corner,
-  # and keeps the one that leaves the smallest gap, if that is smaller
-  # than the gap before. The lists run from large to small steps.
+  # The balance is judged at every corner of CORNERS: the largest gap between the two means over the
+  # corners is to be as small as it can be. Each round tries one stage of every cell in the list ahead
+  # of the side that is early on the centre of the corners' gaps, and keeps the one that leaves the
+  # smallest largest gap, if that is smaller than before. The lists run from large to small steps.
   set trunk 0
   set feed 0
-  set balance [clock_balance $net_name $balance_corner]
+  set trunk_stages {}
+  set feed_stages {}
+  set balance [clock_balance $net_name $block_pins]
   if { $balance eq {} } {
     # Views written before the slice's tree give no latency: the slices' registers are not known.
     utl::warn FLW 880 "the slice views give no clock latency; $net_name is not balanced"
     continue
   }
-  lassign $balance top slices
-  set gap [expr { $slices - $top }]
-  set start_gap $gap
-  utl::info FLW 874 [format "%s at %s before balancing: top registers %.1f ps, slice registers %.1f ps" \
-    $net_name $balance_corner $top $slices]
+  set start_line [balance_line $balance]
+  utl::info FLW 874 "$net_name before balancing: $start_line"
   while { $trunk + $feed < $::env(TOP_CLOCK_BALANCE_MAX_STAGES) } {
-    if { $gap > 0 } {
+    set to_trunk [expr { [balance_centre $balance] > 0 }]
+    if { $to_trunk } {
       set load [$tree_root findITerm A]
       set cells $::env(TOP_CLOCK_TRUNK_CELLS)
       set name "clkbuf_trunk_${net_name}_$trunk"
@@ -166,13 +162,13 @@ dict for {net_name pins} $by_net {
       set name "clkbuf_feed_${net_name}_$feed"
     }
     set best_cell {}
-    set best_gap $gap
+    set best_balance $balance
     foreach cell $cells {
       set added [clock_stage $block $name $cell $load]
-      lassign [clock_balance $net_name $balance_corner] top slices
-      if { abs($slices - $top) < abs($best_gap) } {
+      set trial [clock_balance $net_name $block_pins]
+      if { [balance_cost $trial] < [balance_cost $best_balance] } {
         set best_cell $cell
-        set best_gap [expr { $slices - $top }]
+        set best_balance $trial
       }
       remove_clock_stage $added
     }
@@ -180,33 +176,74 @@ dict for {net_name pins} $by_net {
       break
     }
     clock_stage $block $name $best_cell $load
-    if { $gap > 0 } {
+    if { $to_trunk } {
       incr trunk
+      lappend trunk_stages $name
     } else {
       incr feed
+      lappend feed_stages $name
     }
-    set gap $best_gap
+    set balance $best_balance
   }
-  lassign [clock_balance $net_name $balance_corner] top slices
-  set line {}
-  foreach corner $::env(CORNERS) {
-    lassign [clock_balance $net_name $corner] corner_top corner_slices
-    lappend line [format "%s top %.1f, slices %.1f, gap %.1f ps" $corner $corner_top $corner_slices \
-      [expr { $corner_slices - $corner_top }]]
+
+  # TRIM
+  # Each round tries every cell of TOP_CLOCK_TRIM_CELLS on each level of the slices' feed tree (all of
+  # a level's buffers together, which keeps the slices level with one another) and on each trunk and
+  # feed stage, and keeps the one change that lowers the largest gap most, by TOP_CLOCK_TRIM_GAIN ps at
+  # least. The threshold voltages scale differently from corner to corner, so a change of threshold can
+  # narrow the spread between the corners' gaps, which stages alone cannot.
+  set groups [feed_levels $slice_root]
+  foreach stage [concat $trunk_stages $feed_stages] {
+    lappend groups [list [$block findInst $stage]]
   }
+  set trims 0
+  for { set round 0 } { $round < $::env(TOP_CLOCK_TRIM_ROUNDS) } { incr round } {
+    set best_group {}
+    set best_cell {}
+    set best_balance $balance
+    foreach group $groups {
+      set masters [lmap inst $group { [$inst getMaster] getName }]
+      foreach cell $::env(TOP_CLOCK_TRIM_CELLS) {
+        if { $cell in $masters } {
+          continue
+        }
+        foreach inst $group {
+          replace_cell [get_cells [$inst getName]] $cell
+        }
+        set trial [clock_balance $net_name $block_pins]
+        if { [balance_cost $trial] < [balance_cost $best_balance] - $::env(TOP_CLOCK_TRIM_GAIN) } {
+          set best_group $group
+          set best_cell $cell
+          set best_balance $trial
+        }
+        foreach inst $group master $masters {
+          replace_cell [get_cells [$inst getName]] $master
+        }
+      }
+    }
+    if { $best_cell eq {} } {
+      break
+    }
+    foreach inst $best_group {
+      utl::info FLW 887 "[$inst getName]: [[$inst getMaster] getName] replaced by $best_cell"
+      replace_cell [get_cells [$inst getName]] $best_cell
+    }
+    incr trims
+    set balance $best_balance
+  }
+  set balance [clock_balance $net_name $block_pins]
   utl::info FLW 870 "[llength $pins] block clock pins of $net_name fed by a tree of [expr { 2 * [llength $pins] - 1 }]\
-    buffers; $trunk trunk and $feed feed stages took the gap from [format %.1f $start_gap] ps: [join $line {; }]"
+    buffers; $trunk trunk and $feed feed stages and $trims trims took the balance from $start_line to:\
+    [balance_line $balance]"
 
   # BALANCE CHECK
   # The top's mean lies the slices' share of the gap from the flat mean, which flat timing bounds by
   # the input hold margin at every corner.
   set limit [expr { $::env(FLOW_INPUT_HOLD_MARGIN) / $::env(TOP_CLOCK_SLICE_SHARE) }]
-  foreach corner $::env(CORNERS) {
-    lassign [clock_balance $net_name $corner] corner_top corner_slices
-    set gap [expr { $corner_slices - $corner_top }]
+  foreach {corner means} $balance gap [balance_gaps $balance] {
     if { abs($gap) > $limit } {
       utl::error FLW 875 [format "%s: slice registers %.1f ps from the top's at %s after %d trunk and %d feed\
-        stages, over the limit of %.1f ps" $net_name $gap $corner $trunk $feed $limit]
+        stages and %d trims, over the limit of %.1f ps" $net_name $gap $corner $trunk $feed $trims $limit]
     }
   }
 }
