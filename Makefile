@@ -321,6 +321,24 @@ reset-arcs: final
 	$(call reset_arcs,fast,BC)
 	cat $(BUILD)/ght_top/reset_arcs_*.rpt | tee $(BUILD)/ght_top/reset_arcs.rpt
 
+# tdo PIN TO PIN
+# The time after the falling edge of tck at which tdo changes, at each corner, one corner a session,
+# from the routed top with no driving cell on tck (flow/common/tdo_timing.tcl).
+define tdo_timing
+	$(call ORFS,ght_top) run RUN_SCRIPT=$(abspath flow/common/tdo_timing.tcl) RUN_LOG_NAME_STEM=tdo_timing_$(1) \
+	  CORNERS= CORNER=$(2) TDO_CORNER=$(1) TDO_SPEF=$(abspath $(BUILD)/ght_top/final.spef) \
+	  TDO_REPORT=$(abspath $(BUILD)/ght_top)/tdo_timing_$(1).rpt > $(BUILD)/ght_top/tdo_timing_$(1).log 2>&1 \
+	  || { tail -5 $(BUILD)/ght_top/tdo_timing_$(1).log; exit 1; }
+endef
+
+.PHONY: tdo-timing
+tdo-timing: final
+	grep -v '^set_driving_cell' $(call ORFS_RESULTS,ght_top)/6_final.sdc > $(call ORFS_RESULTS,ght_top)/arcs.sdc
+	$(call tdo_timing,slow,WC)
+	$(call tdo_timing,typical,TC)
+	$(call tdo_timing,fast,BC)
+	cat $(BUILD)/ght_top/tdo_timing_*.rpt | tee $(BUILD)/ght_top/tdo_timing.rpt
+
 # EARLIER RELEASES
 # Each release is rebuilt from its own commit's sources, in a folder of its own below BUILD, and its
 # final netlists and DEF files must have the digests that its run record gives. Release 1.1 is

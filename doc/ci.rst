@@ -72,8 +72,9 @@ early runs, the proof, the CI checks and the floorplan check start. The top's sy
 ``early-ght_top``, since it takes under ten seconds.
 
 At most ``CI_JOBS`` parts run at once, each with ``CI_THREADS`` threads (``-j`` for the sign-off
-runs, ``NUM_CORES`` for the flow, ``threads`` for the proof). The defaults of 5 and 3 fill the 15
-cores of a CI machine. The flow's own steps are made with ``-j 1`` inside each part, because its
+runs, ``NUM_CORES`` for the flow, ``threads`` for the proof); the bench parts take
+``CI_BENCH_THREADS`` and the mutation parts ``CI_MUTANT_THREADS``. The defaults of 6 parts of 2
+threads, 3 for the bench and 4 for mutants, are meant to fill the 15 cores of a CI machine. The flow's own steps are made with ``-j 1`` inside each part, because its
 makefile declares them as independent targets. Both settings can be given in the environment, for
 example ``CI_JOBS=4 CI_THREADS=2 make ci`` on a shared machine.
 
@@ -88,6 +89,10 @@ the defaults (``CI_JOBS=6``, ``CI_THREADS=2``, ``CI_BENCH_THREADS=3``, ``CI_MUTA
 ``floorplan-ght_slice`` 37 s, ``equiv-ght_slice`` 31 s, ``checks-ght_slice`` 8 s. That run shared the
 machine with the top's whole sign-off and the own checks of run 18 for all of its 41 minutes, so the
 figures are longer than on an idle machine and do not show what the third bench thread gained.
+
+CI's own report of the landing of commit 5ba7b8f, the first with the longer workload run (random
+hashed lines, four windows of 8,000 cycles), gives 2,462 s for the whole job, installation included;
+the parts' times of that run were not kept.
 
 The earlier measurement, on an idle machine at commit 15b9ae8 with two threads for the bench parts,
 took 2,278 s (38 min): the bench parts 2,276 s and 2,262 s, the mutation parts 1,626 s and 1,373 s.

@@ -303,18 +303,18 @@ The table gives the time after the falling edge of ``tck`` at the ``tck`` pin at
      - Valid after (ps)
    * - slow
      - SS, 0.63 V, 100 C
-     - 87.6
-     - 102.9
+     - 73.2
+     - 84.2
    * - typical
      - TT, 0.70 V, 25 C
-     - 62.0
-     - 73.4
+     - 53.2
+     - 61.7
    * - fast
      - FF, 0.77 V, 0 C
-     - 48.0
-     - 56.9
+     - 41.7
+     - 48.9
 
-These figures come from release 1.2's layout (run 18), timed in ``shift`` with the input transition of ``tck`` set to 0. Release 1.1 gave 77.6 and 89.0 ps at SS, 55.6 and 64.6 at TT, 43.2 and 50.7 at FF. The register files play no part in this path, so they are not estimates.
+These figures come from release 1.3's layout (run 20), by ``make tdo-timing`` (``flow/common/tdo_timing.tcl``), which reads the flow's constraints without their driving cells, so that ``tck`` has an ideal edge. The path is the ``tdo`` flop, an inverter and the output buffer, all of the SLVT flavour in this layout. Release 1.2 gave 87.6 and 102.9 ps at SS, 62.0 and 73.4 at TT, 48.0 and 56.9 at FF (run 18, timed in ``shift`` by hand), release 1.1 77.6 and 89.0 ps at SS, 55.6 and 64.6 at TT, 43.2 and 50.7 at FF. The register files play no part in this path, so they are not estimates.
 
 Resets
 ------
