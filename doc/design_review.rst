@@ -132,7 +132,7 @@ The top's clock was rebuilt after its first layouts. The slices' clock pins now 
      - A rebuild moves the balance and no check notices. The trunk, the slice feed cell and the ``tck`` delay chain are fixed cell lists sized on one layout. On this layout the slice pins moved by about 9.5 ps between the clock-tree stage and routing, the top's tree came out at 284.0 to 304.2 ps, and the ``tck`` chain had to grow from four buffers to six after a rebuild left ``tdo`` 1.1 ps short at FF. The stage reports compare the top's registers with their own mean only, so a drift shows up as more hold buffers, or as a flat miss after routing. The figures in the flow settings (about 410 and 235 ps) already differ from the layout's 402.0 and 229.0 ps. The trunk is also placed at whichever load comes first on the ``clk`` pin's net, and every load of that net is moved behind it, which is right only while the tree's root buffer is that net's single load.
      - medium
      - The trunk and the ``tck`` chain are sized in the flow from the arrivals measured after the slice feed is built, at both corners. Each stage report gives the offset between the top's mean and the slices' port registers beside ``port_skew``, with a limit. The flow stops if the ``clk`` pin's net has a load other than the tree's root.
-     - stage reports of the clock tree, route and final stages; a rebuild from a clean checkout compared with this layout: three rebuilds from empty folders equal to the layout of run 14 (run 15)
+     - stage reports of the clock tree, route and final stages; a rebuild from a clean checkout compared with this layout: three rebuilds from empty folders equal to the layout of run 14 (run 15). Since run 20 the clock-tree stage balances at both corners, with the slices' latency read at each pin's slew, and the stage reports from the clock tree on print that balance on their own wires (lines ``balance``; no limit there, the stage's limit and flat timing judge it); flat timing passes its balance rule on release 1.3's layout (+2.9 ps at SS, run 20), and the clean clone of run 20 rebuilt both levels to the same DEF files as the working build
    * - T3
      - ``tdo`` at the pins. The flat setup slack of +65.3 ps (SS) comes mostly from moving the reference, not from the path. Against the layout of run 13, the TAP registers' mean moved from 96.4 ps to about 210 ps (SS) behind the six buffers (68.4 ps at FF), while the ``tdo`` flop moved from 104 ps to about 18 ps. From pin to pin, ``tdo`` still settles 89.0 ps (SS) after ``tck`` falls (Integration notes, section tdo timing). Where the next TAP is not clocked about 210 ps after this block's ``tck`` pin, the conflict of R12 stands as before, and ``signoff/pending`` still gives the figures of run 13.
      - medium
@@ -328,8 +328,8 @@ Release 1.2 sizes the top's trunk, the slices' feed and the ``tck`` chain by que
    * - C4
      - The slice's latency file was measured with an ideal edge on its clock pin, about 4 ps (SS) earlier than flat timing places the slices' registers.
      - risk
-     - The views measure the latency behind a BUFx12, the cell that drives the pin at the top.
-     - run 18's flat clock balance
+     - The views give the latency for input slews of 0 to 200 ps on the pin, with no driving cell, and the top reads it at the slew that its feed gives each pin. Release 1.2's views measured it behind a BUFx12, whose delay the top's arrival at the pin already holds, and counted the slices 4.9 ps (SS) and 2.3 ps (FF) later than flat timing (run 19). The slew that the pin's net hands the slice's first buffer is still about 5 ps larger than under the real feed, which leaves 1.9 ps (SS) and 1.1 ps (FF) late.
+     - flat clock balance of runs 18, 19 and 20; the residual measured on run 19's layouts (run 20)
    * - C5
      - Views written from placement give a latency of 0, and the top would balance against the slices' clock pins.
      - risk

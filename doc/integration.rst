@@ -210,7 +210,7 @@ The three clocks are asynchronous to each other, and the chip needs no phase or 
 
 The test-mode bit of the TAP is static once written and is held by case analysis in every sign-off mode. ``clk`` must be running when ``BIST_START`` is updated, because the start request is caught by a ``clk`` synchronizer. In scan shift the tester drives ``clk`` and ``pclk`` together at 10 ns, and ``tck`` is stopped.
 
-The block's clock tree starts at the ``clk`` pin. The port budgets below count from the mean arrival of each clock at the top's own registers, not from the pin, so the chip's tree must clock the neighbours' port registers at that time. The means below assume ``BUFx4_ASAP7_75t_R`` driving each clock pin, as the constraints do, and are those of the top's whole sign-off of run 18 (figures ``clock_arrival_*``), in ps after the pin. Release 1.1 gave ``clk`` 355.8, 257.3 and 202.1 ps, ``pclk`` 189.2, 135.6 and 105.8 ps and ``tck`` 210.9, 147.3 and 110.9 ps:
+The block's clock tree starts at the ``clk`` pin. The port budgets below count from the mean arrival of each clock at the top's own registers, not from the pin, so the chip's tree must clock the neighbours' port registers at that time. The means below assume ``BUFx4_ASAP7_75t_R`` driving each clock pin, as the constraints do, and are those of the top's whole sign-off of run 20 (figures ``clock_arrival_*``), in ps after the pin. Release 1.2 (run 18) gave ``clk`` 346.0, 250.6 and 196.4 ps, ``pclk`` 147.3, 105.3 and 81.9 ps and ``tck`` 211.1, 147.3 and 110.8 ps:
 
 .. list-table::
    :header-rows: 1
@@ -220,19 +220,19 @@ The block's clock tree starts at the ``clk`` pin. The port budgets below count f
      - ``pclk``
      - ``tck``
    * - slow (SS)
-     - 346.0
-     - 147.3
-     - 211.1
+     - 359.5
+     - 139.1
+     - 206.6
    * - typical (TT)
-     - 250.6
-     - 105.3
-     - 147.3
+     - 261.0
+     - 100.3
+     - 144.2
    * - fast (FF)
-     - 196.4
-     - 81.9
-     - 110.8
+     - 206.1
+     - 78.4
+     - 108.6
 
-Flat timing of the same layout (``scripts/flat_timing.sh``), whose means count rising-edge registers only, gives ``clk`` 345.2, 249.5 and 195.0 ps at the top's registers; the sign-off's ``tck`` mean also counts the falling-edge ``tdo`` flop. The slices' own registers come within 2 ps (SS) and 5 ps (FF) of the top's ``clk`` mean, because the top's trunk is sized against them; they have no ports of the block, so the budgets do not count from them. The hand-off also carries ``ght_top_<corner>.latency``, written with the timing views: the mean ``clk`` arrival at the top's registers with an ideal edge on the pin and no driving cell (312.5, 230.3 and 182.9 ps at SS, TT and FF on run 18's layout), which the flow uses one level up to balance a block against its parent. The chip's tree must be balanced on the means above and not on the clock-tree paths of the timing views, which in release 1.1's views gave 299 to 339 ps (minimum) and 422 to 463 ps (maximum) for ``clk`` at SS by input slew (not read again on release 1.2's views): balanced on the maximum, the neighbours would be clocked about 70 ps late, which the outputs' minimum delay of 0 does not cover. The ``tdo`` flop is the exception, clocked ahead of the ``tck`` mean (section tdo timing). The structure of the tree is given in the floorplan note (Floorplan, section Clock tree).
+Flat timing of the same layout (``scripts/flat_timing.sh``), whose means count rising-edge registers only, gives ``clk`` 359.4, 260.4 and 205.1 ps at the top's registers; the sign-off's ``tck`` mean also counts the falling-edge ``tdo`` flop. The slices' own registers come within 4.2 ps (SS) and 1.2 ps (FF) of the top's ``clk`` mean, because the top's trunk and the slices' feed are balanced against each other; they have no ports of the block, so the budgets do not count from them. The hand-off also carries ``ght_top_<corner>.latency``, written with the timing views: the mean ``clk`` arrival at the top's registers behind the pin, with no driving cell, for input slews of 0 to 200 ps on the pin (327.4, 241.7 and 193.3 ps at SS, TT and FF with an ideal edge, 333.4, 246.7 and 197.3 ps at 20 ps), from which the flow one level up takes the latency at the slew that its own tree gives the pin, as the top does with the slices' (floorplan note, Clock tree). The chip's tree must be balanced on the means above and not on the clock-tree paths of the timing views, which in release 1.1's views gave 299 to 339 ps (minimum) and 422 to 463 ps (maximum) for ``clk`` at SS by input slew (not read again on release 1.2's views): balanced on the maximum, the neighbours would be clocked about 70 ps late, which the outputs' minimum delay of 0 does not cover. The ``tdo`` flop is the exception, clocked ahead of the ``tck`` mean (section tdo timing). The structure of the tree is given in the floorplan note (Floorplan, section Clock tree).
 
 Port budgets
 ------------

@@ -391,3 +391,25 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 judged markers
      - 36,099
      - 5,488
+   * - `20 <20_release_1_3_balance.rst>`_
+     - 48c2c6d
+     - slice, unchanged layout, latency views over input slews (release 1.3)
+     - whole sign-off with ``--record``, PASS
+     - +8.6
+     - 0
+     - +4.5
+     - 0
+     - 0 judged markers
+     - 29,782
+     - 4,918
+   * - `20 <20_release_1_3_balance.rst>`_
+     - 48c2c6d
+     - top, clock balance at both corners with trims, slices' latency at the pin's slew (release 1.3)
+     - whole sign-off with ``--record``, **FAIL** on ``clocks`` (one port register 56.1 ps after the mean at FF, limit 55.55); flat timing passes its balance rule (+2.9 ps at SS)
+     - +32.6 (FF; +64.3 at SS)
+     - 0
+     - +4.1
+     - 5 edges, one track each
+     - 0 judged markers
+     - 36,117
+     - 5,490

@@ -27,19 +27,19 @@ ght_top,bench_oldest_first_checked,16
 ght_top,bench_slot_age_late_pairs_min,1820
 ght_top,bench_slot_age_pairs_min,3954
 ght_top,bench_slot_pairs_contested,29736
-ght_top,cell_area_um2,5487.69
+ght_top,cell_area_um2,5490.33
 ght_top,core_area_um2,69065.8
 ght_top,die_area_um2,70237.8
 ght_top,excepted_endpoints,2983
 ght_top,exceptions,29
-ght_top,hold_slack_ns,0.00423
+ght_top,hold_slack_ns,0.004142
 ght_top,max_delays_ns,31.111
 ght_top,period_ns,1.111
-ght_top,power_mw,184.386
-ght_top,setup_slack_ns,0.032625
+ght_top,power_mw,184.419
+ght_top,setup_slack_ns,0.03258
 ght_top,synth_cells,25624
 ght_top,timed_endpoints,89612
-ght_top,wire_length_um,560726
+ght_top,wire_length_um,561839
 ght_top_eco1,bench_bist_done_capture_cycles,1364
 ght_top_eco1,bench_in_order_latency_cycles,10
 ght_top_eco1,bench_ingress_capacity,79
