@@ -50,6 +50,10 @@ FLOORPLAN_SCRIPTS := $(sort $(wildcard floorplan/*.py)) tools/pnr_settings.tcl t
 PLACE_SCRIPTS := $(addprefix flow/common/,scan_stitch.tcl place_repair.tcl)
 CTS_SCRIPTS := $(addprefix flow/common/,cts_prepare.tcl cts_repair.tcl port_skew.tcl tap_clock.tcl)
 FINAL_SCRIPTS := flow/common/final_report.tcl
+ECO_SCRIPTS := flow/common/late_clock.tcl flow/common/port_skew.tcl
+# The top's late registers get an ECO after routing (flow/common/late_clock.tcl): the guard, in ps,
+# below the sign-off's port-register limit at which a register's clock buffer goes to SLVT.
+LATE_CLOCK_GUARD_ght_top := 5
 VIEWS_SCRIPTS := flow/common/views.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -65,15 +69,19 @@ $(1)_FLOORPLAN_KEY := $$(call hash_text,$$($(1)_SYNTH_KEY) $$($(1)_EXTRA_KEY) \
 $(1)_PLACE_KEY := $$(call hash_text,$$($(1)_FLOORPLAN_KEY) $$(call hash_files,$$(PLACE_SCRIPTS)))
 $(1)_CTS_KEY := $$(call hash_text,$$($(1)_PLACE_KEY) $$(call hash_files,$$(CTS_SCRIPTS)))
 $(1)_ROUTE_KEY := $$($(1)_CTS_KEY)
-$(1)_FINAL_KEY := $$(call hash_text,$$($(1)_ROUTE_KEY) $$(call hash_files,$$(FINAL_SCRIPTS)))
+$(1)_ECO_KEY := $$(if $$(LATE_CLOCK_GUARD_$(1)),$$(call hash_text,$$($(1)_ROUTE_KEY) \
+  $$(call hash_files,$$(ECO_SCRIPTS)) $$(LATE_CLOCK_GUARD_$(1))),$$($(1)_ROUTE_KEY))
+$(1)_ECO_STAMP := $$(if $$(LATE_CLOCK_GUARD_$(1)),$(BUILD)/$(1)/stamp/eco-$$($(1)_ECO_KEY),$(BUILD)/$(1)/stamp/route-$$($(1)_ROUTE_KEY))
+$(1)_FINAL_KEY := $$(call hash_text,$$($(1)_ECO_KEY) $$(call hash_files,$$(FINAL_SCRIPTS)))
 $(1)_STAMP := $(BUILD)/$(1)/stamp
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) pins-$(1) check-$(1) picture-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) pins-$(1) check-$(1) picture-$(1) clean-$(1)
 synth-$(1): $$($(1)_STAMP)/synth-$$($(1)_SYNTH_KEY)
 floorplan-$(1): $$($(1)_STAMP)/floorplan-$$($(1)_FLOORPLAN_KEY)
 place-$(1): $$($(1)_STAMP)/place-$$($(1)_PLACE_KEY)
 cts-$(1): $$($(1)_STAMP)/cts-$$($(1)_CTS_KEY)
 route-$(1): $$($(1)_STAMP)/route-$$($(1)_ROUTE_KEY)
+eco-$(1): $$($(1)_ECO_STAMP)
 final-$(1): $$($(1)_STAMP)/final-$$($(1)_FINAL_KEY)
 
 # SYNTHESIS
@@ -133,8 +141,26 @@ $$($(1)_STAMP)/route-$$($(1)_ROUTE_KEY): $$($(1)_STAMP)/cts-$$($(1)_CTS_KEY)
 	cat $(BUILD)/$(1)/route_congestion.rpt
 	touch $$@
 
+# ECO ON THE ROUTED LAYOUT
+# A level that sets LATE_CLOCK_GUARD_<level> has the clock buffers of its late registers swapped to
+# SLVT (flow/common/late_clock.tcl), on the routed database that the routing stage kept; the result
+# replaces the flow's routed database, from which fill and the final views follow. Other levels go from
+# routing to the final stage.
+ifneq ($$(LATE_CLOCK_GUARD_$(1)),)
+$$($(1)_ECO_STAMP): $$($(1)_STAMP)/route-$$($(1)_ROUTE_KEY)
+	rm -f $$($(1)_STAMP)/eco-* $$($(1)_STAMP)/final-*
+	cp $(BUILD)/$(1)/route.odb $$(call ORFS_RESULTS,$(1))/5_route_routed.odb
+	$$(call ORFS,$(1)) run RUN_SCRIPT=$$(abspath flow/common/late_clock.tcl) \
+	  RUN_LOG_NAME_STEM=eco_late_clock ECO_ODB=5_route_routed.odb ECO_SDC=5_route.sdc \
+	  ECO_SPEF=$$(abspath $(BUILD)/$(1)/eco.spef) ECO_OUT_ODB=$$(abspath $$(call ORFS_RESULTS,$(1))/5_route.odb) \
+	  LATE_CLOCK_GUARD=$$(LATE_CLOCK_GUARD_$(1)) > $(BUILD)/$(1)/eco_late_clock.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/eco_late_clock.log; exit 1; }
+	grep -E 'FLW-089' $(BUILD)/$(1)/eco_late_clock.log
+	touch $$@
+endif
+
 # FILL, GDS AND FINAL VIEWS
-$$($(1)_STAMP)/final-$$($(1)_FINAL_KEY): $$($(1)_STAMP)/route-$$($(1)_ROUTE_KEY) $$($(1)_FINAL_DEPS)
+$$($(1)_STAMP)/final-$$($(1)_FINAL_KEY): $$($(1)_ECO_STAMP) $$($(1)_FINAL_DEPS)
 	rm -f $$($(1)_STAMP)/final-*
 	$$(call ORFS,$(1)) do-finish do-gds
 	cp $$(call ORFS_RESULTS,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
