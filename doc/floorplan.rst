@@ -340,6 +340,20 @@ budget. Falling-edge registers count from the falling edge, so the ``tdo`` flop 
 figure: it stands 195.7 ps (SS) ahead of the TAP mean of 212.4 ps in the top's final report, within
 the limit of 1 ns for ``tck`` (the sign-off gives 194.5 ps against 210.9 ps, run 15).
 
+The sign-off holds every port register within 5% of the period (55.55 ps for ``clk``) of its clock's
+mean at every corner. The flow's ``port_skew`` figure counts fewer port registers than the sign-off
+(1,552 against 1,568 at the top of release 1.3), and a register that it left out,
+``u_bist_ctrl.slice_branch[36]``, came 56.1 ps after the ``clk`` mean at FF (run 20): its leaf,
+``clkbuf_leaf_38_clk`` (BUFx8), spends 86 ps on its net. An ECO stage between routing and the final
+stage (``flow/common/late_clock.tcl``, for levels that set ``LATE_CLOCK_GUARD_<level>`` in the
+``Makefile``; the top, at 5 ps) therefore takes every register of every clock, port register or not,
+that comes more than the limit less the guard after its clock's mean at a corner, on extracted wires,
+and swaps the buffer on its clock pin for the same buffer in SLVT. The cells share footprint and pins,
+so no wire changes. The stage stops if a register stays over the limit or a hold check fails. On
+release 1.3's top it swapped ``clkbuf_leaf_38_clk`` and ``clkbuf_leaf_39_clk``, and the latest
+register came to 52.1 ps (FF) and 39.4 ps (SS) after the mean in the flow's measure, with the worst
+hold unchanged (run 21).
+
 Two checks watch the balance. The top's clock-tree stage fails if the gap stays over its limit
 after sizing, and flat timing fails if the top's registers come later than the flat mean of all
 registers by more than the flow's input hold margin (review finding T2).

@@ -109,6 +109,9 @@ layouts), beside the top's sign-off (``make own-checks``), and all passed:
    reset arcs: all met (rst_n 126.0 to 250.7 ps at SS, presetn 296.8 ps)
    PASS hold_classes: slice 1,180, top 3,672 hold buffers
 
+The own-check part of the ``make signoff`` in the clone, after the two sign-off runs, passed every
+check too; the command took 175 minutes and ended with an error for the top's failure.
+
 ``make tdo-timing`` gave ``tdo`` valid 84.2, 61.7 and 48.9 ps after the fall of ``tck`` at SS, TT and
 FF (earliest 73.2, 53.2 and 41.7 ps), and ``make handoff`` wrote the views of this layout.
 

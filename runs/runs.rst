@@ -413,3 +413,14 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 judged markers
      - 36,117
      - 5,490
+   * - `21 <21_late_clock_eco.rst>`_
+     - 0820e34
+     - top, ECO stage: clock buffers of late registers to SLVT (release 1.3)
+     - whole sign-off with ``--record``: ``clocks`` passes; ``levels`` fails (the slice's run was made in a clone), stopped before ``faults``
+     - +53.5 (stage report, SS)
+     - 0
+     - +5.1 (stage report)
+     - 5 edges, one track each
+     - passed
+     - 36,117
+     - 5,490
