@@ -60,3 +60,7 @@ passed every check it reached, ``lock`` and ``clocks`` (44 of 44) among them, an
 The slice's whole run of run 20 was made in the clean clone, not in this folder. The top's run was
 stopped before its last check (``faults``) so that the slice's whole run could be made here first;
 the top's whole run follows it.
+
+``signoff run signoff/ght_slice.toml -j 13 --record`` in the working tree then gave::
+
+   SIGNOFF PASS ght_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
