@@ -147,7 +147,7 @@ The top's clock was rebuilt after its first layouts. The slices' clock pins now 
      - The ``tdo`` flop as a port register. It now stands about 190 ps (SS) and 100 ps (FF) ahead of the TAP registers' mean. Sign-off takes the larger of 5% of the period and 30 ps (55.6 ps for ``clk``, 1 ns for ``tck``) and passes it. The flow's ``port_skew`` lines take the smaller, 30 ps, and cover ``clk`` alone, and the integration notes promise every port register within 5% of the period or 30 ps. By the flow's reading ``tdo`` fails, and no report shows it.
      - low
      - One reading of the rule, the sign-off's, in the flow's script and in the integration notes. The stage reports give ``pclk`` and ``tck`` as well as ``clk``.
-     - stage reports with all three clocks; sign-off port skew of ``tck`` on the rebuilt top: 194.5 ps at SS against 1 ns (run 15). The flow's port-register set is still smaller than the sign-off's (1,552 against 1,568 registers of ``clk`` at the top of release 1.3; which ports or paths make the difference was not established), and run 20's top failed the sign-off's port skew at FF on a register outside it (56.1 ps against 55.55); the ECO stage ``flow/common/late_clock.tcl`` swaps to SLVT the clock buffer of every register of every clock, not only the flow's port registers, that comes within 5 ps of the limit, and stops if one stays over it (run 21)
+     - stage reports with all three clocks; sign-off port skew of ``tck`` on the rebuilt top: 194.5 ps at SS against 1 ns (run 15). The flow's port-register set is still smaller than the sign-off's (1,552 against 1,568 registers of ``clk`` at the top of release 1.3; which ports or paths make the difference was not established), and run 20's top failed the sign-off's port skew at FF on a register outside it (56.1 ps against 55.55); the ECO stage ``flow/common/late_clock.tcl`` swaps to SLVT the clock buffer of every register of every clock, not only the flow's port registers, that comes within 5 ps of the limit, and stops if one stays over it (run 21); the top's whole sign-off then passed, with that register 50.9 ps after the mean at FF (run 22)
    * - T6
      - The chip balances its tree on this block. The top's registers span 388.3 to 477.7 ps (mean 402.0 ps, SS), the slices' port registers stand near 374 ps without derate, and the flat mean of all registers lies 28 ps (FF) ahead of the top's mean. The port budgets count from the top's mean, but the integration notes take their figures from the Clock tree table of the floorplan note, which still shows the old tree (372 to 461 ps, mean 387 ps). The timing views carry clock-tree paths (the slice's view gives 189 to 233 ps and 294 to 338 ps at SS by input slew), and the top's hand-off views come from the same script. A tree builder that balances on the latest register, as the top's tree builder did against the slices, would clock the neighbours 75.7 ps (SS) and 43.0 ps (FF) after the mean, which the outputs' minimum delay of 0 does not cover. The figures also rest on the BUFx4 that the constraints put on ``clk``, which now drives 14.7 fF to both stems with a 67 ps slew (SS).
      - medium

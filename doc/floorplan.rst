@@ -352,7 +352,7 @@ and swaps the buffer on its clock pin for the same buffer in SLVT. The cells sha
 so no wire changes. The stage stops if a register stays over the limit or a hold check fails. On
 release 1.3's top it swapped ``clkbuf_leaf_38_clk`` and ``clkbuf_leaf_39_clk``, and the latest
 register came to 52.1 ps (FF) and 39.4 ps (SS) after the mean in the flow's measure, with the worst
-hold unchanged (run 21).
+hold unchanged (run 21); the sign-off gives it 50.9 ps (FF) and 38.8 ps (SS) (run 22).
 
 Two checks watch the balance. The top's clock-tree stage fails if the gap stays over its limit
 after sizing, and flat timing fails if the top's registers come later than the flat mean of all

@@ -210,7 +210,7 @@ The three clocks are asynchronous to each other, and the chip needs no phase or 
 
 The test-mode bit of the TAP is static once written and is held by case analysis in every sign-off mode. ``clk`` must be running when ``BIST_START`` is updated, because the start request is caught by a ``clk`` synchronizer. In scan shift the tester drives ``clk`` and ``pclk`` together at 10 ns, and ``tck`` is stopped.
 
-The block's clock tree starts at the ``clk`` pin. The port budgets below count from the mean arrival of each clock at the top's own registers, not from the pin, so the chip's tree must clock the neighbours' port registers at that time. The means below assume ``BUFx4_ASAP7_75t_R`` driving each clock pin, as the constraints do, and are those of the top's whole sign-off of run 20 (figures ``clock_arrival_*``), in ps after the pin. Release 1.2 (run 18) gave ``clk`` 346.0, 250.6 and 196.4 ps, ``pclk`` 147.3, 105.3 and 81.9 ps and ``tck`` 211.1, 147.3 and 110.8 ps:
+The block's clock tree starts at the ``clk`` pin. The port budgets below count from the mean arrival of each clock at the top's own registers, not from the pin, so the chip's tree must clock the neighbours' port registers at that time. The means below assume ``BUFx4_ASAP7_75t_R`` driving each clock pin, as the constraints do, and are those of the top's whole sign-off of run 22 (figures ``clock_arrival_*``; run 20, before the ECO stage, gave the same), in ps after the pin. Release 1.2 (run 18) gave ``clk`` 346.0, 250.6 and 196.4 ps, ``pclk`` 147.3, 105.3 and 81.9 ps and ``tck`` 211.1, 147.3 and 110.8 ps:
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ The table gives the time after the falling edge of ``tck`` at the ``tck`` pin at
      - 41.7
      - 48.9
 
-These figures come from release 1.3's layout (run 20), by ``make tdo-timing`` (``flow/common/tdo_timing.tcl``), which reads the flow's constraints without their driving cells, so that ``tck`` has an ideal edge. The path is the ``tdo`` flop, an inverter and the output buffer, all of the SLVT flavour in this layout. Release 1.2 gave 87.6 and 102.9 ps at SS, 62.0 and 73.4 at TT, 48.0 and 56.9 at FF (run 18, timed in ``shift`` by hand), release 1.1 77.6 and 89.0 ps at SS, 55.6 and 64.6 at TT, 43.2 and 50.7 at FF. The register files play no part in this path, so they are not estimates.
+These figures come from release 1.3's layout (runs 20 and 22, the same to 0.1 ps), by ``make tdo-timing`` (``flow/common/tdo_timing.tcl``), which reads the flow's constraints without their driving cells, so that ``tck`` has an ideal edge. The path is the ``tdo`` flop, an inverter and the output buffer, all of the SLVT flavour in this layout. Release 1.2 gave 87.6 and 102.9 ps at SS, 62.0 and 73.4 at TT, 48.0 and 56.9 at FF (run 18, timed in ``shift`` by hand), release 1.1 77.6 and 89.0 ps at SS, 55.6 and 64.6 at TT, 43.2 and 50.7 at FF. The register files play no part in this path, so they are not estimates.
 
 Resets
 ------

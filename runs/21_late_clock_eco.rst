@@ -64,3 +64,5 @@ the top's whole run follows it.
 ``signoff run signoff/ght_slice.toml -j 13 --record`` in the working tree then gave::
 
    SIGNOFF PASS ght_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's whole run on this layout is part of run 22, which passed at both levels.

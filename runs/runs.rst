@@ -424,3 +424,14 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - passed
      - 36,117
      - 5,490
+   * - `22 <22_release_1_3_signoff.rst>`_
+     - c948f8c
+     - slice and top, one ``make signoff`` from a clean checkout (release 1.3, layout of 0820e34)
+     - whole sign-off with ``--record``: **SIGNOFF PASS** at both levels (28 and 30 checks); every own check passes
+     - +8.6 (slice); +32.6 (top, FF; +63.5 at SS)
+     - 0
+     - +4.5 (slice); +4.1 (top)
+     - 5 edges, one track each
+     - 0 judged markers
+     - 29,782 and 36,117
+     - 4,918 and 5,490

@@ -35,7 +35,7 @@ ght_top,exceptions,29
 ght_top,hold_slack_ns,0.004142
 ght_top,max_delays_ns,31.111
 ght_top,period_ns,1.111
-ght_top,power_mw,184.419
+ght_top,power_mw,184.429
 ght_top,setup_slack_ns,0.03258
 ght_top,synth_cells,25624
 ght_top,timed_endpoints,89612
