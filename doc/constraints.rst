@@ -50,7 +50,7 @@ Modes
      - free
    * - ``shift``
      - 10000 ps
-     - 1
+     - free, timed at the shift period
      - 1
      - free
    * - ``capture``
@@ -160,7 +160,11 @@ Every exception below has its reason in a comment right above it in the SDC. Non
    * - ``pclk``
      - ``clk``
      - 1111 ps
-     - The APB request toggle enters a two-stage ``clk`` synchronizer. Index, write data and flags are loaded on the edge that flips the toggle and held until the acknowledge returns, so the core reads them at least two ``clk`` cycles after they settle.
+     - The APB request toggle enters a two-stage ``clk`` synchronizer. Index, write data and flags are loaded on the edge that flips the toggle and held until the acknowledge returns, so the core reads them at least two ``clk`` cycles after they settle. The hold cut starts at the edge-triggered ``pclk`` registers only, so the hold of each lockup latch into its ``clk`` flop is checked in ``shift``.
+   * - ``scan_en``, ``scan_in``
+     - ``pclk``
+     - the mode's ``clk`` period (10000 ps in ``shift``)
+     - Five top chains start in the APB domain, and ``scan_en`` reaches the scan enables and clock gates of the APB domain. The tester shifts every chain on one shift clock and changes ``scan_en`` at that clock, so the bound is the core period of the mode rather than the 1111 ps of the crossing. The ``scan_in`` bound is set once scan flops are in the netlist.
    * - ``clk``
      - ``pclk``
      - 1111 ps
@@ -186,7 +190,7 @@ Every exception below has its reason in a comment right above it in the SDC. Non
      - 20000 ps
      - IEEE 1149.1 clears the TAP asynchronously. The reset is released while ``tck`` is stopped, so no TAP register sees the release near an edge.
 
-The crossings between clocks are bounded by one core period, the shortest period on the die. A held bus that settles within one core period is stable well before the two synchronizer stages of the slower side let it be used. Each reset port is bounded by one period of the clock that it resets. Each bound goes with a ``set_false_path -hold`` on the same paths, because a synchronized or held signal has no hold relation to the other clock.
+The crossings between clocks are bounded by one core period, the shortest period on the die. A held bus that settles within one core period is stable well before the two synchronizer stages of the slower side let it be used. Each reset port is bounded by one period of the clock that it resets. Each bound between clocks and from a reset port goes with a ``set_false_path -hold`` on the same paths (from ``pclk`` to ``clk``, from the edge-triggered registers only), because a synchronized or held signal has no hold relation to the other clock. The scan ports keep their hold checks.
 
 Release 1.1
 ~~~~~~~~~~~

@@ -407,9 +407,10 @@ flat mean (section Clock tree). Release 1.1 kept 10 ps inside the slice, because
 reads a few ps worse in flat timing than alone. Flat timing is the check on both.
 
 ``scan_en`` is left free in the flow SDC, so that its hold is repaired, but its setup at the
-functional period is left out after the clock tree: sign-off holds it constant in every mode, and
-the shift period is 10 ns. Timed at 70% of the period outside, it pulled 1,057 clock gate enables
-of the slice to -35 ps and filled its tree with SLVT inverters (run 06).
+functional period is left out after the clock tree: ``scan_en`` changes only while the clock runs
+at the shift period, and the ``shift`` mode of the sign-off times it there. Timed at 70% of the
+period outside, it pulled 1,057 clock gate enables of the slice to -35 ps and filled its tree with
+SLVT inverters (run 06).
 
 Routing layers
 --------------
