@@ -6,7 +6,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 include tools/tools.mk
 include tools/flow_names.mk
-# include model/model.mk
+include model/model.mk
 
 SHELL := /bin/bash
 export PYTHONDONTWRITEBYTECODE := 1

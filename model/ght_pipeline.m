@@ -13,6 +13,7 @@ const
   READY_ON_WAKE: false;     -- slot write also counts the wake compare of its cycle
   WAKE_ON_LAST: false;
   REUSE_FREED_ENTRY: false; -- allocate an entry in the cycle it is freed
+  ARRIVAL_AFTER_LOSS: true; -- an in-order decision that lost to a replay goes at the next issue
 
 -- TYPES
 
@@ -85,6 +86,9 @@ var
   issue: Issued;            -- output register of the issue skid buffer
   spare: Issued;            -- spare register of the issue skid buffer
   wake: Wake;
+  replay_first: boolean;    -- no in-order decision lost to a replay at the last issue
+  decision_lost: boolean;   -- the in-order decision register lost to a replay since it was loaded
+  replay_passed: boolean;   -- the replay register held while an in-order decision went first
   pick: Stage;
   read: Stage;              -- match fields and macro output of the picked slot
   replay: Stage;
@@ -186,6 +190,9 @@ begin
   clear_issued(spare);
   undefine wake;
   wake.valid := false;
+  replay_first := true;
+  decision_lost := false;
+  replay_passed := false;
   clear_stage(pick);
   clear_stage(read);
   clear_stage(replay);
@@ -234,6 +241,8 @@ ruleset mem_ready: boolean; pending_free: boolean; arrival: Arrival; arrival_tok
        & requester[arrival].progress[arrival_token] = UNSENT)
   ==>
   var issue_take: boolean;
+  var decision_issue: boolean;
+  var replay_select: boolean;
   var replay_take: boolean;
   var decision_take: boolean;
   var decision_load: boolean;
@@ -262,12 +271,28 @@ ruleset mem_ready: boolean; pending_free: boolean; arrival: Arrival; arrival_tok
   var park_ready: boolean;
   begin
     -- ISSUE SELECT
-    -- Entry into the issue register is the commit. The replay goes first, and
-    -- the skid buffer's spare register decides whether the register can take.
-    issue_take := (replay.valid | (decided.valid & decided.decision = IN_ORDER))
-                  & !spare.valid & pending_free;
-    replay_take := issue_take & replay.valid;
-    decision_take := issue_take & !replay.valid;
+    -- Entry into the issue register is the commit. The replay wins over an
+    -- in-order decision, except that a decision which lost to a replay at the
+    -- last issue goes next. The skid buffer's spare register and the pending
+    -- table's free flag decide whether the register can take. A replay that
+    -- does not go holds the replay register and with it the read and pick
+    -- registers (REPLAY STAGES).
+    decision_issue := decided.valid & decided.decision = IN_ORDER;
+    issue_take := (replay.valid | decision_issue) & !spare.valid & pending_free;
+    if ARRIVAL_AFTER_LOSS then
+      replay_select := replay.valid & (replay_first | !decision_issue);
+    else
+      replay_select := replay.valid;
+    end;
+    replay_take := issue_take & replay_select;
+    decision_take := issue_take & !replay_select;
+
+    assert !(replay_take & decision_issue & decision_lost)
+      "in-order decision lost to a replay twice";
+    cover "in-order decision goes first while a replay waits"
+      decision_take & replay.valid;
+    cover "replay enters the issue register after an in-order decision went first"
+      replay_take & replay_passed;
 
     clear_request(commit);
     if replay_take then
@@ -543,6 +568,21 @@ ruleset mem_ready: boolean; pending_free: boolean; arrival: Arrival; arrival_tok
       spare.valid := true;
       spare.line := commit.line;
       spare.token := commit.token;
+    end;
+
+    -- ISSUE SELECT HISTORY
+    if issue_take then
+      replay_first := !(replay_select & decision_issue);
+    end;
+    if decision_take | !decision_issue then
+      decision_lost := false;
+    elsif replay_take then
+      decision_lost := true;
+    end;
+    if replay_take | !replay.valid then
+      replay_passed := false;
+    elsif decision_take then
+      replay_passed := true;
     end;
 
     -- REGISTERS

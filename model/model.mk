@@ -53,6 +53,7 @@ model-mutants:
 	$(call model_mutant,mutant_wide_window,ght_messages,-e 's/WINDOW_WIDE: 4/WINDOW_WIDE: 5/',ERROR for a request within the window)
 	$(call model_mutant,mutant_no_forwarding,ght_pipeline,-e 's/FORWARD_LOOKUP: true/FORWARD_LOOKUP: false/',successor right behind its predecessor not in order)
 	$(call model_mutant,mutant_no_write_ready,ght_pipeline,-e 's/WRITE_READY: true/WRITE_READY: false/',expected token is ready or being woken)
+	$(call model_mutant,mutant_replay_always_first,ght_pipeline,-e 's/ARRIVAL_AFTER_LOSS: true/ARRIVAL_AFTER_LOSS: false/',in-order decision lost to a replay twice)
 	$(call model_mutant,mutant_wake_on_last,ght_pipeline,-e 's/WAKE_ON_LAST: false/WAKE_ON_LAST: true/' -e 's/REUSE_FREED_ENTRY: false/REUSE_FREED_ENTRY: true/' -e 's/READY_ON_WAKE: false/READY_ON_WAKE: true/',picked slot is neither ready nor woken)
 
 .DEFAULT_GOAL := $(model_default_goal)
