@@ -79,7 +79,7 @@ One rule firing is one rising edge of ``clk``. Every register is computed from t
      - lookup result (in order, early or RETRY) with its entry
      - an in-order request is not taken by the issue register
    * - issue register (skid buffer, output and spare)
-     - the replay if there is one, else the in-order decision (the commit)
+     - the replay if there is one, unless an in-order decision lost to a replay at the last issue, else the in-order decision (the commit)
      - ``mem_ready`` is low, and the input is refused while the spare is full or no pending entry is free
    * - wake register
      - (entry, t+1) at each commit of a tracked request without ``last``
@@ -92,9 +92,9 @@ One rule firing is one rising edge of ``clk``. Every register is computed from t
      - the replay register holds
    * - replay register
      - the read register
-     - the replay is not taken by the issue register
+     - the replay is not taken by the issue register, because the issue register is full or an in-order decision goes first
 
-A commit enters the issue register, and on the same edge the tag table is written. A commit without ``last`` sets the entry's next expected token to t+1 and loads the wake register, and a commit with ``last`` frees the entry. A lookup in the cycle of a commit sees the old table. If the commit comes from an in-order request in the decision register, the lookup takes t+1 from the decision register instead (the bypass), and this happens only for a hit on the same entry. A replay commit has no bypass. Entries are allocated at the decision edge. A token 0 without ``last`` writes next expected 1 there, ahead of its commit, and an early miss writes 0.
+A register records whether the last issue went to a replay while an in-order decision waited. While it is set, the waiting decision goes at the next issue, and the replay register holds, so the read and pick registers hold behind it. A commit enters the issue register, and on the same edge the tag table is written. A commit without ``last`` sets the entry's next expected token to t+1 and loads the wake register, and a commit with ``last`` frees the entry. A lookup in the cycle of a commit sees the old table. If the commit comes from an in-order request in the decision register, the lookup takes t+1 from the decision register instead (the bypass), and this happens only for a hit on the same entry. A replay commit has no bypass. Entries are allocated at the decision edge. A token 0 without ``last`` writes next expected 1 there, ahead of its commit, and an early miss writes 0.
 
 A parked request is written into the lowest free slot on the edge after its decision. It is written ready if its token equals the table's next expected token in that cycle, or the next token of a replay of the same entry that commits on the write edge. A picked slot loses its ready bit and stays valid until its replay enters the issue register, where it is freed. Each slot holds its request, its entry and a ready bit, and the age order is the upper triangle of an age matrix.
 
@@ -107,20 +107,21 @@ The model checks the following:
 - A slot in the pick, read or replay register is neither ready nor matched by the wake compare, so it cannot be picked twice.
 - A request looked up while its predecessor is in the decision register in order is decided in order (R4). The bypass is used only on an edge at which the decision register commits.
 - A replay enters the issue register no sooner than four edges after its predecessor. The model counts the edges since each line's last commit.
+- An in-order decision loses the issue register to a replay at most once. The model records a loss until the decision leaves.
 - Each entry has at most one slot that is ready or being replayed, each line at most one entry, each slot a valid entry of its line, and no entry belongs to a line without an open sequence (R2). A parked request reads a valid entry.
 - When the pipeline is empty and every line is idle, every entry and slot is free (R2).
 - With the pipeline empty, each line with parked requests has a ready slot or a request still to arrive.
 - From every state, a state with every line idle and the pipeline empty can be reached (Rumur liveness).
 - An in-order token 0 is never retried for lack of an entry.
 
-Cover properties show a replay that enters the issue register exactly four edges after its predecessor, a successor in order through the bypass, a replay and an in-order arrival competing for the issue register, the replay and read registers held while the issue register's spare is full, and an early miss retried to keep the reserve.
+Cover properties show a replay that enters the issue register exactly four edges after its predecessor, a successor in order through the bypass, a replay and an in-order arrival competing for the issue register, an in-order decision going first while a replay waits, a replay entering the issue register after an in-order decision went first, the replay and read registers held while the issue register's spare is full, and an early miss retried to keep the reserve.
 
 The model leaves out stale tokens and the token wrap (the message model covers them), the pending table apart from its free flag, completions and responses, the ingress path, the slice port, the spare register of the input skid buffer, and data. RETRY decisions leave the decision register at once. In the RTL they wait for the response merge, which only delays later lookups, as a later arrival does. The RTL writes the key and next token of every captured request into the lowest free entry. The model writes only real allocations, because nothing reads a free entry, which the check on the parked request's entry confirms. The choice between two ready slots by age was not reached (see Findings).
 
 Results
 -------
 
-These runs used four threads on a machine running other jobs.
+These runs used four threads (run 23, commit 0110e71).
 
 .. list-table::
    :header-rows: 1
@@ -133,15 +134,15 @@ These runs used four threads on a machine running other jobs.
    * - ``ght_messages``
      - 2,025,616
      - 7,691,786
-     - 49 s
+     - 42 s
      - no error, 4 covers reached
    * - ``ght_pipeline``
-     - 513,518
-     - 4,837,130
-     - 81 s
-     - no error, 5 covers reached, liveness proved
+     - 563,804
+     - 5,286,860
+     - 73 s
+     - no error, 7 covers reached, liveness proved
 
-The pipeline time includes about 65 s for the liveness proof, which runs on one thread. Without the edge count per line, the pipeline model has 343,238 states. A line with nothing parked and no early request in the decision register cannot replay within four edges, so its count is held at four, which keeps the count from multiplying the state space by seven.
+The pipeline time includes about 55 s for the liveness proof, which runs on one thread. With the replay always first, as the select was before release 1.3, the model had 513,518 states, and 343,238 without the edge count per line. A line with nothing parked and no early request in the decision register cannot replay within four edges, so its count is held at four, which keeps the count from multiplying the state space by seven.
 
 A build of the message model with two requests per link, and a Rumur liveness property (every state can drain) in place of the last two checks in its list, explored 8,355,862 states without error. It took 433 s, of which 330 s went to the liveness proof, so the shipped model holds one request per link and uses the invariant form.
 
@@ -172,7 +173,11 @@ Each mutant changes one or more settings at the head of its model. ``make model-
    * - ``mutant_no_write_ready``
      - slots are written not ready
      - expected token is ready or being woken
-     - 195,942
+     - 196,326
+   * - ``mutant_replay_always_first``
+     - the replay always wins the issue register
+     - in-order decision lost to a replay twice
+     - 358,500
    * - ``mutant_wake_on_last``
      - a ``last`` commit wakes (entry, t+1), an entry freed by a commit can be allocated on the same edge, and a slot write also counts the wake compare of its cycle
      - picked slot is neither ready nor woken
@@ -184,6 +189,7 @@ The counterexamples were as follows.
 - Wide window. Stream 0 sends tokens 0 to 4. Token 0 stays on link 0, tokens 1 and 2 park, and token 3 gets RETRY for lack of a slot and stays unanswered. Token 4 arrives 4 ahead of the next expected token 0 and is answered with ERROR.
 - No forwarding. A line sends tokens 0, 1 and 2 on consecutive cycles. Token 1 is in order from the table, because token 0 wrote next expected 1 at its decision. Token 2 is looked up while token 1 is in the decision register, sees next expected 1 and is decided early.
 - No write-ready. A line of three requests sends token 1 first, which takes an entry and parks, then token 0, which issues and wakes token 1. Token 2 arrives while token 1 is in the replay register, and it is looked up in the cycle in which token 1 commits. Without a bypass from the replay register it sees next expected 1 and is decided early. The wake for token 2 compares while token 2 is still in the decision register, and token 2 is written not ready one edge later, so the line hangs.
+- Replay always first. Line 1 parks token 1 and sends token 0, which issues and wakes token 1. Line 2 parks token 2 and sends token 1, which issues and wakes token 2. Line 0's token 0 then waits in order in the decision register while the issue register is full. Line 1's replay wins the next issue, and line 2's replay, right behind it in the replay register, wins the one after.
 - Wake on ``last`` with same-edge reuse and ready on wake. Line 0 sends tokens 0 and 1 (with ``last``) on consecutive cycles. Line 1's early token 2 is looked up in the cycle in which line 0's token 1 enters the issue register, and takes the entry that this commit frees. The commit wakes (entry, 2) while line 1's token 2 is in the decision register, so it is written ready and picked at once. Line 1's tokens 0 and 1 then issue, and the commit of token 1 wakes the slot of token 2 a second time while it is in the read register. This is review finding R2.
 
 Any two of the three changes of the last mutant passed (521,402 states with wake on ``last`` and same-edge reuse, 521,504 with wake on ``last`` and ready on wake, 512,966 with same-edge reuse and ready on wake).
@@ -195,6 +201,7 @@ Findings
 - The window of half the token space is tight. One more unanswered request turns a legal early request into a stale one. Retried requests count toward the window, as the interface note states, because the retried token 3 above is still unanswered when token 4 is sent.
 - Completions return in any order, so the response to ``last`` can return before the responses to earlier requests of the same sequence. The model lets the requester then start the next sequence at token 0 while those responses are out. The tracker keeps order in that case, because its pending entries do not depend on the token, and the requester must match responses by its tag. The rule of the interface note (section Ordering rule) that a requester never keeps two unanswered requests with the same (source, line, token) is therefore stricter than the tracker needs, and the model does not rely on it.
 - The pipeline model follows the RTL's stages, and no check failed. We found no error in the RTL's ordering behaviour.
+- An in-order decision and a waiting replay are never of the same line, because both would carry the entry's next expected token. Letting the decision go first therefore cannot reorder a line, and the order check held with the new select. The replay then waits one issue, so four edges after its predecessor is the least latency of a replay, which the interface note gives as such.
 - A replay enters the issue register four edges after its predecessor: compare in the cycle after the commit, then the pick register, the read register, the replay register and the issue register. The model checks that no replay is sooner and reaches exactly four, which agrees with the interface note (section Latency and throughput) and the specification (section Slice data flow).
 - The RTL writes the tag table on the commit edge, so a lookup in the next cycle reads the commit from the table. The bypass from the decision register covers the lookup in the cycle of the commit. The specification's rule that a lookup sees the issue register is therefore met through the table, with no bypass from the issue register. Because token 0 writes next expected 1 at its decision, the bypass is needed only from token 1 onward, and a successor of token t behind its predecessor exercises it only for t of 1 or more.
 - A lookup does not see the pick, read and replay registers. A successor that arrives while its predecessor replays therefore parks and relies on the ready-at-write rule. The RTL reads the table for that rule in the cycle after the decision, which already holds a commit of the previous edge, and it also compares with a replay commit on the write edge. The second term is never needed, because a slot written on the commit edge is in place when the wake compares, but it does no harm.

@@ -435,3 +435,14 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0 judged markers
      - 29,782 and 36,117
      - 4,918 and 5,490
+   * - `23 <23_model_issue_select.rst>`_
+     - 0110e71
+     - pipeline model with release 1.3's issue select (no layout)
+     - ``make model``: no error, 7 covers reached, liveness proved; ``make model-mutants``: all 6 fail as expected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
