@@ -410,3 +410,73 @@ Release 1.2 sizes the top's trunk, the slices' feed and the ``tck`` chain by que
      - note
      - Written in its help. Run it from the checkout that built the layouts, as ``make hold-classes`` does.
      - the script's docstring
+
+Review of release 1.3's rules
+-----------------------------
+
+Release 1.3 changed three rules of the plan: the slice's issue select (an in-order decision that lost to a replay at the last issue goes next, and the replay's pick, read and replay registers hold meanwhile), passing in the link ingress, and the refusal of a ``HASH`` write while a slice holds a tag entry. The review was given the requirements, the specification, the interface note, the RTL of the three changes and the pipeline model. It worked the cases below through the RTL of commit 0110e71, with short runs of the testbench and of a copy of it that carries two cases of its own (``review_passing`` and ``review_hash``) and counters of the new events. The copy is not part of the project. In that copy ``order_busy``, ``workload``, ``random +seed=1`` and ``cpl_drop`` saw 59 to 2,269 issues at which a decision went first while a replay waited and 70 to 5,516 ingress trades per run, all under the bench's order check per (source, line).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The decision that goes first is the waiting replay's successor or duplicate, and a line is reordered.
+     - none found
+     - None needed. Both would carry the entry's next expected token, and the table holds the replay's token until the replay commits, since a replay has no bypass.
+     - pipeline model (run 23, order at the issue register); ``order_busy``, ``workload``, ``random``
+   * - H2
+     - Replays R1 and R2 wait in the replay and read registers, and line Q's token t waits in order with t + 1 one cycle behind. R1 wins, t goes next, R2 wins, then t + 1 goes: two cycles behind t, where the interface said one.
+     - gap
+     - The interface note says one cycle behind when no replay waits at the slice, and two with two replays waiting.
+     - interface note, sections Where requests meet and Latency and throughput; not simulated with replays waiting (``latency`` runs the pair in an idle design)
+   * - H3
+     - A replay held behind a decision that goes first: its latency, a wake that comes while the pick register is full, and starvation of the replay.
+     - none found
+     - None needed. The replay leaves five cycles after its predecessor, within the interface's "at least four". A wake finds the pick register full and leaves the slot ready. A decision that lost goes at the next issue and sets the replay's turn again, so replays take at least every second issue.
+     - pipeline model (run 23: picked-slot and ready checks, a decision loses at most once, covers of the decision going first and the replay entering later)
+   * - H4
+     - A trade in the ingress reorders two requests of one slice, or one (source, line) over two slices.
+     - none found
+     - None needed. Only requests for different slices trade, a new word enters the hold register only when it is empty, and the fold is loaded only while the ingress is empty.
+     - ``order_busy``, ``workload``, ``random +seed=1``, ``cpl_drop``
+   * - H5
+     - Completions held, link 0 fills slice 1 and leaves X1 waiting in its decode register. ``mem_req_ready`` is high one cycle in four while link 1 floods slice 0. Link 0's request A for slice 0 trades with X1 and, not taken, trades back in every cycle, so it is offered to slice 0 only every second cycle. At two of four arrival phases A missed every free place at slice 0 for 3,000 cycles while link 1 issued 115 requests there; at the other two it left after 45 and 47 cycles.
+     - defect
+     - Not fixed in release 1.3. The fix is to trade only while the port of the hold register's slice has its input register free, so that a request that passed stays on offer. Order is not at stake, and A's wait is bounded by slice 1's block, as it was before passing (read, not run). The interface note states what the RTL does.
+     - ``review_passing`` in the review's copy of the bench only; not in the project's testbench
+   * - H6
+     - Passing closes a wait cycle with slice backpressure, credits, RETRY, resets or BIST.
+     - none found
+     - None needed. A slice waits only on ``mem_req_ready``, a pending index or the response path, never on a link's request path. The ingress registers reset with the core.
+     - ``random +seed=1``; ``reset_core`` (read, not counted)
+   * - H7
+     - The specification did not describe passing, and the interface gave it only for a slice out of pending indices.
+     - gap
+     - One sentence in the specification's ingress row and a row for two requests of one link in the interface note.
+     - specification, Top data flow; interface note, Where requests meet
+   * - H8
+     - Against the software rule, ``HASH`` is written while line L's token 0 (without ``last``) waits in link 0's ingress behind requests that fill slice 0. No entry is held, so the write is taken. Token 0 then issues from slice 0, token 1 folds to the new slice, parks there and was not answered in 3,000 cycles, and every later ``HASH`` write is refused.
+     - gap
+     - Not fixed in release 1.3: the rule that ``HASH`` is written only with no request outstanding stands, and the refusal is a second defence. The fix would refuse while any request is between a link's port register and its decision, and load both folds on the write edge. The interface note states the refusal's reach.
+     - ``review_hash`` in the review's copy of the bench only; ``cpl_drop`` covers a held entry with nothing in flight
+   * - H9
+     - ``pslverr`` of a refused write carries into a later access, or ``HASH`` changes while the write is refused.
+     - none found
+     - None needed. The error is loaded on the acknowledge's edge by every operation, and the refusal and the write are decided on one edge from one flag.
+     - ``cpl_drop`` (eight refused writes, ``HASH`` read back)
+   * - H10
+     - An entry that is never closed (a sequence abandoned after an ERROR response) refuses every ``HASH`` write until ``rst_n``, and the rule was stated twice.
+     - gap
+     - The rule is stated once, in the interface note's section Registers, with the leaked entry and the condition that the requesters are quiet when ``SLICE_STATUS`` is read.
+     - interface note, Registers; the leak is not simulated
+   * - H11
+     - The rate of 990 per 1,000 cycles rests on seeds 1 to 16.
+     - none found
+     - None needed. Seeds 17 to 28 gave lowest windows of 991 to 995. The margin is 1 to 5.
+     - ``workload`` (sign-off seed 1)

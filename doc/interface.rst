@@ -331,7 +331,9 @@ Where requests meet
    * - Different lines, any source
      - order free, apart from the round robins of the rows below and of section Same line on both links
    * - A successor arrives one cycle behind its predecessor
-     - issues without parking, one cycle behind it
+     - issues without parking, one cycle behind it when no replay waits at its slice. With two replays waiting, each takes one of the issues, so it can leave two cycles behind.
+   * - Two requests of one link for different slices
+     - order free. A request that waits at a busy slice trades places with the link's next request when that is for another slice. Two requests for one slice never trade places.
    * - Responses
      - order free, matched by (source, tag). A response port held not ready also holds the other link's responses behind it.
    * - A replay and an in-order request ready at the issue register of one slice
@@ -388,7 +390,7 @@ Each slice gives out at most one tag entry, one slot and one pending index per c
    * - Pending index given out at issue
      - A free index of the slice; which one is free. A busy index is never given out, and an index released by a completion is given out again two cycles later at the earliest.
    * - All 128 pending indices of a slice busy
-     - No request of that slice issues, replays included, until a completion frees an index, and no request is retried for want of one. An in-order request then waits at the decision, and the slice stops taking requests once its input registers are full. A link's request that waits at a busy slice can be passed by the link's next request when that is for another slice, so requests for other slices keep moving at a reduced rate. They wait too once the next request is for the waiting slice.
+     - No request of that slice issues, replays included, until a completion frees an index, and no request is retried for want of one. An in-order request then waits at the decision, and the slice stops taking requests once its input registers are full. A link's request that waits at a busy slice can be passed by the link's next request when that is for another slice. The two trade places again in every cycle in which the passing request is not taken, so it is offered to its slice only in every second cycle. At a slice whose port is ready at a fixed phase, the other link can then take every free place, and the passing request waits as long as the busy slice. They all wait once the next request is for the waiting slice.
    * - A completion's response and a RETRY or ERROR response waiting in one slice at once
      - They take turns. After a core reset the completion's response goes first, and from then on the kind not taken last goes first.
    * - Two completions with one pending tag, one after the other
@@ -488,12 +490,12 @@ Register updates
    * - ``HASH`` written while requests are outstanding
      - Not allowed. Each ingress takes the new shift only while it is empty, so the two links can send one line to different slices for a while, and the order of that line is then lost.
    * - ``HASH`` written while a slice holds a tag entry
-     - The write completes with ``pslverr`` and has no effect, even with no request outstanding, because the entry of an open sequence waits for its next token in its slice. A write is carried out once every ``SLICE_STATUS`` reads no entry in use.
+     - Refused (section Registers).
 
 Latency and throughput
 ----------------------
 
-Latency counts from the rising edge at which a request transfer takes place to the rising edge at which its memory request transfer takes place, with ``mem_req_ready`` high. An in-order request without contention takes 10 cycles, and the limit is 13. A successor one cycle behind its predecessor leaves one cycle after it. A parked request leaves at least four cycles after its predecessor. With addresses spread over the slices and ``mem_req_ready`` high, the tracker sustains one memory request per cycle drawn from both links.
+Latency counts from the rising edge at which a request transfer takes place to the rising edge at which its memory request transfer takes place, with ``mem_req_ready`` high. An in-order request without contention takes 10 cycles, and the limit is 13. A successor one cycle behind its predecessor leaves one cycle after it when no replay waits at its slice. A parked request leaves at least four cycles after its predecessor. With addresses spread over the slices and ``mem_req_ready`` high, the tracker sustains one memory request per cycle drawn from both links.
 
 The rate is stated for this traffic: both links offering in every cycle, lines drawn at random and spread over the slices by the hash, half of the sequences single requests and the others 2 to 6 requests, of which 60% are split over both links and 30% have neighbouring requests swapped, so that some arrive early and park, with credits kept and completions 20 to 60 cycles after their memory requests. Over any 8,000 cycles it gives at least 990 memory requests per 1,000 cycles. The figure does not cover other traffic, such as lines that the hash sends to one slice or sequences whose requests all arrive out of order.
 
@@ -555,7 +557,7 @@ The APB3 slave answers every access after the register access has crossed into t
 
 A write to ``ID``, ``CAPACITY`` or ``SLICE_STATUS`` completes normally and has no effect. Bits outside the listed fields read zero, and writes to them are ignored. A write of any value clears a counter.
 
-``HASH`` may be written only while no request is outstanding, since a line then moves to another slice. A write while any slice holds a tag entry completes with ``pslverr`` and has no effect. Registers live in the core clock domain, so a ``presetn`` reset alone leaves them as they are, and a core reset returns them to their reset values.
+``HASH`` may be written only while no request is outstanding, since a line then moves to another slice. A write while any slice holds a tag entry completes with ``pslverr`` and has no effect, even with no request outstanding, because the entry of an open sequence waits for its next token in its slice. The refusal sees tag entries only. A sequence whose token 0 is still in a link's ingress or a slice's input registers holds none yet, so a write against the rule can still split it over two slices. An entry that is never closed, such as that of a sequence abandoned after an ERROR response, refuses every ``HASH`` write until ``rst_n``. With the requesters quiet, a write is carried out once every ``SLICE_STATUS`` reads no entry in use. Registers live in the core clock domain, so a ``presetn`` reset alone leaves them as they are, and a core reset returns them to their reset values.
 
 TAP
 ---
