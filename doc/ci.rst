@@ -92,7 +92,10 @@ figures are longer than on an idle machine and do not show what the third bench 
 
 CI's own report of the landing of commit 5ba7b8f, the first with the longer workload run (random
 hashed lines, four windows of 8,000 cycles), gives 2,462 s for the whole job, installation included;
-the parts' times of that run were not kept.
+the parts' times of that run were not kept. Its report of the landing of commit 3942fc3 gives
+1,595 s. ``.ci/run`` on a clean clone of commit 3cb91b6 with an empty ``HOME`` on this machine took
+1,598 s (``bench-ght_top`` 1,597 s, ``bench-ght_slice`` 1,577 s, ``mutants-ght_top`` 1,196 s,
+``mutants-ght_slice`` 951 s) beside short testbench runs of another job.
 
 The earlier measurement, on an idle machine at commit 15b9ae8 with two threads for the bench parts,
 took 2,278 s (38 min): the bench parts 2,276 s and 2,262 s, the mutation parts 1,626 s and 1,373 s.
