@@ -14,6 +14,7 @@ module ght_link_ingress (
   // DECODED REQUEST
   output logic [ght_pkg::SLICES-1:0] dec_valid,   // one per target slice
   input  logic [ght_pkg::SLICES-1:0] dec_ready,
+  input  logic [ght_pkg::SLICES-1:0] slice_room,  // each slice port can take a request now
   output ght_pkg::req_hdr_t dec_hdr,
   output logic [ght_pkg::DATA_W-1:0] dec_data,
 
@@ -207,11 +208,42 @@ module ght_link_ingress (
   assign dec_slice = {dec_valid[3] || dec_valid[2], dec_valid[3] || dec_valid[1]};
 
   // PASSING
-  // A decode register left waiting at a busy slice trades places with the hold register when that
-  // holds a request for another slice, so a later request of the link can pass it. Two requests for
-  // one slice never trade places, which keeps every line in link order. The hold register is full
-  // only when the decode register is, so no word is read back while they trade.
-  assign swap = dec_full && !dec_taken && hold_valid && !dec_valid[hold_slice];
+  // A decode register waiting at a slice port without room trades places with the hold register
+  // when that holds a request for another slice whose port has room, so a later request of the link
+  // can pass it. Two requests for one slice never trade places, which keeps every line in link
+  // order. A request that came in by a trade is never traded back, and one that saw its port with
+  // room while it sat in the hold register is never traded away again. Without these two rules the
+  // other link can take the free place at the trade edge, and two requests of this link can trade
+  // back and forth with neither ever on offer at a port with room. The hold register is full only
+  // when the decode register is, so no word is read back while they trade.
+  logic dec_room;
+  logic dec_passing;                  // came in by a trade
+  logic dec_kept;                     // saw its port with room from the hold register
+  logic hold_missed;
+
+  assign dec_room = |(dec_valid & slice_room);
+  assign swap = dec_full && !dec_taken && !dec_room && hold_valid && slice_room[hold_slice] &&
+                !dec_valid[hold_slice] && !dec_passing && !dec_kept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_passing <= 1'b0;
+      dec_kept <= 1'b0;
+    end else if (dec_load) begin
+      dec_passing <= swap;
+      dec_kept <= !swap && hold_valid && (hold_missed || slice_room[hold_slice]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_missed <= 1'b0;
+    end else if (hold_load) begin
+      hold_missed <= 1'b0;
+    end else if (hold_valid && slice_room[hold_slice]) begin
+      hold_missed <= 1'b1;
+    end
+  end
 
   // HOLD REGISTER
   logic hold_clk;

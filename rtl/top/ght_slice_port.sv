@@ -7,6 +7,7 @@ module ght_slice_port (
   // LINK REQUESTS
   input  logic [1:0] link_valid,
   output logic [1:0] link_ready,
+  output logic link_room,                          // the request register can take a request now
   input  ght_pkg::req_hdr_t [1:0] link_hdr,
   input  logic [1:0][ght_pkg::DATA_W-1:0] link_data,
 
@@ -77,6 +78,7 @@ module ght_slice_port (
   assign request_in_hdr = grant[1] ? link_hdr[1] : link_hdr[0];
   assign request_in_data = grant[1] ? link_data[1] : link_data[0];
   assign link_ready = grant & {2{request_in_ready}};
+  assign link_room = request_in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -136,6 +136,7 @@ module ght_top (
   req_hdr_t [1:0] dec_hdr;
   logic [1:0][DATA_W-1:0] dec_data;
   logic [SLICES-1:0][1:0] port_link_ready;
+  logic [SLICES-1:0] port_link_room;
 
   logic [SLICES-1:0] port_mem_valid;
   logic [SLICES-1:0] port_mem_ready;
@@ -219,6 +220,7 @@ module ght_top (
     .req_data(link0_req_data),
     .dec_valid(dec_valid[0]),
     .dec_ready(dec_ready[0]),
+    .slice_room(port_link_room),
     .dec_hdr(dec_hdr[0]),
     .dec_data(dec_data[0]),
     .bist_active(link_bist_active[0]),
@@ -240,6 +242,7 @@ module ght_top (
     .req_data(link1_req_data),
     .dec_valid(dec_valid[1]),
     .dec_ready(dec_ready[1]),
+    .slice_room(port_link_room),
     .dec_hdr(dec_hdr[1]),
     .dec_data(dec_data[1]),
     .bist_active(link_bist_active[1]),
@@ -257,6 +260,7 @@ module ght_top (
     .rst_n(core_rst_n),
     .link_valid({dec_valid[1][0], dec_valid[0][0]}),
     .link_ready(port_link_ready[0]),
+    .link_room(port_link_room[0]),
     .link_hdr(dec_hdr),
     .link_data(dec_data),
     .req_valid(slice_req_valid[0]),
@@ -297,6 +301,7 @@ module ght_top (
     .rst_n(core_rst_n),
     .link_valid({dec_valid[1][1], dec_valid[0][1]}),
     .link_ready(port_link_ready[1]),
+    .link_room(port_link_room[1]),
     .link_hdr(dec_hdr),
     .link_data(dec_data),
     .req_valid(slice_req_valid[1]),
@@ -337,6 +342,7 @@ module ght_top (
     .rst_n(core_rst_n),
     .link_valid({dec_valid[1][2], dec_valid[0][2]}),
     .link_ready(port_link_ready[2]),
+    .link_room(port_link_room[2]),
     .link_hdr(dec_hdr),
     .link_data(dec_data),
     .req_valid(slice_req_valid[2]),
@@ -377,6 +383,7 @@ module ght_top (
     .rst_n(core_rst_n),
     .link_valid({dec_valid[1][3], dec_valid[0][3]}),
     .link_ready(port_link_ready[3]),
+    .link_room(port_link_room[3]),
     .link_hdr(dec_hdr),
     .link_data(dec_data),
     .req_valid(slice_req_valid[3]),
