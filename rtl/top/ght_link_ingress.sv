@@ -208,40 +208,30 @@ module ght_link_ingress (
   assign dec_slice = {dec_valid[3] || dec_valid[2], dec_valid[3] || dec_valid[1]};
 
   // PASSING
-  // A decode register waiting at a slice port without room trades places with the hold register
-  // when that holds a request for another slice whose port has room, so a later request of the link
-  // can pass it. Two requests for one slice never trade places, which keeps every line in link
-  // order. A request that came in by a trade is never traded back, and one that saw its port with
-  // room while it sat in the hold register is never traded away again. Without these two rules the
-  // other link can take the free place at the trade edge, and two requests of this link can trade
-  // back and forth with neither ever on offer at a port with room. The hold register is full only
-  // when the decode register is, so no word is read back while they trade.
+  // A decode register that has waited PASS_WAIT cycles at a slice port without room trades places
+  // with the hold register when that holds a request for another slice whose port has room, so a
+  // later request of the link can pass it. A request is traded away only while its port has no room,
+  // and the wait keeps a request at a port that frees a place at least every PASS_WAIT cycles on
+  // offer. Without the wait the other link can take the free place at the trade edge, and two
+  // requests of this link can trade back and forth with neither taken. Two requests for one slice
+  // never trade places, which keeps every line in link order. The hold register is full only when
+  // the decode register is, so no word is read back while they trade.
+  localparam int PASS_WAIT = 4;
+
   logic dec_room;
-  logic dec_passing;                  // came in by a trade
-  logic dec_kept;                     // saw its port with room from the hold register
-  logic hold_missed;
+  logic [2:0] dec_wait;               // cycles on offer at a port without room
 
   assign dec_room = |(dec_valid & slice_room);
-  assign swap = dec_full && !dec_taken && !dec_room && hold_valid && slice_room[hold_slice] &&
-                !dec_valid[hold_slice] && !dec_passing && !dec_kept;
+  assign swap = dec_full && !dec_taken && !dec_room && dec_wait == 3'(PASS_WAIT) && hold_valid &&
+                slice_room[hold_slice] && !dec_valid[hold_slice];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dec_passing <= 1'b0;
-      dec_kept <= 1'b0;
-    end else if (dec_load) begin
-      dec_passing <= swap;
-      dec_kept <= !swap && hold_valid && (hold_missed || slice_room[hold_slice]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_missed <= 1'b0;
-    end else if (hold_load) begin
-      hold_missed <= 1'b0;
-    end else if (hold_valid && slice_room[hold_slice]) begin
-      hold_missed <= 1'b1;
+      dec_wait <= '0;
+    end else if (dec_load || dec_room) begin
+      dec_wait <= '0;
+    end else if (dec_full && dec_wait != 3'(PASS_WAIT)) begin
+      dec_wait <= dec_wait + 3'd1;
     end
   end
 
