@@ -78,7 +78,8 @@
       "+test=bist +fault_path=ght_tb.dut.*u_slice0.*u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1 +fault_from_ns=15000",
       "+test=cpl_drop",
       "+test=random +seed=1",
-      "+test=slot_age"
+      "+test=slot_age",
+      "+test=passing"
     ]
   },
   "spec": "doc/specification.rst",

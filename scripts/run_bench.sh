@@ -21,6 +21,7 @@ runs=(
   "+test=cpl_drop"
   "+test=random +seed=1"
   "+test=slot_age"
+  "+test=passing"
 )
 traced="workload latency order_busy last_free reserve stale reset_core reset_apb_tap bist cpl_drop random slot_age"
 period_ns=1.111

@@ -283,6 +283,7 @@ module ght_tb;
   int cpl_status_pct = 3;
   bit cpl_reorder = 1'b1;
   bit cpl_hold = 1'b0;
+  int cpl_hold_slice = -1;     // completions of this slice are held back, -1 for none
 
   // READY CONTROL
   int rsp_ready_pct = 100;
@@ -681,7 +682,7 @@ module ght_tb;
     int pick;
     pick = -1;
     foreach (cpl_list[i]) begin
-      if (cpl_list[i].due <= cycle) begin
+      if (cpl_list[i].due <= cycle && int'(cpl_list[i].ptag[8:7]) != cpl_hold_slice) begin
         if (pick < 0 || (!cpl_reorder && cpl_list[i].due < cpl_list[pick].due) || (cpl_reorder && chance(30)))
           pick = i;
       end
@@ -2987,6 +2988,124 @@ module ght_tb;
     cpl_reorder = 1'b1;
   endtask
 
+  // PASSING AT A BLOCKED SLICE
+  // Slice B has every pending index busy and its completions held, and request X of link 0 waits in
+  // the link 0 decode register. Link 1 offers requests for slice A in every cycle with mem_req_ready
+  // high one cycle in four, and request A of link 0 then passes X. A must be taken at the next free
+  // place of the slice A port or the one after. The case runs once for each phase of A against
+  // mem_req_ready, with a drain and a core reset in between.
+  localparam int PASSING_B = 1;            // the blocked slice
+  localparam int PASSING_A = 0;            // the slice of link 1's requests and of A
+  localparam int PASSING_PROBE = 2;        // a third slice, for the probes that find X in place
+  localparam int PASSING_FLOOD = 160;      // link 1's requests for slice A
+  localparam int PASSING_DELAY = 60;       // cycles from link 1's first request to A, before the phase
+  localparam int PASSING_FILL_LIMIT = 16;  // requests for slice B beyond its pending indices
+  localparam int PASSING_ISSUE_LIMIT = 2000;
+  // Link 1 requests that may leave between the transfer of A and its memory request. The slice A
+  // path from the port to mem_req_ has 11 places: the port request register (two entries), the slice
+  // input register (two), the decision register (one), and the issue, return and mem_req_ port
+  // registers (two each). A place that frees at the port while A crosses the ingress was already free
+  // at the transfer of A, so it is one of the 11. Two arbitration places follow, the place at which A
+  // passes X and the next one, which the round robin may give to link 1.
+  localparam int PASSING_AHEAD_LIMIT = 11 + 2;
+
+  // Requests for slice B go one at a time until one waits in the decode register as X. A probe for a
+  // third slice follows each, and it leaves a cycle later than the probe sent with the ingress empty
+  // once it has to pass a waiting request.
+  task automatic passing_fill(output int sent, output int x);
+    int probe;
+    int base;
+    int latency;
+    probe = send(0, 4'd5, line_in_slice(PASSING_PROBE, hash_shadow), 0, 1'b1);
+    wait_issued(probe, 200);
+    base = int'(reqs[probe].issue_cycle - reqs[probe].accept_cycle);
+    sent = 0;
+    do begin
+      if (sent == PASSING_FILL_LIMIT)
+        fail($sformatf("passing: no request for slice %0d waits in link 0's ingress after %0d more were sent",
+                       PASSING_B, sent));
+      x = send(0, 4'd1, line_in_slice(PASSING_B, hash_shadow), 0, 1'b1);
+      sent++;
+      wait_cycles(20);
+      probe = send(0, 4'd5, line_in_slice(PASSING_PROBE, hash_shadow), 0, 1'b1);
+      wait_issued(probe, 200);
+      latency = int'(reqs[probe].issue_cycle - reqs[probe].accept_cycle);
+    end while (latency <= base);
+    if (reqs[x].state != ST_ACCEPTED) fail($sformatf("passing: X is not waiting: %s", req_text(x)));
+  endtask
+
+  task automatic passing_phase(int phase, output int ahead, output int latency, output int fill,
+                               output int taken_phase);
+    int blocked[$];
+    int flood[$];
+    int x;
+    int a;
+    cpl_hold_slice = PASSING_B;
+    mem_ready_mode = 0;
+    for (int i = 0; i < PENDING; i++)
+      blocked.push_back(send(0, 4'd1, line_in_slice(PASSING_B, hash_shadow), 0, 1'b1));
+    foreach (blocked[i]) wait_issued(blocked[i], 1000);
+    passing_fill(fill, x);
+
+    mem_ready_mode = 1;
+    for (int i = 0; i < PASSING_FLOOD; i++)
+      flood.push_back(send(1, 4'd2, line_in_slice(PASSING_A, hash_shadow), 0, 1'b1));
+    wait_cycles(PASSING_DELAY);
+    // a request sent now is taken in the cycle that the counter shows
+    while (int'(cycle % 4) != phase) wait_cycles(1);
+    a = send(0, 4'd3, line_in_slice(PASSING_A, hash_shadow), 0, 1'b1);
+    wait_issued(a, PASSING_ISSUE_LIMIT);
+    if (reqs[x].issue_cycle >= 0) fail($sformatf("passing: X issued before A: %s", req_text(x)));
+
+    ahead = 0;
+    foreach (flood[i])
+      if (reqs[flood[i]].issue_cycle > reqs[a].accept_cycle &&
+          reqs[flood[i]].issue_cycle < reqs[a].issue_cycle) ahead++;
+    latency = int'(reqs[a].issue_cycle - reqs[a].accept_cycle);
+    taken_phase = int'(reqs[a].accept_cycle % 4);
+    $display("passing phase %0d: A taken at cycle %0d, memory request at %0d, latency %0d cycles", taken_phase,
+             reqs[a].accept_cycle, reqs[a].issue_cycle, latency);
+    $display("passing phase %0d: %0d of link 1's requests left in between (limit %0d)", taken_phase, ahead,
+             PASSING_AHEAD_LIMIT);
+    $display("passing phase %0d: X was request %0d for slice %0d beyond its pending indices", taken_phase, fill,
+             PASSING_B);
+
+    cpl_hold_slice = -1;
+    mem_ready_mode = 0;
+    wait_idle(20000, "passing drain");
+    check_empty("passing drain");
+  endtask
+
+  task automatic test_passing();
+    int ahead[4];
+    int latency[4];
+    int fill[4];
+    int taken_phase;
+    int worst;
+    cpl_latency_min = 4;
+    cpl_latency_max = 12;
+    for (int phase = 0; phase < 4; phase++) begin
+      if (phase > 0) begin
+        core_reset(8);
+        wait_cycles(CORE_RESET_EDGES + 8);
+      end
+      passing_phase(phase, ahead[phase], latency[phase], fill[phase], taken_phase);
+      if (taken_phase != phase) fail($sformatf("passing: A sent for phase %0d was taken at phase %0d", phase,
+                                               taken_phase));
+    end
+    worst = 0;
+    foreach (ahead[k]) if (ahead[k] > worst) worst = ahead[k];
+    $display("passing: link 1's requests ahead of A at phases 0 to 3: %0d %0d %0d %0d", ahead[0], ahead[1], ahead[2],
+             ahead[3]);
+    $display("passing: A's latency at phases 0 to 3: %0d %0d %0d %0d cycles", latency[0], latency[1], latency[2],
+             latency[3]);
+    $display("FIGURE passing_link1_ahead %0d", worst);
+    foreach (ahead[k])
+      if (ahead[k] > PASSING_AHEAD_LIMIT)
+        fail($sformatf("passing: at phase %0d, %0d of link 1's requests left ahead of A, the limit is %0d", k,
+                       ahead[k], PASSING_AHEAD_LIMIT));
+  endtask
+
   // RANDOM TRAFFIC
   task automatic test_random(int phases, int phase_cycles);
     logic [31:0] value;
@@ -3110,6 +3229,7 @@ module ght_tb;
       "cpl_drop": test_cpl_drop();
       "random": test_random(8, cycles > 0 ? cycles : 1200);
       "slot_age": test_slot_age();
+      "passing": test_passing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
