@@ -428,6 +428,12 @@ own-checks:
 hold-classes: final
 	python3 scripts/hold_classes.py --build $(BUILD) --out $(BUILD)/reports/hold_classes
 
+# INGRESS BENCH
+# The testbench of the link ingress and the slice ports runs its sweep THREADS runs at a time.
+.PHONY: ingress-bench
+ingress-bench:
+	INGRESS_BENCH_OUT=$(BUILD)/ingress_bench INGRESS_BENCH_JOBS=$(THREADS) scripts/ingress_bench.sh
+
 # CI
 # Every part runs in a make of its own below BUILD/ci, side by side with the others, and records its
 # verdict and time. make -k lets the other parts finish after a failure, so that each is reported.
@@ -442,8 +448,8 @@ CI_JOBS ?= 6
 CI_THREADS ?= 2
 CI_BENCH_THREADS ?= 3
 CI_MUTANT_THREADS ?= 4
-CI_PARTS := bench-ght_top bench-ght_slice mutants-ght_top mutants-ght_slice early-ght_top early-ght_slice equiv-ght_slice \
-  checks-ght_slice floorplan-ght_slice
+CI_PARTS := bench-ght_top bench-ght_slice ingress-bench mutants-ght_top mutants-ght_slice early-ght_top early-ght_slice \
+  equiv-ght_slice checks-ght_slice floorplan-ght_slice
 CI_RESULTS = $(BUILD)/results
 CI_ORFS_RESULTS = $(call ORFS_RESULTS,ght_slice)
 
@@ -479,6 +485,9 @@ ci-bench-ght_top:
 ci-bench-ght_slice:
 	$(call ci_part,bench-ght_slice,signoff run signoff/ght_slice.toml --only $(CI_FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff_slice_bench -j $(CI_BENCH_THREADS))
+
+ci-ingress-bench:
+	$(call ci_part,ingress-bench,$(MAKE) --no-print-directory ingress-bench)
 
 ci-mutants-ght_top:
 	$(call ci_part,mutants-ght_top,signoff run signoff/ght_top.toml --only $(CI_MUTANT_CHECKS) \
