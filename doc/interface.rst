@@ -333,7 +333,7 @@ Where requests meet
    * - A successor arrives one cycle behind its predecessor
      - issues without parking, one cycle behind it when no replay waits at its slice. With two replays waiting, each takes one of the issues, so it can leave two cycles behind.
    * - Two requests of one link for different slices
-     - order free. A request that waits at a busy slice trades places with the link's next request when that is for another slice. Two requests for one slice never trade places.
+     - order free. A request that has been on offer for five cycles at a slice port without room trades places with the link's next request when that is for another slice whose port has room. A request on offer at a port with room is never traded away. Two requests for one slice never trade places.
    * - Responses
      - order free, matched by (source, tag). A response port held not ready also holds the other link's responses behind it.
    * - A replay and an in-order request ready at the issue register of one slice
@@ -390,7 +390,7 @@ Each slice gives out at most one tag entry, one slot and one pending index per c
    * - Pending index given out at issue
      - A free index of the slice; which one is free. A busy index is never given out, and an index released by a completion is given out again two cycles later at the earliest.
    * - All 128 pending indices of a slice busy
-     - No request of that slice issues, replays included, until a completion frees an index, and no request is retried for want of one. An in-order request then waits at the decision, and the slice stops taking requests once its input registers are full. A link's request that waits at a busy slice can be passed by the link's next request when that is for another slice. The two trade places again in every cycle in which the passing request is not taken, so it is offered to its slice only in every second cycle. At a slice whose port is ready at a fixed phase, the other link can then take every free place, and the passing request waits as long as the busy slice. They all wait once the next request is for the waiting slice.
+     - No request of that slice issues, replays included, until a completion frees an index, and no request is retried for want of one. An in-order request then waits at the decision, and the slice stops taking requests once its input registers are full. A link's request that waits at a busy slice can be passed by the link's next request when that is for another slice whose port has room. The passing request is traded back only after it too has waited five cycles at its port without room, so at a port that frees a place more often it is taken at the next free place or the one after, and it waits only behind the requests that its slice already holds. They all wait once the next request is for the waiting slice.
    * - A completion's response and a RETRY or ERROR response waiting in one slice at once
      - They take turns. After a core reset the completion's response goes first, and from then on the kind not taken last goes first.
    * - Two completions with one pending tag, one after the other

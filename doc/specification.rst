@@ -78,7 +78,7 @@ Top data flow
      - Job
    * - ``ght_link_ingress``
      - ``u_ingress0``, ``u_ingress1``
-     - registers the link request, writes it into a 64-entry FIFO of three 64x64 macros, reads it back and computes the target slice from the line address. A request read back while the decode register waits is kept in a hold register, and a decode register left waiting at a busy slice trades places with it when it is for another slice, so two requests for one slice never change order
+     - registers the link request, writes it into a 64-entry FIFO of three 64x64 macros, reads it back and computes the target slice from the line address. A request read back while the decode register waits is kept in a hold register. Once the decode register's request has been on offer for five cycles at a slice port without room, the two trade places in a cycle in which the hold register's request is for another slice whose port has room. Two requests for one slice never trade, so they never change order, and a request on offer at a port with room is never withdrawn
    * - ``ght_slice_port``
      - ``u_port0`` to ``u_port3``
      - takes the two links' requests for its slice by round robin, and registers every wide signal in both directions next to the slice
