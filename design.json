@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=order_busy",
+      "+test=order_busy_passing",
       "+test=last_free",
       "+test=reserve",
       "+test=stale",
@@ -78,8 +78,7 @@
       "+test=bist +fault_path=ght_tb.dut.*u_slice0.*u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1 +fault_from_ns=15000",
       "+test=cpl_drop",
       "+test=random +seed=1",
-      "+test=slot_age",
-      "+test=passing"
+      "+test=slot_age"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,7 +48,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=order_busy",
+      "+test=order_busy_passing",
       "+test=last_free",
       "+test=reserve",
       "+test=stale",

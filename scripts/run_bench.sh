@@ -11,7 +11,7 @@ mkdir -p "$out/logs"
 runs=(
   "+test=workload"
   "+test=latency"
-  "+test=order_busy"
+  "+test=order_busy_passing"
   "+test=last_free"
   "+test=reserve"
   "+test=stale"
@@ -21,9 +21,8 @@ runs=(
   "+test=cpl_drop"
   "+test=random +seed=1"
   "+test=slot_age"
-  "+test=passing"
 )
-traced="workload latency order_busy last_free reserve stale reset_core reset_apb_tap bist cpl_drop random slot_age"
+traced="workload latency order_busy_passing last_free reserve stale reset_core reset_apb_tap bist cpl_drop random slot_age"
 period_ns=1.111
 
 if [ "${1:-}" != "--no-build" ]; then

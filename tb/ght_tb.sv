@@ -3230,6 +3230,12 @@ module ght_tb;
       "random": test_random(8, cycles > 0 ? cycles : 1200);
       "slot_age": test_slot_age();
       "passing": test_passing();
+      "order_busy_passing": begin
+        test_order_busy();
+        core_reset(8);
+        wait_cycles(CORE_RESET_EDGES + 8);
+        test_passing();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
