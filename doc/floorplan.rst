@@ -423,9 +423,12 @@ Global routing keeps the platform's 25% reduction of every layer's capacity. It 
 overflow before detailed routing starts, and the router must end without a violation. Each level's
 build folder keeps the congestion table, the edges left over the reduced capacity and the router's
 violation count (``route_congestion.rpt``). The slice routes without overflow. The top of release
-1.2 leaves eight edges one track over the reduced capacity, on M2, M4 and M6, most of them 4 to 15 um
+1.2 left eight edges one track over the reduced capacity, on M2, M4 and M6, most of them 4 to 15 um
 below the slices where the port registers' buses turn toward the slice pins, with free tracks on
-each, and routes without a violation (run 18; release 1.1 left 17).
+each (run 18; release 1.1 left 17, release 1.3 five). The top of release 1.4 leaves 40 edges one
+track over, on M2, M4 and M6, with free tracks on each, and routes without a violation (run 24). The
+count follows small netlist changes: the three forms of release 1.4's ingress trade left 23, 13 and 40
+edges with the same floorplan and settings.
 
 After routing, the rows are filled with the platform's filler and decap cells. The top's final
 report gives M8 and M9 the extraction rules' resistance, which the platform leaves out.
@@ -475,7 +478,9 @@ placement. Each level's flops are cut into vertical strips of equal count, one s
 chain runs down the west half of its strip and back up the east half, so that both ends lie near the
 north scan pins. Flops of ``pclk`` go ahead of those of ``clk`` within a strip, and a DLLx1 lockup
 latch, clocked like the flop ahead of it, goes wherever a chain crosses between the two clocks. The
-TAP's registers are left out. ``scan_en`` drives every scan flop and every clock gate's test enable,
+first stage of a synchronizer must load only its second stage, so it never ends a chain or a clock's
+part of one: it trades places with the nearest earlier flop of its clock that is not a first stage.
+The TAP's registers are left out. ``scan_en`` drives every scan flop and every clock gate's test enable,
 and placement repair builds its buffer tree. Each level writes its chains to ``scan_chains.tsv`` in
 its build folder.
 

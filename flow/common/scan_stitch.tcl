@@ -105,6 +105,7 @@ set report [open $::env(SCAN_REPORT) w]
 puts $report "chain\tlength\tlockups\tscan_in\tscan_out\tfirst\tlast"
 set lengths {}
 set lockups_total 0
+set meta_moves 0
 foreach strip $strips input $inputs {
   set chain [lindex $input 0]
   set xs [lsort -integer [lmap item $strip { lindex $item 1 }]]
@@ -127,9 +128,36 @@ foreach strip $strips input $inputs {
     lappend ordered {*}[serpentine $west $band 1] {*}[serpentine $east $band 0]
   }
 
-  # A chain must not end on the first stage of a synchronizer.
-  if { [string match *.meta [[lindex $ordered end] getName]] && [llength $ordered] > 1 } {
-    set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
+  # The first stage of a synchronizer must feed its second stage only, so it never ends the chain or
+  # a clock domain's part of it, where the scan output buffer or a lockup latch would load it. It
+  # trades places with the nearest flop before it in its domain that is not a first stage. Synthesis
+  # appends the register's kind to the name (meta$_DFF_P_).
+  set length [llength $ordered]
+  for { set index 0 } { $index < $length } { incr index } {
+    set inst [lindex $ordered $index]
+    if { ![regexp {\.meta($|\$)} [$inst getName]] } {
+      continue
+    }
+    if { $index + 1 < $length && [dict get $domains [lindex $ordered [expr { $index + 1 }]]] == [dict get $domains $inst] } {
+      continue
+    }
+    set swapped 0
+    for { set earlier [expr { $index - 1 }] } { $earlier >= 0 } { incr earlier -1 } {
+      set other [lindex $ordered $earlier]
+      if { [dict get $domains $other] != [dict get $domains $inst] } {
+        break
+      }
+      if { ![regexp {\.meta($|\$)} [$other getName]] } {
+        set ordered [lreplace $ordered $earlier $earlier $inst]
+        set ordered [lreplace $ordered $index $index $other]
+        set swapped 1
+        incr meta_moves
+        break
+      }
+    }
+    if { !$swapped } {
+      utl::error FLW 834 "scan stitch: [$inst getName] ends a domain's part of chain $chain with no flop to trade with"
+    }
   }
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -214,6 +242,7 @@ foreach in_buffer $in_buffers {
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 utl::info FLW 833 "scan stitch: $count flops in $chains chains of $shortest to $longest, $lockups_total lockup latches"
+utl::info FLW 835 "scan stitch: $meta_moves synchronizer first stages moved off the end of a chain or domain"
 
 # TIE CELL PER PORT
 # Buffer removal at the start of global placement leaves one tie net on several output ports. In the
