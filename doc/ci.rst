@@ -31,6 +31,10 @@ Parts
    * - ``bench-ght_slice``
      - the same for ``signoff/ght_slice.toml``
      -
+   * - ``ingress-bench``
+     - ``make ingress-bench``, the 17,736 runs of the ingress testbench (verification plan, Ingress
+       testbench)
+     -
    * - ``mutants-ght_top``
      - ``signoff run signoff/ght_top.toml --only mutants`` with ``CI_MUTANT_THREADS`` threads
      -
@@ -67,7 +71,7 @@ log in ``build/ci/logs``.
 Order and threads
 -----------------
 
-The two bench parts and the slice build start together. When the slice is globally placed, the two
+The two bench parts, the ingress testbench and the slice build start together. When the slice is globally placed, the two
 early runs, the proof, the CI checks and the floorplan check start. The top's synthesis runs inside
 ``early-ght_top``, since it takes under ten seconds.
 
@@ -93,7 +97,7 @@ figures are longer than on an idle machine and do not show what the third bench 
 CI's own report of the landing of commit 5ba7b8f, the first with the longer workload run (random
 hashed lines, four windows of 8,000 cycles), gives 2,462 s for the whole job, installation included;
 the parts' times of that run were not kept. Its report of the landing of commit 3942fc3 gives
-1,595 s. ``.ci/run`` on a clean clone of commit 3cb91b6 with an empty ``HOME`` on this machine took
+1,595 s, and that of commit 5c90ff8 1,465 s. ``.ci/run`` on a clean clone of commit 3cb91b6 with an empty ``HOME`` on this machine took
 1,598 s (``bench-ght_top`` 1,597 s, ``bench-ght_slice`` 1,577 s, ``mutants-ght_top`` 1,196 s,
 ``mutants-ght_slice`` 951 s) beside short testbench runs of another job.
 

@@ -448,8 +448,8 @@ Release 1.3 changed three rules of the plan: the slice's issue select (an in-ord
    * - H5
      - Completions held, link 0 fills slice 1 and leaves X1 waiting in its decode register. ``mem_req_ready`` is high one cycle in four while link 1 floods slice 0. Link 0's request A for slice 0 trades with X1 and, not taken, trades back in every cycle, so it is offered to slice 0 only every second cycle. At two of four arrival phases A missed every free place at slice 0 for 3,000 cycles while link 1 issued 115 requests there; at the other two it left after 45 and 47 cycles.
      - defect
-     - Not fixed in release 1.3. The fix is to trade only while the port of the hold register's slice has its input register free, so that a request that passed stays on offer. Order is not at stake, and A's wait is bounded by slice 1's block, as it was before passing (read, not run). The interface note states what the RTL does.
-     - ``review_passing`` in the review's copy of the bench only; not in the project's testbench
+     - Fixed in release 1.4 (commit dd16435). The decode register trades with the hold register only after five cycles on offer at a port without room, and only in a cycle in which the hold register's slice port has room, so an offer at a port with room is never withdrawn and a port that frees a place at least every four cycles keeps its request. Forms of the fix without the wait let two requests of one link trade back and forth untaken, or left a request waiting behind a passing one whose slice blocked.
+     - ``passing`` in the testbench at all four phases of ``mem_req_ready`` (release 1.3's RTL: 10, 147, 11 and 147 of link 1's requests ahead, limit 13; release 1.4: 11, 11, 12 and 12); ``make ingress-bench`` (17,736 runs, fails on release 1.3's ingress and on both earlier forms of the fix)
    * - H6
      - Passing closes a wait cycle with slice backpressure, credits, RETRY, resets or BIST.
      - none found

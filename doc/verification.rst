@@ -67,10 +67,10 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random stream, `
      - Sixteen single requests into an idle design, over both links and all slices. Then token t+1 one cycle behind token t, for t of 0 and 3, on the other link and on the same link, in every slice (``back_to_back_pair``). It must leave exactly one cycle after token t and so take the idle latency. Then a successor that arrives first and parks, on either link in every slice, which must leave exactly four cycles after its predecessor (``replay_latency``). Every in-order latency must be at most 13 cycles. Then the ingress capacity (``ingress_capacity``): with ``mem_req_ready`` low, each link in turn takes single requests of slice 1 until its ready has stayed low for 40 cycles, once back to back and once one at a time, 8 cycles apart. The four counts must be equal and at least 64, and every request must then drain.
      - R4
      - ``FIGURE in_order_latency_cycles``, ``FIGURE ingress_capacity``; successor and parked latencies
-   * - ``order_busy``
-     - ``mem_req_ready`` high one cycle in four. Eight lines over all slices, each with 12 tokens sent in swapped pairs (token t+1 before t, on the same link or on the other), in three rounds, one of them with background traffic. Order must hold and every line must drain. Then token 1, token 0 and token 2 at 0 to 8 cycles behind token 0, on either link, with ``mem_req_ready`` always high and one cycle in four (``successor_behind_replay``). Then the oldest-first sweep (``replay_oldest_first``) described below.
-     - R1
-     - ``FIGURE oldest_first_checked``
+   * - ``order_busy_passing``
+     - ``order_busy``: ``mem_req_ready`` high one cycle in four. Eight lines over all slices, each with 12 tokens sent in swapped pairs (token t+1 before t, on the same link or on the other), in three rounds, one of them with background traffic. Order must hold and every line must drain. Then token 1, token 0 and token 2 at 0 to 8 cycles behind token 0, on either link, with ``mem_req_ready`` always high and one cycle in four (``successor_behind_replay``). Then the oldest-first sweep (``replay_oldest_first``) described below. Then a core reset and ``passing``: slice 1's 128 pending indices are made busy with its completions held, and requests for slice 1 are sent on link 0 until one of them, X, waits in link 0's decode register (a probe for slice 2 after each shows it). With ``mem_req_ready`` high one cycle in four, link 1 offers 160 requests for slice 0 in every cycle, and 60 cycles later link 0's request A for slice 0 passes X. At most 13 of link 1's requests may leave between A's transfer and its memory request (slice 0's 11 places from its port to ``mem_req_``, plus two arbitration places). The case runs at each of the four phases of A's transfer against ``mem_req_ready``, with a drain and a core reset in between.
+     - R1, H5
+     - ``FIGURE oldest_first_checked``, ``FIGURE passing_link1_ahead``
    * - ``last_free``
      - Line A sends 0 and 1 with ``last``, and line B's early token 2 follows at 0 to 9 cycles, in every slice, first with an empty table and then with all but five entries held by parked requests. Then chains of sequences that start with early tokens. ``SLICE_STATUS`` must read zero entries, slots and pending entries at the end.
      - R2
@@ -152,7 +152,7 @@ BIST run length
 
 The interface gives a run of fewer than 1,400 core cycles, but done is seen only through ``BIST_STATUS``. Its crossing into ``tck`` and the capture add up to three ``tck`` periods (54 core cycles), and the interface does not state the crossing. The shortest DR loop that shifts out done takes five ``tck`` cycles (90 core cycles), so polling alone brackets done no closer than that. The bench takes the run to start at the edge before the first held cycle and polls every five ``tck`` cycles from 1,000 cycles on, with the loop aligned so that one capture falls on the first ``tck`` edge at or after 1,400 core cycles plus three ``tck`` periods. Done must be captured there. A run that ends before 1,400 cycles always passes, and a pass proves a run shorter than 1,400 cycles plus two ``tck`` periods (1,436 cycles), since done can be captured as early as two ``tck`` edges after it rises. An exact figure needs the run's internal done, which the bench does not probe.
 
-The runs for sign-off are ``+test=workload``, ``+test=latency``, ``+test=order_busy``, ``+test=last_free``, ``+test=reserve``, ``+test=stale``, ``+test=reset_core``, ``+test=reset_apb_tap``, ``+test=bist +fault_path=ght_tb.dut.*u_slice0.*u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1 +fault_from_ns=15000``, ``+test=cpl_drop``, ``+test=random +seed=1`` and ``+test=slot_age``, the 12 that the sign-off allows. They stand in ``design.json`` and ``designs/ght_slice.json``, and ``scripts/run_bench.sh`` runs the same list. The parts of ``reset_apb_tap`` can also be run alone as ``reset_apb`` and ``reset_tap``.
+The runs for sign-off are ``+test=workload``, ``+test=latency``, ``+test=order_busy_passing``, ``+test=last_free``, ``+test=reserve``, ``+test=stale``, ``+test=reset_core``, ``+test=reset_apb_tap``, ``+test=bist +fault_path=ght_tb.dut.*u_slice0.*u_header.u_mem +fault_macro=6 +fault_address=17 +fault_bit=3 +fault_value=1 +fault_from_ns=15000``, ``+test=cpl_drop``, ``+test=random +seed=1`` and ``+test=slot_age``, the 12 that the sign-off allows. They stand in ``design.json`` and ``designs/ght_slice.json``, and ``scripts/run_bench.sh`` runs the same list. The parts of ``reset_apb_tap`` can also be run alone as ``reset_apb`` and ``reset_tap``, and those of ``order_busy_passing`` as ``order_busy`` and ``passing``.
 
 Planted fault
 ~~~~~~~~~~~~~
@@ -225,6 +225,45 @@ Running the bench
 -----------------
 
 ``scripts/run_bench.sh`` builds the bench with the two-state simulator (two build jobs) into ``build/bench`` (or ``$BENCH_OUT``) and runs every run with ``+period_ns=1.111``, printing the verdict, run time and figures of each. A run passes when its last line other than the simulator's own closing lines is ``BENCH PASS`` and no ``BENCH FAIL`` or error was printed. ``--no-build`` reuses the last build, and further arguments replace the list of runs (for example ``scripts/run_bench.sh --no-build "+test=random +seed=7"``).
+
+Ingress testbench
+-----------------
+
+``tb/ght_ingress_tb.sv`` holds the two link ingresses and the four slice ports, wired as in ``ght_top``, with each slice replaced by a ready pattern (always, never, one cycle in M at phase P, or a random duty). It reaches the trade between the decode and hold registers at phases and streams that the top-level bench cannot set up from the pins. After the run's cycles the links stop and every slice becomes ready, so the drain delivers every request. It checks four rules:
+
+- Every request reaches the slice that its line hashes to, exactly once and unchanged.
+- Per link and slice, requests arrive in link order.
+- A request on offer at a port with room is not withdrawn or changed unless it is taken.
+- A request at the head of its link (or behind one older request for a blocked slice) is delivered within 6P + 8 cycles, where every open slice is ready once in any P cycles. The derivation is in the bench.
+
+``scripts/ingress_bench.sh`` (``make ingress-bench``, and a CI part) runs 17,736 runs in about a minute on four jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Runs
+     - Setting
+   * - ping-pong
+     - 128
+     - slices 0 and 1 ready one cycle in four, one cycle apart, link 1 alternating between them
+   * - blocked slice
+     - 112
+     - slice 1 never ready, link 1 flooding slice 0, link 0 mixing both, all four phases
+   * - waiting request
+     - 400
+     - one request of link 0 waits at slice 1, 400 for slice 0 behind it
+   * - short streams
+     - 7,680
+     - slice 1 never ready, short mixed streams on both links
+   * - phase sweep
+     - 9,216
+     - phases of two slices, streams and start cycles
+   * - random
+     - 200
+     - four slices at 5% to 90% duty, random streams
+
+Release 1.3's ingress fails 2,873 of the 10,056 runs outside the short streams (offers withdrawn, waits over the bound). A copy of the present RTL whose trade ignores the hold register's slice fails the order rule in 787 runs.
 
 Reference model
 ---------------
