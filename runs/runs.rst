@@ -446,3 +446,14 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - n/a
      - n/a
      - n/a
+   * - `24 <24_release_1_4.rst>`_
+     - fb1fbf8
+     - slice and top, one ``make signoff`` (release 1.4, passing mended)
+     - whole sign-off with ``--record``: **SIGNOFF PASS** at both levels (28 and 30 checks); every own check passes
+     - +8.6 (slice); +37.1 (top)
+     - 0
+     - +4.5 (slice); +4.3 (top)
+     - 33 edges, one track each
+     - 0 judged markers
+     - 29,782 and 36,191
+     - n/a
